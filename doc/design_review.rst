@@ -1,0 +1,125 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their cover
+.. ============================================================================
+
+===========================
+Johor-ZCULL plan review
+===========================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a worked case and
+the plan was fixed. The table gives the failing case, its severity, the fix and
+the test or run that covers it. Runs are named as the bench names them
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A view-0 update (bin 5,5, fine 0x3000, coarse 0x8000) waits in the
+       distributor during a clear to 0xFFFF, is written after the sweep and
+       culls a next-frame triangle at 0x4000.
+     - high
+     - 2-bit clear epoch per view, carried in the bin record and echoed in the
+       update record; stale updates are dropped and their credit returned.
+     - ``test=clear`` with stale-epoch updates queued and arriving; full credit
+       return checked.
+   * - R2
+     - A registered ``bin_ready`` allows one record every two clocks, 500 a
+       kcycle against the 667 that two views need.
+     - high
+     - ``bin_ready`` drives the output register's load enable directly; only the
+       mergers' copy is registered, behind a two-entry skid buffer.
+     - ``test=workload`` figure ``view_triangles_per_kcycle`` of at least 320;
+       ``test=backpressure`` with random ``bin_ready``.
+   * - R3
+     - A coarse entry at 0x1800 survives a mid-traffic reset behind a closed
+       clock gate and culls a triangle at 0x2000.
+     - high
+     - Reset sets every coarse entry to 0xFFFF and both epochs to zero; every
+       clock gate enable is ORed with the local reset.
+     - ``test=reset`` (mid-traffic, minimum length, random start); gate-level
+       runs from random and all-ones starts.
+   * - R4
+     - v0 = (+inf, 1, 0.5, 1) projects to NaN, the bound skips it and a reached
+       quadrant clamps to empty.
+     - medium
+     - The feeder flags any component with exponent 255; every tile gives the
+       triangle the whole quadrant and no cull.
+     - ``test=special``; the model's special cases.
+   * - R5
+     - A ``scan_en`` flop on a chain turns the first shifted 0 into a capture.
+     - medium
+     - ``scan_en`` is not registered and reaches every SE pin and gate test
+       enable through a buffer tree.
+     - Scan shift simulation through every chain at both levels.
+   * - R6
+     - An update that lands at cycle 22 culls a triangle read at cycle 24, and
+       a gap of three cycles lets it pass; the model gives one answer.
+     - medium
+     - The update window is specified; the bench accepts either cull result
+       inside it and checks every other field exactly.
+     - ``test=workload`` with a live update stream checked against the window.
+   * - R7
+     - Vertices (+0.0, 0.5), (0.3, 0.5), (0.3, 0.7) give two masks under "a
+       zero reaches both sides", and emptiness after the clamp never fires.
+     - low
+     - Reach by sign bit after the flush (+0 positive, -0 negative); emptiness
+       tested on the unclamped rectangle.
+     - ``test=special`` axis cases; the model's R7 case.
+   * - R8
+     - One lane at 22,000 cells and two at 33,000 chooses two lanes and grows
+       the tile row past the die.
+     - medium
+     - The lane count nearer 238,000 cells is chosen only if its placed timing
+       is within 5% at SS; outline and die are derived again.
+     - Lane trial synthesis record in the runs table.
+   * - R9
+     - Twelve merger credits need about 4,400 cells against 3,500 planned.
+     - medium
+     - Credits are the round trip over the triangle interval, rounded up (10 at
+       one lane); mergers planned at 4,500 cells.
+     - ``test=workload`` at full rate; top cell count at synthesis.
+   * - R10
+     - Gated tiles take 7.1% at idle, so a top idling near full power gives
+       18.2%, over 15%.
+     - low
+     - Top idle power at most half of its full-load power, with band trees
+       gated when empty.
+     - ``test=idle`` and ``test=onequad`` power against ``test=workload``.
+   * - R11
+     - Channels of at most 12 um can never hold rows with taps.
+     - low
+     - Channels are routing only, under placement blockages; tiles 0 and 7 sit
+       flush with the die edges.
+     - Floorplan check in CI; placement with the tap rule.
+   * - S1
+     - Four clears of a view within about 1,100 clocks bring its epoch back to
+       0 while updates of the old epoch 0 are delayed; they match and are
+       written over the cleared levels.
+     - high
+     - The interface forbids a clear that reuses an epoch while updates of it
+       are outstanding. The unit cannot count outstanding updates, so the rule
+       binds the agent.
+     - ``test=clear`` with six clears of view 0 and a bench assertion of the
+       rule; the protocol model finds the wrap when the rule is off.
+   * - S2
+     - x = 1, w = 1 + 2^-17, A = -1023/1024, Sx = 0.5, Ox = 2: rounding w to
+       one value before the bounds gives pixel 514 (bin 16) for the exact
+       510.03 (bin 15), so bin 15 is lost.
+     - high
+     - The feeder truncates and the tile treats every converted input and
+       parameter as an interval one unit in the last place wide from the
+       ramp's operands onward.
+     - The model's property test from the original FP32 values, with this
+       case by name; ``test=special``.
