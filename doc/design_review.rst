@@ -88,7 +88,7 @@ the test or run that covers it. Runs are named as the bench names them
      - Twelve merger credits need about 4,400 cells against 3,500 planned.
      - medium
      - Credits are the round trip over the triangle interval, rounded up (10 at
-       one lane); mergers planned at 4,500 cells.
+       one lane in the plan, 11 for the measured round trip of 31 clocks); mergers planned at 4,500 cells.
      - ``test=workload`` at full rate; top cell count at synthesis.
    * - R10
      - Gated tiles take 7.1% at idle, so a top idling near full power gives

@@ -266,11 +266,13 @@ plain write.
 -------------
 
 The FIFO keeps stream order across both views. The feeder sends a triangle of
-view v only when v holds one of its ten merger credits (``VIEW_CREDITS``) and
-the interval of section 3 has passed since v's last triangle. The credit comes
-back when the merger sends v's record on to the output arbiter. With credits
-of ten, each tile's result queue and each view's tag queue holds ten entries,
-so backpressure on ``bin_ready`` never stops a tile.
+view v only when v holds one of its eleven merger credits (``VIEW_CREDITS``)
+and the interval of section 3 has passed since v's last triangle. The credit
+comes back when the merger joins v's record. The credits cover the round trip
+from dispatch to the join and back to the feeder, 31 clocks, divided by the
+triangle interval of 3 and rounded up. Each tile's result queue and each
+view's tag queue holds eleven entries, so backpressure on ``bin_ready`` never
+stops a tile.
 
 A configuration packet or a depth clear waits at the feeder until every
 triangle of its view has left the tiles, and everything behind it in the FIFO
@@ -375,3 +377,232 @@ mode   period     case analysis
 func   1.0 ns     ``scan_en`` = 0
 shift  10.0 ns    ``scan_en`` = 1
 =====  =========  ========================================
+
+10 Protocol model results
+=========================
+
+The update, fine test and clear protocol is checked by two Murphi models in
+``model/protocol`` before the RTL of the distributor and the fine controllers
+is relied on. ``make model`` translates each model with rumur, compiles the
+verifier with ``cc -O2 -mcx16``, runs it on two threads with a limit of five
+minutes, and fails on an error, a stuck state, a missing result line or a
+time-out. It then applies every edit listed in ``mutants.tsv``. Each edit
+breaks the design or its environment in one place, and the run passes only if
+the check aimed at it reports the fault, so every check is seen to fail once.
+
+10.1 Message model
+------------------
+
+``messages.m`` holds one view: the clipper and feeder, the tiles' coarse and
+fine tests, the bins port, the depth back-end, the update distributor with its
+queue, credits, epoch filter and clear handshake, the fine controllers and the
+tiles' coarse writes. Each message is a variable that its receiver consumes in
+a rule of its own, in any order with the other rules, and a message that the
+receiver's state does not expect stops the check. A stored depth is
+represented by the number of clears that preceded its write, which is not
+reduced to 2 bits, so a value from before a clear stays distinct after the
+epoch wraps.
+
+The sizes are cut down as listed below.
+
+==================================  ==========  ======
+quantity                            unit        model
+==================================  ==========  ======
+views                               2           1
+update credits and queue entries    8           2
+merger credits of the view          10          2
+bins, one in each of two quadrants  4 x 1,024   2
+clears                              unbounded   5
+epoch                               2 bits      2 bits
+==================================  ==========  ======
+
+The model checks the properties below.
+
+===========================================  ==================================
+check                                        condition
+===========================================  ==================================
+credits are conserved                        the back-end's credits, the queue
+                                             entries, the credits being
+                                             returned and those still owed
+                                             after the start-up sweep add up
+                                             to the total in every state
+stale update written                         at each macro write and coarse
+                                             write, the update belongs to the
+                                             last clear that wrote the levels
+no value older than the last clear           outside a clear's own writes,
+                                             every fine and coarse entry holds
+                                             the last clear's value or a later
+                                             update
+test sees a value from another clear         each coarse and fine test reads a
+                                             value of its triangle's own epoch
+credit returned before both writes           a credit leaves only after the
+                                             macro write and the coarse write
+                                             have both happened
+written in acceptance order                  two updates to one bin are written
+                                             in acceptance order at both levels
+unexpected message                           clear done without a clear, clear
+                                             start during a clear, fine
+                                             acknowledge without an update,
+                                             update to a busy controller, fine
+                                             test while a sweep is pending or
+                                             running
+deadlock and drain                           no reachable state without an
+                                             enabled rule, as described below
+===========================================  ==================================
+
+In any state the environment may stop for good. After that no triangle, clear
+or update is offered, and ``bin_ready`` stays low. No rule can then create
+work, so every path comes to an end, and the stuck-state check requires each
+end to be quiescent, with no clear running, no triangle in the tiles and every
+credit back at the back-end. This shows that a clear always finishes, and that
+the update path drains while the bins port is stalled, so it never waits on
+that port. The update window of section 8.4 follows from the credit, order and
+epoch checks and is not checked separately.
+
+The model leaves out the following.
+
+- The second view. It shares the FIFO and the update queue, but a clear waits
+  only for its own view's tiles and updates in flight, so the other view can
+  delay a clear and never stop it. The wait of the other view's updates behind
+  a waiting update of the clearing view is not checked.
+- Configuration packets, triangles without a fine test, and depth values
+  within an epoch. The order of those values is covered by the order and
+  credit checks.
+- Time. The model is untimed, so it also admits orders that the fixed
+  latencies exclude. The path from ``upd_valid`` into the queue is one step,
+  because it takes one clock and no clear can pass it, and the sweep and the
+  coarse clear are each one step on all quadrants at once.
+- Reset in mid-traffic. The depth back-end is reset with the unit, so a reset
+  leads back to the model's start state, which holds the start-up sweep.
+
+10.2 Fine port model
+--------------------
+
+``fine_port.m`` follows one fine controller and its macro clock by clock, one
+rule firing at each rising edge. The tile, the distributor and the clear
+handshake form its environment and keep their own rules. The tile sends at
+most one fine test every three clocks and none from reset to the end of the
+start-up sweep or during a sweep. The distributor hands over one update at a
+time. A clear's sweep starts only when the tile has no fine test outstanding
+and no update is in flight. Reset may come in any clock. The macro has three
+words of two entries (256 of four in the unit), so a sweep takes three clocks.
+
+The model checks the properties below.
+
+===========================================  ==================================
+check                                        condition
+===========================================  ==================================
+fine test did not get the port               the fine test read holds the port
+                                             in the clock after
+                                             ``fine_req_valid``
+fine response four clocks after request      ``fine_rsp_data`` holds, at the
+                                             tile input and exactly three
+                                             clocks after ``fine_req_valid``,
+                                             the word as read in the port
+                                             cycle, and no response appears at
+                                             any other time
+no update lost                               outside a sweep, every entry other
+                                             than that of the update in flight
+                                             holds the last value sent to it or
+                                             the sweep value
+update held past its bound                   an update's write comes at most
+                                             five clocks after its hand-over
+fine test during a sweep                     unexpected input
+update in flight during a sweep              unexpected input
+===========================================  ==================================
+
+Two updates never overlap on one word, because a new update is taken only
+with the update register empty. The edit that takes one during the previous
+write loses a value. The model leaves out the other controllers, which share
+nothing with this one, the coarse level and the reset pipeline. One reset
+clock clears every register of the model, and the minimum of eight clocks in
+section 9.2 covers the pipelined copies of the reset.
+
+10.3 Results
+------------
+
+The results of ``make model`` on two threads are listed below.
+
+=========  =========  ===========  =====  =====================================
+model      states     rules fired  time   result
+=========  =========  ===========  =====  =====================================
+messages   7,488,558  42,626,363   73 s   no error, no stuck state
+fine_port  363,864    1,568,265    15 s   no error
+26 edits   \-         \-           42 s   each reported by the check it targets
+=========  =========  ===========  =====  =====================================
+
+Three runs outside ``make model`` measured the bound of section 10.2 at other
+fine test rates. At one fine test every two clocks (two lanes) the bound is
+also five clocks, and a bound of four fails. With a fine test in every clock
+an update can wait without limit, which the triangle interval excludes.
+
+10.4 Rules set by the models
+----------------------------
+
+The models needed the rules below, which the earlier sections leave open.
+They are part of this specification.
+
+1. The view's epoch advances when the clear leaves the feeder.
+2. An update of view v is compared with v's epoch as it enters the queue, and
+   again after every later epoch advance of v before the next one. It is
+   dropped at the first comparison that fails. Under the rule of the interface
+   (Johor-ZCULL interface, section 7) the 2-bit compare is then exact. The
+   model compares on entry, at dispatch and, for every queued update of the
+   view, at the end of each clear. Marking every queued update of the view as
+   stale when its clear starts meets the rule as well. With the comparison at
+   dispatch alone, the model writes a stale update after a fourth clear while
+   the interface rule is kept (section 10.5, cases 3 and 4).
+3. An update keeps its queue entry from acceptance until its credit is
+   returned, whether it was written or dropped, and credits leave from the
+   oldest entry.
+4. The oldest waiting update is dropped or dispatched, and no update passes
+   it. It waits while its quadrant has an update in flight, which lasts until
+   both the macro write and the coarse write of that update are done.
+5. A clear first waits until no update of its view is in flight. It then sends
+   the coarse clear on the ``cu_`` ports, behind any earlier update write, and
+   the sweep command to the view's four controllers. It ends when both are
+   done, and only then are the triangles behind it sent.
+6. A sweep command reaches a controller only when no update is in flight there
+   and its tile has no fine test outstanding. Nothing else uses the port during
+   the sweep, so the sweep takes exactly 256 clocks.
+7. After reset the depth back-end may spend its first credit while the others
+   are still being returned.
+8. The window of section 8.4 applies to updates of the triangle's own epoch.
+   An update of an earlier epoch is never seen by a triangle behind the clear.
+9. The port cycle of a fine test is the clock after ``fine_req_valid``, and the
+   word read is registered once before it drives ``fine_rsp_data``.
+10. The port goes, in order of priority, to the sweep, a fine test, an update's
+    read and an update's write. The port is idle in every reset clock, and the
+    start-up sweep begins in the clock after reset ends.
+11. An update's read data is captured in the clock after its read, because the
+    next read changes the macro output. The merged word is written in a later
+    free port cycle, and there is no bypass.
+12. A controller takes a new update only when its update register is empty, so
+    the next read of a word comes after the previous write to it.
+13. With at most one fine test every two or three clocks, a fine test delays an
+    update's read by at most one clock and its write by at most one clock.
+    In the model, where the read can take the first clock after hand-over, the
+    write comes at most five clocks after hand-over.
+
+10.5 Counterexamples
+--------------------
+
+The counterexamples found are listed below. Each is written up as a testbench
+case in the counterexample document (Johor-ZCULL protocol model
+counterexamples), under the section number given as its case.
+
+====  ===============================  ================================  ===========================
+case  model and setting                fault                             outcome
+====  ===============================  ================================  ===========================
+2     messages, EPOCH_RULE false       an update held through four       written, as the interface
+                                       clears is written over the        states for a breach of its
+                                       cleared levels                    rule
+3     messages, ARRIVAL_FILTER false   an update accepted between the    dropped on entry (rule 2)
+                                       third and fourth clear waits
+                                       and is written after the fourth
+4     messages, CLEAR_END_FILTER       an update queued before the       dropped at the end of the
+      false                            first clear waits through four    first clear (rule 2)
+                                       clears and is written after them
+5     fine_port, UPDATE_CYCLES 4       an update held for five clocks    bound of five clocks
+                                       by two fine tests                 (rule 13)
+====  ===============================  ================================  ===========================

@@ -9,7 +9,7 @@ package zcull_pkg;
   localparam int LANES             = 1;
   localparam int TRIANGLE_INTERVAL = (LANES == 2) ? 2 : 3;
   localparam int TILE_LATENCY      = 24;
-  localparam int VIEW_CREDITS      = 10;
+  localparam int VIEW_CREDITS      = 11;
   localparam int UPDATE_CREDITS    = 8;
   localparam int FIFO_DEPTH        = 64;
   localparam int SWEEP_WORDS       = 256;

@@ -1,0 +1,27 @@
+// ============================================================================
+// zcull_reset_pipe.sv
+// Pin register and pipelined reset copies
+// ============================================================================
+
+module zcull_reset_pipe (
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       rst_pin_n,
+  output logic       rst_north_n,
+  output logic       rst_south_n,
+  output logic [7:0] rst_tile_n
+);
+
+  logic rst_stage_n;
+
+  // Each copy is its own flop, placed near the logic it resets. Synthesis
+  // must keep them apart, because merging them would rebuild one long net.
+  always_ff @(posedge clk) begin
+    rst_pin_n   <= rst_n;
+    rst_stage_n <= rst_pin_n;
+    rst_north_n <= rst_stage_n;
+    rst_south_n <= rst_stage_n;
+    rst_tile_n  <= {8{rst_stage_n}};
+  end
+
+endmodule
