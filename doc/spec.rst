@@ -61,14 +61,14 @@ below. The bound is 40 clocks.
 step                                   clocks
 =====================================  ======
 north port register                    1
-FIFO write and read                    3
+FIFO write and read                    2
 feeder conversion and sign test        1
 broadcast stages                       2
 tile, input to result port             24
 result gather to the merger            2
 join and view arbitration              2
 output register                        1
-total                                  36
+total                                  35
 =====================================  ======
 
 The tile is a fixed-latency pipeline with no stall. A triangle presented on
@@ -77,7 +77,11 @@ port in cycle n + 24 (``TILE_LATENCY``), whether or not it takes a fine test.
 
 At one vertex lane (``LANES`` = 1) the tile takes its three vertices one a
 clock, so a view accepts a triangle every three clocks. At two lanes it takes
-one every two clocks. The feeder keeps that interval for each view.
+one every two clocks. The feeder keeps that interval between any two packets
+that it sends to one view, configuration packets included.
+
+The FIFO reads its head entry again every clock until the feeder takes it, so
+a record needs no head register and the FIFO adds two clocks.
 
 4 Number format and conversion
 ==============================
@@ -382,13 +386,15 @@ shift  10.0 ns    ``scan_en`` = 1
 =========================
 
 The update, fine test and clear protocol is checked by two Murphi models in
-``model/protocol`` before the RTL of the distributor and the fine controllers
-is relied on. ``make model`` translates each model with rumur, compiles the
-verifier with ``cc -O2 -mcx16``, runs it on two threads with a limit of five
-minutes, and fails on an error, a stuck state, a missing result line or a
+``model/protocol``. ``make model`` translates each model with rumur, compiles
+the verifier with ``cc -O2 -mcx16``, runs it on two threads with a limit of
+five minutes, and fails on an error, a stuck state, a missing result line or a
 time-out. It then applies every edit listed in ``mutants.tsv``. Each edit
-breaks the design or its environment in one place, and the run passes only if
-the check aimed at it reports the fault, so every check is seen to fail once.
+breaks the design or its environment, and the run passes only if the check
+aimed at it reports the fault, so every check is seen to fail once. Two edits
+also delete the sweep check of the fine test, and one limits the model to a
+single clear, because a neighbouring check would otherwise report the same
+fault first.
 
 10.1 Message model
 ------------------
@@ -401,7 +407,10 @@ a rule of its own, in any order with the other rules, and a message that the
 receiver's state does not expect stops the check. A stored depth is
 represented by the number of clears that preceded its write, which is not
 reduced to 2 bits, so a value from before a clear stays distinct after the
-epoch wraps.
+epoch wraps. The constant ``EPOCH_RULE`` makes the agent keep the clear and
+epoch rule of the interface, and ``ARRIVAL_FILTER`` and ``CLEAR_END_FILTER``
+select the epoch comparisons of rule 2 in section 10.4. All three are true in
+the main run, and each is turned off by one of the edits.
 
 The sizes are cut down as listed below.
 
@@ -526,10 +535,17 @@ The results of ``make model`` on two threads are listed below.
 =========  =========  ===========  =====  =====================================
 model      states     rules fired  time   result
 =========  =========  ===========  =====  =====================================
-messages   7,488,558  42,626,363   73 s   no error, no stuck state
-fine_port  363,864    1,568,265    15 s   no error
-26 edits   \-         \-           42 s   each reported by the check it targets
+messages   7,488,558  42,626,363   62 s   no error, no stuck state
+fine_port  363,864    1,568,265    14 s   no error
+25 edits   \-         \-           21 s   each reported by the check it targets
 =========  =========  ===========  =====  =====================================
+
+The times are those of the verifiers, and the message model has taken up to
+73 s on a loaded machine. With translation and compilation the whole target
+takes about three minutes. The verdicts of the runner script itself (a
+time-out, an edit that matches nothing, a missing or different error, an error
+where none is expected and a failed translation) were each seen to fail once
+on a run made for that purpose.
 
 Three runs outside ``make model`` measured the bound of section 10.2 at other
 fine test rates. At one fine test every two clocks (two lanes) the bound is
@@ -571,9 +587,10 @@ They are part of this specification.
    An update of an earlier epoch is never seen by a triangle behind the clear.
 9. The port cycle of a fine test is the clock after ``fine_req_valid``, and the
    word read is registered once before it drives ``fine_rsp_data``.
-10. The port goes, in order of priority, to the sweep, a fine test, an update's
-    read and an update's write. The port is idle in every reset clock, and the
-    start-up sweep begins in the clock after reset ends.
+10. The port goes first to a fine test, then to an update's read and then to
+    an update's write. The sweep never meets either (rule 6). The port is idle
+    in every reset clock, and the start-up sweep begins in the clock after
+    reset ends.
 11. An update's read data is captured in the clock after its read, because the
     next read changes the macro output. The merged word is written in a later
     free port cycle, and there is no bypass.
