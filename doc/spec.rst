@@ -112,7 +112,8 @@ therefore treats each converted value as the closed interval
 - [m, up(m)] when the sign is 0,
 - [-up(m), -m] when the sign is 1,
 
-where up(m) is the next magnitude in R above m, and up(0) is 2^-126. This holds
+where up(m) is the next magnitude in R above m, up(0) is 2^-126, and up of
+the largest magnitude in R is exactly 2^128. This holds
 for every operand, parameters included, from the ramp onward.
 
 4.3 Directed operations

@@ -25,8 +25,6 @@ module zcull_num_add_align (
   logic        a_larger;
   logic [7:0]  difference;
   logic [15:0] big_significand;
-  logic [15:0] small_significand;
-  logic [4:0]  small_zeros;
   logic [18:0] big_field;
   logic [18:0] aligned;
   logic        subtract;
@@ -51,20 +49,32 @@ module zcull_num_add_align (
   end
 
   // ---------------------------------------------------------------- order by magnitude
+  // The shift needs only the exponent difference, so both significands are
+  // shifted and the magnitude compare picks one afterwards.
+  logic        a_exponent_larger;
+  logic [18:0] a_aligned;
+  logic [18:0] b_aligned;
+  logic        a_sticky;
+  logic        b_sticky;
+
+  assign a_exponent_larger = a[22:15] >= b[22:15];
+  assign difference        = a_exponent_larger ? a[22:15] - b[22:15] : b[22:15] - a[22:15];
   assign a_larger          = {a[22:15], a_significand[14:0]} >= {b[22:15], b_significand[14:0]};
-  assign difference        = a_larger ? a[22:15] - b[22:15] : b[22:15] - a[22:15];
   assign big_significand   = a_larger ? a_significand : b_significand;
-  assign small_significand = a_larger ? b_significand : a_significand;
-  assign small_zeros       = a_larger ? b_zeros : a_zeros;
   assign sign              = a_larger ? a[23] : b[23];
   assign exponent          = a_larger ? a[22:15] : b[22:15];
 
   // ---------------------------------------------------------------- align
   // Bits shifted out are not all zero exactly when the shift passes the
-  // trailing zeros of the smaller field, so sticky needs no wide shifter.
+  // trailing zeros of the field, so sticky needs no wide shifter.
+  assign a_aligned = (difference > 8'd18) ? 19'd0 : ({a_significand, 3'b000} >> difference[4:0]);
+  assign b_aligned = (difference > 8'd18) ? 19'd0 : ({b_significand, 3'b000} >> difference[4:0]);
+  assign a_sticky  = a_nonzero & ({1'b0, difference} > {4'd0, a_zeros} + 9'd3);
+  assign b_sticky  = b_nonzero & ({1'b0, difference} > {4'd0, b_zeros} + 9'd3);
+
   assign big_field = {big_significand, 3'b000};
-  assign aligned   = (difference > 8'd18) ? 19'd0 : ({small_significand, 3'b000} >> difference[4:0]);
-  assign sticky    = (small_significand != 16'd0) & ({1'b0, difference} > {4'd0, small_zeros} + 9'd3);
+  assign aligned   = a_larger ? b_aligned : a_aligned;
+  assign sticky    = a_larger ? b_sticky : a_sticky;
 
   // ---------------------------------------------------------------- sum
   // One adder for both: a subtraction adds the inverted field and one, less

@@ -5,7 +5,7 @@
 
 // Each extra input adds the multiplicand once more, so the product becomes
 // multiplicand x (multiplier + extra count). Exponents are biased by 127 for
-// a 16-bit significand; exponent_sum is the exponent of a product whose
+// a 16-bit significand, and exponent_sum is the exponent of a product whose
 // significand sits at bits 30:15.
 module zcull_num_mul_tree #(
   parameter int MULTIPLIER_WIDTH = 16,

@@ -4,43 +4,43 @@
 // ============================================================================
 
 module zcull_tile
-  import zcull_pkg::*;
+  import zcull_pkg::BC_WIDTH, zcull_pkg::RECT_WIDTH;
 #(
   parameter int LANES = zcull_pkg::LANES
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic [1:0]          scan_in,
-  output logic [1:0]          scan_out,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [1:0]              scan_in,
+  output logic [1:0]              scan_out,
 
-  input  logic                bc_tri_valid,
-  input  logic                bc_param_valid,
-  input  logic                bc_nonfinite,
-  input  logic                bc_cull_enable,
-  input  logic [BC_WIDTH-1:0] bc_data,
+  input  logic                    bc_tri_valid,
+  input  logic                    bc_param_valid,
+  input  logic                    bc_nonfinite,
+  input  logic                    bc_cull_enable,
+  input  logic [BC_WIDTH-1:0]     bc_data,
 
-  output logic                fine_req_valid,
-  output logic [7:0]          fine_req_addr,
-  input  logic [63:0]         fine_rsp_data,
+  output logic                    fine_req_valid,
+  output logic [7:0]              fine_req_addr,
+  input  logic [63:0]             fine_rsp_data,
 
-  input  logic                cu_valid,
-  input  logic                cu_all,
-  input  logic [3:0]          cu_index,
-  input  logic [15:0]         cu_value,
+  input  logic                    cu_valid,
+  input  logic                    cu_all,
+  input  logic [3:0]              cu_index,
+  input  logic [15:0]             cu_value,
 
-  output logic                res_valid,
-  output logic                res_keep,
-  output logic [RECT_WIDTH-1:0] res_rect
+  output logic                    res_valid,
+  output logic                    res_keep,
+  output logic [RECT_WIDTH-1:0]   res_rect
 );
 
   // ---------------------------------------------------------------- latency
-  // Edge register, vertex two entering one clock (one lane) or two clocks
-  // behind the edge, fifteen lane stages, bound, four clocks of fine round
-  // trip and the result register.
+  // Edge register, vertex two entering two clocks (one lane) or one clock
+  // (two lanes) behind the edge, fifteen lane stages, bound, four clocks of
+  // fine round trip and the result register.
   localparam int LANE_ENTRY   = (LANES == 2) ? 1 : 2;
   localparam int CORE_LATENCY = 1 + LANE_ENTRY + 15 + 1 + 4 + 1;
-  localparam int PAD          = TILE_LATENCY - CORE_LATENCY;
+  localparam int PAD          = zcull_pkg::TILE_LATENCY - CORE_LATENCY;
 
   if (LANES != 1 && LANES != 2) begin : g_lanes_check
     $error("zcull_tile: LANES must be 1 or 2");

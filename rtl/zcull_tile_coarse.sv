@@ -35,14 +35,18 @@ module zcull_tile_coarse (
       .gated_clk   (entry_clk)
     );
 
+    logic [15:0] value;
+
     always_ff @(posedge entry_clk) begin
       if (reset) begin
-        entry[index] <= 16'hffff;
+        value <= 16'hffff;
       end
       else begin
-        entry[index] <= write_value;
+        value <= write_value;
       end
     end
+
+    assign entry[index] = value;
   end
 
   // ---------------------------------------------------------------- test

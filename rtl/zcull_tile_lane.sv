@@ -37,46 +37,63 @@ module zcull_tile_lane (
   localparam int STAGES = 15;
 
   // ---------------------------------------------------------------- valids, tags and range flags
-  logic [STAGES:0] valid;
-  logic [3:0]      tag   [STAGES+1];
-  logic            range [STAGES+1];
+  logic [STAGES:1] valid;
+  logic [3:0]      tag   [1:STAGES];
+  logic            range [1:STAGES];
   logic [STAGES:1] stage_clock;
   logic [STAGES:1] range_new;
 
-  assign valid[0] = in_valid;
-  assign tag[0]   = in_tag;
-  assign range[0] = 1'b0;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid[STAGES:1] <= '0;
+      valid <= '0;
     end
     else begin
-      valid[STAGES:1] <= valid[STAGES-1:0];
+      valid <= {valid[STAGES-1:1], in_valid};
     end
   end
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    logic       previous_valid;
+    logic [3:0] previous_tag;
+    logic       previous_range;
+
+    if (stage == 1) begin : g_head
+      assign previous_valid = in_valid;
+      assign previous_tag   = in_tag;
+      assign previous_range = 1'b0;
+    end
+    else begin : g_body
+      assign previous_valid = valid[stage - 1];
+      assign previous_tag   = tag[stage - 1];
+      assign previous_range = range[stage - 1];
+    end
+
     zcull_clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid[stage - 1] | reset),
+      .enable      (previous_valid | reset),
       .test_enable (scan_en),
       .gated_clk   (stage_clock[stage])
     );
 
+    logic [3:0] stage_tag;
+    logic       stage_range;
+
     always_ff @(posedge stage_clock[stage]) begin
       if (reset) begin
-        tag[stage]   <= '0;
-        range[stage] <= 1'b0;
+        stage_tag   <= '0;
+        stage_range <= 1'b0;
       end
       else begin
-        tag[stage]   <= tag[stage - 1];
-        range[stage] <= range[stage - 1] | range_new[stage];
+        stage_tag   <= previous_tag;
+        stage_range <= previous_range | range_new[stage];
       end
     end
+
+    assign tag[stage]   = stage_tag;
+    assign range[stage] = stage_range;
   end
 
-  assign busy = |valid[STAGES:1];
+  assign busy = |valid;
 
   // ============================================================================
   // Stage 1, ramp products

@@ -37,66 +37,104 @@ module zcull_tile_result #(
   localparam int WAIT = 4;
 
   // ---------------------------------------------------------------- wait for the fine word
-  logic [WAIT:0]  wait_valid;
-  logic [19:0]    wait_rect        [WAIT+1];
-  logic [15:0]    wait_nearest     [WAIT+1];
-  logic [WAIT:0]  wait_whole;
-  logic [WAIT:0]  wait_empty;
-  logic [WAIT:0]  wait_cull_enable;
-  logic [WAIT:0]  wait_fine;
-  logic [WAIT:0]  wait_coarse_cull;
-  logic [WAIT:1]  wait_clk;
-
-  assign wait_valid[0]       = bound_valid;
-  assign wait_rect[0]        = bound_rect;
-  assign wait_nearest[0]     = bound_nearest;
-  assign wait_whole[0]       = bound_whole;
-  assign wait_empty[0]       = bound_empty;
-  assign wait_cull_enable[0] = bound_cull_enable;
-  assign wait_fine[0]        = bound_fine;
-  assign wait_coarse_cull[0] = coarse_cull;
+  logic [WAIT:1] wait_valid;
+  logic [19:0]   wait_rect        [1:WAIT];
+  logic [15:0]   wait_nearest     [1:WAIT];
+  logic [WAIT:1] wait_whole;
+  logic [WAIT:1] wait_empty;
+  logic [WAIT:1] wait_cull_enable;
+  logic [WAIT:1] wait_fine;
+  logic [WAIT:1] wait_coarse_cull;
+  logic [WAIT:1] wait_clk;
 
   assign coarse_rect    = bound_rect;
   assign coarse_nearest = bound_nearest;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wait_valid[WAIT:1] <= '0;
+      wait_valid <= '0;
     end
     else begin
-      wait_valid[WAIT:1] <= wait_valid[WAIT-1:0];
+      wait_valid <= {wait_valid[WAIT-1:1], bound_valid};
     end
   end
 
   for (genvar stage = 1; stage <= WAIT; stage++) begin : g_wait
+    logic        previous_valid;
+    logic [19:0] previous_rect;
+    logic [15:0] previous_nearest;
+    logic        previous_whole;
+    logic        previous_empty;
+    logic        previous_cull_enable;
+    logic        previous_fine;
+    logic        previous_coarse_cull;
+
+    // The coarse level is read as the bound enters the wait.
+    if (stage == 1) begin : g_head
+      assign previous_valid       = bound_valid;
+      assign previous_rect        = bound_rect;
+      assign previous_nearest     = bound_nearest;
+      assign previous_whole       = bound_whole;
+      assign previous_empty       = bound_empty;
+      assign previous_cull_enable = bound_cull_enable;
+      assign previous_fine        = bound_fine;
+      assign previous_coarse_cull = coarse_cull;
+    end
+    else begin : g_body
+      assign previous_valid       = wait_valid[stage - 1];
+      assign previous_rect        = wait_rect[stage - 1];
+      assign previous_nearest     = wait_nearest[stage - 1];
+      assign previous_whole       = wait_whole[stage - 1];
+      assign previous_empty       = wait_empty[stage - 1];
+      assign previous_cull_enable = wait_cull_enable[stage - 1];
+      assign previous_fine        = wait_fine[stage - 1];
+      assign previous_coarse_cull = wait_coarse_cull[stage - 1];
+    end
+
     zcull_clock_gate u_gate (
       .clk         (clk),
-      .enable      (wait_valid[stage - 1] | reset),
+      .enable      (previous_valid | reset),
       .test_enable (scan_en),
       .gated_clk   (wait_clk[stage])
     );
 
+    logic        stage_whole;
+    logic        stage_empty;
+    logic        stage_cull_enable;
+    logic        stage_fine;
+    logic        stage_coarse_cull;
+    logic [19:0] stage_rect;
+    logic [15:0] stage_nearest;
+
     always_ff @(posedge wait_clk[stage]) begin
       if (reset) begin
-        wait_whole[stage]       <= 1'b0;
-        wait_empty[stage]       <= 1'b0;
-        wait_cull_enable[stage] <= 1'b0;
-        wait_fine[stage]        <= 1'b0;
-        wait_coarse_cull[stage] <= 1'b0;
+        stage_whole       <= 1'b0;
+        stage_empty       <= 1'b0;
+        stage_cull_enable <= 1'b0;
+        stage_fine        <= 1'b0;
+        stage_coarse_cull <= 1'b0;
       end
       else begin
-        wait_whole[stage]       <= wait_whole[stage - 1];
-        wait_empty[stage]       <= wait_empty[stage - 1];
-        wait_cull_enable[stage] <= wait_cull_enable[stage - 1];
-        wait_fine[stage]        <= wait_fine[stage - 1];
-        wait_coarse_cull[stage] <= wait_coarse_cull[stage - 1];
+        stage_whole       <= previous_whole;
+        stage_empty       <= previous_empty;
+        stage_cull_enable <= previous_cull_enable;
+        stage_fine        <= previous_fine;
+        stage_coarse_cull <= previous_coarse_cull;
       end
     end
 
     always_ff @(posedge wait_clk[stage]) begin
-      wait_rect[stage]    <= wait_rect[stage - 1];
-      wait_nearest[stage] <= wait_nearest[stage - 1];
+      stage_rect    <= previous_rect;
+      stage_nearest <= previous_nearest;
     end
+
+    assign wait_whole[stage]       = stage_whole;
+    assign wait_empty[stage]       = stage_empty;
+    assign wait_cull_enable[stage] = stage_cull_enable;
+    assign wait_fine[stage]        = stage_fine;
+    assign wait_coarse_cull[stage] = stage_coarse_cull;
+    assign wait_rect[stage]        = stage_rect;
+    assign wait_nearest[stage]     = stage_nearest;
   end
 
   assign fine_due = wait_valid[WAIT - 1] & wait_fine[WAIT - 1];
@@ -135,6 +173,9 @@ module zcull_tile_result #(
     logic        in_valid;
     logic        in_keep;
     logic [19:0] in_rect;
+    logic        stage_valid;
+    logic        stage_keep;
+    logic [19:0] stage_rect;
 
     if (stage == 0) begin : g_first
       assign in_valid = wait_valid[WAIT];
@@ -149,29 +190,33 @@ module zcull_tile_result #(
 
     zcull_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid | out_valid[stage] | reset),
+      .enable      (in_valid | stage_valid | reset),
       .test_enable (scan_en),
       .gated_clk   (out_clk[stage])
     );
 
     always_ff @(posedge out_clk[stage]) begin
       if (reset) begin
-        out_valid[stage] <= 1'b0;
-        out_keep[stage]  <= 1'b0;
-        out_rect[stage]  <= '0;
+        stage_valid <= 1'b0;
+        stage_keep  <= 1'b0;
+        stage_rect  <= '0;
       end
       else begin
-        out_valid[stage] <= in_valid;
-        out_keep[stage]  <= in_valid & in_keep;
-        out_rect[stage]  <= in_valid ? in_rect : 20'd0;
+        stage_valid <= in_valid;
+        stage_keep  <= in_valid & in_keep;
+        stage_rect  <= in_valid ? in_rect : 20'd0;
       end
     end
+
+    assign out_valid[stage] = stage_valid;
+    assign out_keep[stage]  = stage_keep;
+    assign out_rect[stage]  = stage_rect;
   end
 
   assign res_valid = out_valid[PAD];
   assign res_keep  = out_keep[PAD];
   assign res_rect  = out_rect[PAD];
 
-  assign busy = (|wait_valid[WAIT:1]) | (|out_valid);
+  assign busy = (|wait_valid) | (|out_valid);
 
 endmodule
