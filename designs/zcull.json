@@ -69,7 +69,8 @@
       "+test=clear",
       "+test=special",
       "+test=backpressure +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=protocol +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -162,7 +162,6 @@ module zcull_tb;
   int                   record_count;
   int                   triangle_count;
   int                   triangle_of [MAX_RECORDS];
-  bit                   case_replayable;
 
   // stimulus settings
   int        gap_percent;
@@ -270,17 +269,9 @@ module zcull_tb;
     end
   endfunction
 
-  function automatic void note(string what);
-    $display("note: %s", what);
-  endfunction
-
   // ==========================================================================
   // Record fields
   // ==========================================================================
-
-  function automatic logic [31:0] word_of(logic [TRI_WIDTH-1:0] record, int index);
-    return record[TRI_WORD_LSB + 32 * index +: 32];
-  endfunction
 
   function automatic logic [55:0] exp_quadrant(int triangle, int quadrant);
     return case_exp[triangle][32 + 56 * quadrant +: 56];
@@ -451,20 +442,12 @@ module zcull_tb;
     bit          enable [2];
     int          clears [2];
     logic [15:0] level [2];
-    logic [191:0] quadrant_parameters [2][4];
-    logic [191:0] first_parameters [2][4];
-    bit          seen_parameters [2][4];
     int          mismatches;
     mismatches = 0;
-    case_replayable = 1;
     for (int v = 0; v < 2; v++) begin
       enable[v] = 0;
       clears[v] = 0;
       level[v]  = FAR_DEPTH;
-      for (int q = 0; q < 4; q++) begin
-        quadrant_parameters[v][q] = '0;
-        seen_parameters[v][q]     = 0;
-      end
     end
     for (int i = first; i < last; i++) begin
       logic [TRI_WIDTH-1:0] record;
@@ -472,11 +455,6 @@ module zcull_tb;
       record = case_tri[i];
       view   = record[TRI_VIEW_BIT];
       case (record[2:0])
-        KIND_PARAMS: begin
-          logic [1:0] quadrant;
-          quadrant = record[TRI_WORD_LSB +: 2];
-          quadrant_parameters[view][quadrant] = record[TRI_WORD_LSB + 32 +: 192];
-        end
         KIND_CONTROL: begin
           enable[view] = record[TRI_WORD_LSB];
         end
@@ -489,12 +467,6 @@ module zcull_tb;
           logic [3:0]           keep;
           logic [BIN_WIDTH-1:0] expected;
           t = triangle_of[i];
-          for (int q = 0; q < 4; q++) begin
-            if (!seen_parameters[view][q]) begin
-              seen_parameters[view][q]  = 1;
-              first_parameters[view][q] = quadrant_parameters[view][q];
-            end
-          end
           if (case_exp[t][23:0] != record[TRI_TAG_LSB +: 24] || case_exp[t][24] != view
               || case_exp[t][26:25] != clears[view][1:0] || case_exp[t][31] != 1'b0) begin
             mismatches++;
@@ -522,15 +494,6 @@ module zcull_tb;
         end
         default: ;
       endcase
-    end
-
-    // a second pass starts from the parameters the first pass left
-    for (int v = 0; v < 2; v++) begin
-      for (int q = 0; q < 4; q++) begin
-        if (seen_parameters[v][q] && first_parameters[v][q] != quadrant_parameters[v][q]) begin
-          case_replayable = 0;
-        end
-      end
     end
     if (mismatches != 0) begin
       fail({"case ", name, ": the bench's cull rule disagrees with the case files"});
@@ -882,7 +845,7 @@ module zcull_tb;
         logic [1:0] epoch;
         epoch = 2'(clear_count[view] + 1);
         assert (epoch_free(view, epoch))
-        else fail("epoch rule broken: a clear reuses an epoch while updates of that epoch are outstanding");
+        else fail("epoch rule broken: a clear reuses an epoch while the back-end may still send updates of it");
         clear_count[view]++;
         fill_levels(view, epoch, clear_count[view], record[TRI_WORD_LSB +: 16]);
       end
@@ -927,12 +890,12 @@ module zcull_tb;
       end
     end
 
+    // the mask against the window, then every field against that mask
     keep = record[BIN_MASK_LSB +: 4];
     if ((keep & ~keep_most) != '0 || (keep_least & ~keep) != '0) begin
       fail("quadrant mask outside the update window");
       $display("  triangle %0d tag %h view %0d: mask %b, at least %b, at most %b", entry.triangle, entry.tag, view,
                keep, keep_least, keep_most);
-      keep = (keep | keep_least) & keep_most;
     end
     expected = make_record(entry.tag, view, entry.epoch, keep, entry.triangle);
     if (record != expected) begin
@@ -1465,11 +1428,8 @@ module zcull_tb;
     apply_reset(2 * RESET_MIN_CYCLES);
     needed = (IDLE_START + WINDOW_LENGTH) * 2 / TRIANGLE_INTERVAL + 2 * FIFO_DEPTH;
     queue_case(first, last, 0, 0, 0);
-    while (triangles_queued() < needed && case_replayable && last > first) begin
-      queue_case(first, last, 0, 0, 0);
-    end
     if (triangles_queued() < needed) begin
-      fail({"case ", name, " is too short for the measured window and cannot be repeated"});
+      fail({"case ", name, " is too short for the measured window"});
     end
     wait_ready();
     while (cycle < window_to) begin
@@ -1479,7 +1439,7 @@ module zcull_tb;
       fail("tri_valid fell inside the measured window");
     end
     if (!window_filled) begin
-      note("tri_ready never fell inside the window, the unit took every record offered");
+      $display("note: tri_ready never fell inside the window, the unit took every record offered");
     end
     send_queue.delete();
     print_window();
@@ -1740,7 +1700,7 @@ module zcull_tb;
     // parameters at +0 and cull off after reset, then the case again
     first_cycle_traffic();
     queue_case(special_first, special_end, 0, 0, 0);
-    queue_case(first, first + 48, 30, 0, 1);
+    queue_case(first, first + 40, 100, 0, 1);
     queue_item(control_record(0, 1), -1, 0);
     queue_item(control_record(1, 1), -1, 0);
     queue_case(first + 8, first + 48, 30, 0, 1);
@@ -1811,6 +1771,143 @@ module zcull_tb;
     end
     wait_ready();
     finish_run();
+  endtask
+
+  // The protocol model's counterexamples at the ports, with a probe triangle
+  // of the workload case in place of the model's T1. The probe is a view-0
+  // triangle whose quadrant q takes a fine test, and U0 moves the probe's
+  // bins to depth 0 in one epoch.
+  task automatic test_protocol();
+    int          first;
+    int          last;
+    int          probe;
+    int          probe_record;
+    int          quadrant;
+    logic [19:0] rect;
+    int          gap;
+    int          base_latency;
+    longint      base_clears;
+    load_case("workload", first, last);
+
+    // probe
+    probe_record = -1;
+    quadrant     = 0;
+    for (int i = first; i < last && probe_record < 0; i++) begin
+      int t;
+      t = triangle_of[i];
+      if (t < 0 || case_exp[t][24] != 1'b0) begin
+        continue;
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (probe_record < 0 && open_quadrant(t, q) && exp_fine(t, q) && exp_depth(t, q) > 16'h0100) begin
+          probe_record = i;
+          probe        = t;
+          quadrant     = q;
+        end
+      end
+    end
+    if (probe_record < 0) begin
+      fail("the workload case holds no probe triangle for the protocol cases");
+      finish_run_now();
+    end
+    rect = exp_rect(probe, quadrant);
+
+    // setup: parameters, cull enable, one clear of each view
+    apply_reset(RESET_MIN_CYCLES);
+    for (int i = first; i < last && triangle_of[i] < 0; i++) begin
+      queue_item(case_tri[i], -1, 0);
+    end
+    wait_ready();
+    wait_drained();
+
+    $display("note: counterexample case 5 from cycle %0d", cycle);
+    // Case 5. Probes one every three clocks with U0 among them. Every record
+    // leaves at the latency of a probe into an idle unit, and the probes
+    // behind U0's credit are culled.
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+    base_latency = max_latency;
+    for (int k = 0; k < 24; k++) begin
+      queue_item(case_tri[probe_record], probe, 0);
+    end
+    wait_clocks(20);
+    probe_updates(quadrant, rect, clear_count[0][1:0], 16'd0);
+    wait_drained();
+    if (max_latency != base_latency) begin
+      fail("a probe record left later than the uncontended latency");
+      $display("  %0d clocks against %0d", max_latency, base_latency);
+    end
+
+    $display("note: counterexample case 4 from cycle %0d", cycle);
+    // Case 4. Seven updates to the probe's quadrant and U0 queued behind them,
+    // then four clears G clocks after U0. U0 must not survive the clears.
+    gap = random_below(41);
+    $display("note: gap %0d clocks", gap);
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+    side_updates(quadrant, rect, clear_count[0][1:0]);
+    probe_updates(quadrant, rect, clear_count[0][1:0], 16'd0);
+    wait_backend_empty();
+    wait_clocks(gap);
+    for (int k = 0; k < 4; k++) begin
+      queue_item(clear_record(0, FAR_DEPTH), -1, 0);
+    end
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+
+    $display("note: counterexample case 3 from cycle %0d", cycle);
+    // Case 3. Three clears, then seven updates of the new epoch and U0 of the
+    // epoch before the clears, then the fourth clear G clocks after U0.
+    base_clears = clear_count[0];
+    for (int k = 0; k < 3; k++) begin
+      queue_item(clear_record(0, FAR_DEPTH), -1, 0);
+    end
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+    gap = random_below(41);
+    $display("note: gap %0d clocks", gap);
+    side_updates(quadrant, rect, clear_count[0][1:0]);
+    probe_updates(quadrant, rect, base_clears[1:0], 16'd0);
+    wait_backend_empty();
+    wait_clocks(gap);
+    queue_item(clear_record(0, FAR_DEPTH), -1, 0);
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+
+    $display("note: counterexample case 2 from cycle %0d", cycle);
+    // Case 2. U0 held through the four clears and sent after them. Its epoch
+    // is current again, so it is written and the probe is culled.
+    wait_clocks(300);
+    probe_updates(quadrant, rect, clear_count[0][1:0], 16'd0);
+    wait_drained();
+    queue_item(case_tri[probe_record], probe, 0);
+    wait_drained();
+    if (quadrants_culled == 0) begin
+      fail("no probe was culled");
+    end
+    finish_run();
+  endtask
+
+  // U0: the probe's bins of one epoch moved to a value
+  task automatic probe_updates(int quadrant, logic [19:0] rect, logic [1:0] epoch, logic [15:0] value);
+    for (int y = rect[14:10]; y <= rect[19:15]; y++) begin
+      for (int x = rect[4:0]; x <= rect[9:5]; x++) begin
+        void'(queue_update(0, epoch, quadrant, x, y, value, 0));
+      end
+    end
+  endtask
+
+  // seven updates to bins of the probe's quadrant away from the probe
+  task automatic side_updates(int quadrant, logic [19:0] rect, logic [1:0] epoch);
+    for (int x = 0; x < 7; x++) begin
+      void'(queue_update(0, epoch, quadrant, x, int'(rect[14:10]) ^ 16, 16'hF000 - 16'(x), 0));
+    end
+  endtask
+
+  task automatic wait_backend_empty();
+    while (backend_queue.size() != 0) begin
+      @(negedge clk);
+    end
   endtask
 
   // ==========================================================================
@@ -1885,11 +1982,16 @@ module zcull_tb;
     end
 
     case (test_name)
-      "workload":     watchdog_cycles = 6000;
+      "workload":     watchdog_cycles = 5000;
       "idle":         watchdog_cycles = 4000;
-      "onequad":      watchdog_cycles = 6000;
-      "latency":      watchdog_cycles = 20000;
-      default:        watchdog_cycles = 30000;
+      "onequad":      watchdog_cycles = 5000;
+      "latency":      watchdog_cycles = 2000;
+      "reset":        watchdog_cycles = 7000;
+      "clear":        watchdog_cycles = 9000;
+      "special":      watchdog_cycles = 6000;
+      "backpressure": watchdog_cycles = 8000;
+      "protocol":     watchdog_cycles = 7000;
+      default:        watchdog_cycles = 12000;
     endcase
 
     // the first reset of every run but the reset test
@@ -1907,6 +2009,7 @@ module zcull_tb;
       "special":      test_special();
       "backpressure": test_backpressure();
       "random":       test_random();
+      "protocol":     test_protocol();
       default: begin
         fail({"unknown test ", test_name});
         finish_run_now();
