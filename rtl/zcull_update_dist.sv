@@ -51,11 +51,14 @@ module zcull_update_dist
   logic [ENTRIES-1:0]      occupied;
   logic [ENTRIES-1:0]      issued;
   logic [ENTRIES-1:0]      done;
+  logic [ENTRIES-1:0]      stale;
   logic [2:0]              write_pointer;
   logic [2:0]              dispatch_pointer;
   logic [2:0]              retire_pointer;
   logic [ENTRIES-1:0]      entry_write;
   logic [ENTRIES-1:0]      done_set;
+  logic [ENTRIES-1:0]      clear_hit;
+  logic                    port_stale;
 
   logic [7:0]              busy;
   clear_state_t            clear_state;
@@ -68,8 +71,6 @@ module zcull_update_dist
   logic [2:0]              head_tile;
   logic [4:0]              head_x;
   logic [4:0]              head_y;
-  logic [1:0]              head_epoch;
-  logic [1:0]              view_epoch;
   logic                    head_pending;
   logic                    head_stale;
   logic                    head_blocked;
@@ -85,6 +86,7 @@ module zcull_update_dist
   logic port_clk;
   logic command_clk;
   logic value_clk;
+  logic stale_clk;
   logic [ENTRIES-1:0] entry_clk;
 
   assign root_enable = port_valid
@@ -127,6 +129,13 @@ module zcull_update_dist
     .gated_clk   (value_clk)
   );
 
+  zcull_clock_gate u_gate_stale (
+    .clk         (root_clk),
+    .enable      (port_valid | clear_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stale_clk)
+  );
+
   // ---------------------------------------------------------------- port register
   // The valid flop runs on the free clock, so the root gate never waits on
   // the pin.
@@ -164,8 +173,25 @@ module zcull_update_dist
 
     assign queue[e] = record;
 
-    assign tile        = {record[UPD_VIEW_BIT], record[UPD_QUAD_LSB +: 2]};
-    assign done_set[e] = issued[e] & ~done[e] & cmd_done[tile];
+    assign tile         = {record[UPD_VIEW_BIT], record[UPD_QUAD_LSB +: 2]};
+    assign done_set[e]  = issued[e] & ~done[e] & cmd_done[tile];
+    assign clear_hit[e] = clear_valid & occupied[e] & (record[UPD_VIEW_BIT] == clear_view);
+  end
+
+  // ---------------------------------------------------------------- stale flags
+  // The epoch repeats after four clears, so an update is judged when it
+  // enters and again when a clear of its view starts, never at the head.
+  // An entry written in the clear's first cycle already sees the advanced
+  // epoch, and the clear does not mark it.
+  assign port_stale = port_data[UPD_EPOCH_LSB +: 2] != (port_data[UPD_VIEW_BIT] ? epoch_1 : epoch_0);
+
+  always_ff @(posedge stale_clk) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      stale <= (entry_write & {ENTRIES{port_stale}})
+             | (~entry_write & (stale | clear_hit));
+    end
   end
 
   // ---------------------------------------------------------------- dispatch
@@ -174,10 +200,8 @@ module zcull_update_dist
   assign head_tile    = {head[UPD_VIEW_BIT], head[UPD_QUAD_LSB +: 2]};
   assign head_x       = head[UPD_X_LSB +: 5];
   assign head_y       = head[UPD_Y_LSB +: 5];
-  assign head_epoch   = head[UPD_EPOCH_LSB +: 2];
-  assign view_epoch   = head_view ? epoch_1 : epoch_0;
   assign head_pending = occupied[dispatch_pointer] & ~issued[dispatch_pointer];
-  assign head_stale   = (head_epoch != view_epoch);
+  assign head_stale   = stale[dispatch_pointer];
 
   // A clear blocks its view from the cycle of clear_valid until clear_done.
   assign head_blocked = ((clear_state != CLEAR_IDLE) & sweep_mask[head_tile])
