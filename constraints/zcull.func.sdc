@@ -1,0 +1,49 @@
+# ============================================================================
+# zcull.func.sdc
+# Top-level constraints, functional mode
+# ============================================================================
+
+# Units are ps and fF, from the kit's Liberty.
+
+# ---------------------------------------------------------------- clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ---------------------------------------------------------------- on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Both SRAM macros have a typical view only, so their arcs carry 10% at
+# every corner in place of the 5% of the standard cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ---------------------------------------------------------------- mode
+# Scan enable is held low in functional mode, so the SI arcs of the scan
+# flops and the test enables of the clock gates are off.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- port loads and drivers
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# ---------------------------------------------------------------- port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# triangles, bins, reset and scan
+set_input_delay  {*}$outside -max 400 [get_ports {tri_valid tri_data* bin_ready rst_n scan_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {tri_valid tri_data* bin_ready rst_n scan_in*}]
+set_output_delay {*}$outside -max 400 [get_ports {tri_ready bin_valid bin_data* scan_out*}]
+set_output_delay {*}$outside -min 0   [get_ports {tri_ready bin_valid bin_data* scan_out*}]
+
+# depth updates, whose source is a farther neighbour
+set_input_delay  {*}$outside -max 550 [get_ports {upd_valid upd_data*}]
+set_input_delay  {*}$outside -min 0   [get_ports {upd_valid upd_data*}]
+set_output_delay {*}$outside -max 550 [get_ports upd_credit]
+set_output_delay {*}$outside -min 0   [get_ports upd_credit]

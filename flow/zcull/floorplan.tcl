@@ -1,0 +1,195 @@
+# ============================================================================
+# floorplan.tcl
+# Top die, tiles, macros, keep-outs, grid and pins
+# ============================================================================
+
+source flow/zcull/setup.tcl
+
+read_verilog $block_dir/synth.v
+link_design $design_top
+read_constraints $sdc_func
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc microns {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+proc snap_up {value grid} {
+  return [expr {int(ceil(double($value) / $grid)) * $grid}]
+}
+
+# ---------------------------------------------------------------- instances by query
+set tiles     [dict create]
+set fine_rams [dict create]
+set fifo_rams [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  if {$master eq "zcull_tile" && [regexp {^u_tile_(\d+)$} $name -> index]} {
+    dict set tiles $index $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp {^u_fine_(\d+)\.} $name -> index]} {
+    dict set fine_rams $index $inst
+  } elseif {$master eq "fakeregfile_64x64" && [regexp {u_bank_(\d+)\.} $name -> index]} {
+    dict set fifo_rams $index $inst
+  }
+}
+foreach {group count} [list tiles 8 fine_rams 8 fifo_rams 7] {
+  if {[dict size [set $group]] != $count} {
+    utl::error FLW 41 "found [dict size [set $group]] $group, expected $count"
+  }
+}
+
+# ---------------------------------------------------------------- sizes
+# All sizes are in database units from here on.
+set grid_x [expr {round($tile_grid_x * $dbu)}]
+set grid_y [expr {round($tile_grid_y * $dbu)}]
+set row    [expr {round($row_height * $dbu)}]
+set halo   [expr {round($macro_halo * $dbu)}]
+
+set tile_master  [[dict get $tiles 0] getMaster]
+set tile_width   [$tile_master getWidth]
+set tile_height  [$tile_master getHeight]
+set fine_master  [[dict get $fine_rams 0] getMaster]
+set fine_width   [$fine_master getWidth]
+set fine_height  [$fine_master getHeight]
+set fifo_master  [[dict get $fifo_rams 0] getMaster]
+set fifo_width   [$fifo_master getWidth]
+set fifo_height  [$fifo_master getHeight]
+
+# ---------------------------------------------------------------- die
+# Eight tiles on a pitch of the tile width and the channel, with tiles 0 and
+# 7 flush with the west and east edges. The south band holds the upright
+# fine macros and a corridor of rows under the tiles, and the north band
+# holds the FIFO macros with a strip of rows above and below.
+set tile_pitch   [snap_up [expr {$tile_width + round($channel_target * $dbu)}] $grid_x]
+set channel      [expr {$tile_pitch - $tile_width}]
+if {$channel > round($channel_limit * $dbu)} {
+  utl::error FLW 42 "channel of [microns $channel] um is over [format %.1f $channel_limit] um"
+}
+set die_width    [expr {7 * $tile_pitch + $tile_width}]
+set core_margin  [expr {round($core_margin_y * $dbu)}]
+set fine_y       [snap_up $core_margin [expr {round($pitch_m4 * $dbu)}]]
+set south_height [snap_up [expr {$fine_y + $fine_height + round($south_corridor * $dbu)}] $grid_y]
+set north_height [snap_up [expr {$fifo_height + 2 * round($north_strip * $dbu)}] $row]
+set tile_y       $south_height
+set tile_top     [expr {$tile_y + $tile_height}]
+set die_height   [expr {$tile_top + $north_height}]
+set centre_x     [expr {$die_width / 2}]
+utl::info FLW 43 "tile [microns $tile_width] x [microns $tile_height] um, pitch [microns $tile_pitch] um, channel [microns $channel] um"
+utl::info FLW 44 "bands south [microns $south_height] um, north [microns $north_height] um"
+utl::info FLW 45 [format "die %s x %s um, aspect %.2f" [microns $die_width] [microns $die_height] \
+  [expr {double($die_width) / $die_height}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 [microns $die_width] [microns $die_height]] \
+  -core_area [list 0 [microns $core_margin] [microns $die_width] [microns [expr {$die_height - $core_margin}]]] \
+  -site $site_name
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------- tiles
+# Tiles 0 to 3 (view 0) west of the centre and 4 to 7 (view 1) east, in
+# index order.
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+dict for {index tile} $tiles {
+  place_fixed $tile [expr {$index * $tile_pitch}] $tile_y R0
+}
+
+# ---------------------------------------------------------------- fine macros
+# Each fine macro stands under its tile, mirrored so that its pins face a
+# channel of rows under the tile's fine, coarse-write and result pins, which
+# lie at the tile's east end. The fine controller is placed in that channel.
+set control_width [expr {round($control_channel * $dbu)}]
+dict for {index ram} $fine_rams {
+  set tile_east [expr {$index * $tile_pitch + $tile_width}]
+  set x [expr {(($tile_east - $control_width - $fine_width) / $grid_x) * $grid_x}]
+  place_fixed $ram $x $fine_y MY
+}
+
+# ---------------------------------------------------------------- FIFO macros
+# The seven banks stand in facing pairs at the centre, each pair sharing a
+# column of rows between their pin edges, where the write data arrives from
+# the input register above and the read data leaves for the feeder below.
+# The seventh bank faces open rows to the east. Backs of a pair stand less
+# than a site grid step apart, inside the halo, so no row is left between.
+set column_width [expr {round($memory_column * $dbu)}]
+set group_width  [expr {7 * $fifo_width + 4 * $column_width}]
+set x            [expr {(($centre_x - $group_width / 2) / $grid_x) * $grid_x}]
+set fifo_y       [expr {$tile_top + [snap_up [expr {round($north_strip * $dbu)}] $grid_y]}]
+for {set index 0} {$index < 7} {incr index} {
+  set ram [dict get $fifo_rams $index]
+  set x [snap_up $x $grid_x]
+  if {$index % 2 == 0} {
+    place_fixed $ram $x $fifo_y MY
+    set x [expr {$x + $fifo_width + $column_width}]
+  } else {
+    place_fixed $ram $x $fifo_y R0
+    set x [expr {$x + $fifo_width}]
+  }
+}
+
+# ---------------------------------------------------------------- rows and taps
+# Rows are cut around every macro and tile with the halo, and a row left
+# shorter than the minimum width is removed, which empties the channels.
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo \
+  -row_min_width $row_min_width
+
+# ---------------------------------------------------------------- placement blockages
+# The channels between tiles carry routing only.
+for {set index 0} {$index < 7} {incr index} {
+  set x [expr {$index * $tile_pitch + $tile_width}]
+  odb::dbBlockage_create $block $x $tile_y [expr {$x + $channel}] $tile_top
+}
+
+# Keep-out halo around every tile and macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {max([$box xMin] - $halo, 0)}] [expr {max([$box yMin] - $halo, 0)}] \
+      [expr {min([$box xMax] + $halo, $die_width)}] [expr {min([$box yMax] + $halo, $die_height)}]
+  }
+}
+
+# ---------------------------------------------------------------- power grid
+source flow/zcull/grid.tcl
+
+# ---------------------------------------------------------------- pins
+# clk and rst_n at the north centre, triangles across the north centre,
+# bins at the south centre between the middle fine macros, updates on the
+# east edge of the south band beside the distributor, scan on the west edge
+# of the south band.
+set pin_x [expr {$centre_x - 240}]
+foreach name $pins_centre {
+  place_pin -pin_name $name -layer $pin_layer_vertical \
+    -location [list [microns $pin_x] [microns $die_height]] -pin_size {0.024 0.240} -force_to_die_boundary
+  set pin_x [expr {$pin_x + 480}]
+}
+
+set north_half [expr {round($north_pin_span * $dbu / 2)}]
+set south_half [expr {round($south_pin_span * $dbu / 2)}]
+set_io_pin_constraint -region "top:[microns [expr {$centre_x - $north_half}]]-[microns [expr {$centre_x + $north_half}]]" \
+  -pin_names [port_names $pins_north]
+set_io_pin_constraint -region "bottom:[microns [expr {$centre_x - $south_half}]]-[microns [expr {$centre_x + $south_half}]]" \
+  -pin_names [port_names $pins_south]
+set_io_pin_constraint -region "right:0-[microns $south_height]" -pin_names [port_names $pins_east]
+set_io_pin_constraint -region "left:0-[microns $south_height]"  -pin_names [port_names $pins_west]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ---------------------------------------------------------------- scan swap
+scan_swap $flop_cell $scan_flop_cell scan_en
+global_connect
+
+save_stage $block_dir floorplan

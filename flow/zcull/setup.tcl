@@ -1,0 +1,103 @@
+# ============================================================================
+# setup.tcl
+# Top-level settings and views
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/common/procs.tcl
+source flow/zcull/scan.tcl
+
+set design_top zcull
+set block_dir  $::env(BLOCK_DIR)
+set tile_dir   $::env(TILE_DIR)
+set sdc_func   constraints/zcull.func.sdc
+
+set_thread_count 4
+read_views SS
+
+# ---------------------------------------------------------------- macros and tile views
+# The tile is timed by its own view of the slow corner.
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_lef $tile_dir/zcull_tile.lef
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_liberty $tile_dir/zcull_tile_SS.lib
+
+# ---------------------------------------------------------------- floorplan
+# Tiles sit on a grid of 0.432 um in x and 2.16 um in y, the least common
+# multiples of the site and M5 pitch and of the row and M4 pitch, so that
+# every tile pin lands on a track of the top. SRAMs, whose pins are on M4,
+# sit on the M4 pitch in y.
+set tile_grid_x       0.432
+set tile_grid_y       2.160
+set pitch_m4          0.048
+set channel_target    10.0
+set channel_limit     12.0
+
+# Bands: the macro height plus the rows that the logic and pin access need
+# beside it.
+set north_strip       4.0
+set south_corridor    7.0
+
+# The core spans the die in x, so that tiles 0 and 7 can be flush with its
+# edges, and keeps two rows from the north and south edges, because rows on
+# the die edge lose their outer rail.
+set core_margin_y     0.540
+set control_channel   18.0
+set memory_column     18.0
+
+# Keep-out around every macro and tile, and the shortest row that keeps its
+# taps.
+set macro_halo        1.0
+set row_min_width     14.0
+set tap_distance      25
+set macro_orientations {R0 MY}
+
+# ---------------------------------------------------------------- pins by edge
+set pins_north   {tri_*}
+set pins_south   {bin_*}
+set pins_east    {upd_*}
+set pins_west    {scan_*}
+set pins_centre  {clk rst_n}
+set north_pin_span   130.0
+set south_pin_span   40.0
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ---------------------------------------------------------------- power grid
+# Rails and M5 straps match the tile's. M6 crosses every tile strap, and the
+# M8 and M9 mesh puts two straps of each net under every 16 um bump pad.
+set rail_width   0.018
+set grid_layers {
+  M5 {width 0.120 spacing 0.072 pitch  5.400 offset 1.500}
+  M6 {width 0.288 spacing 0.096 pitch  8.640 offset 2.000}
+  M7 {width 0.544 spacing 0.160 pitch 10.880 offset 3.000}
+  M8 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000}
+  M9 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000}
+}
+
+# Bumps: one VDD and one VSS bump in every 50 um cell, on opposite corners
+# of the cell's diagonal, each over a 16 um pad.
+set bump_pitch    50.0
+set bump_pad      16.0
+set bump_vdd      {12.5 12.5}
+set bump_vss      {37.5 37.5}
+
+# ---------------------------------------------------------------- scan
+# Sixteen chains, each a top segment that ends in one of the two chains of
+# its tile.
+set scan_chains       16
+set scan_strip_height 5.4
+
+proc stitch_chains {} {
+  global scan_flop_cell scan_chains scan_strip_height
+  stitch_top_chains $scan_flop_cell $scan_chains $scan_strip_height
+}
+
+# ---------------------------------------------------------------- placement and routing
+set place_density    0.60
+set signal_layers    {M2 M7}
+set top_signal_layer M7

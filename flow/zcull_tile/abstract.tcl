@@ -1,0 +1,49 @@
+# ============================================================================
+# abstract.tcl
+# Tile LEF and timing view of one corner
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/common/procs.tcl
+
+set block_dir $::env(BLOCK_DIR)
+set stage     $::env(VIEW_STAGE)
+set corner    $::env(VIEW_CORNER)
+
+set_thread_count 4
+
+# ---------------------------------------------------------------- database and corner
+# One corner a session. With several loaded, write_timing_model gives every
+# view the slow corner's clock-to-output, which would hide hold at the top.
+read_db $block_dir/$stage.odb
+suppress_message STA 1212
+foreach lib [kit_liberty $corner $vt_repair] {
+  read_liberty $lib
+}
+
+# The view is written without port drivers, because a driving cell on clk
+# would be counted into every arc.
+set ::tile_timing_view 1
+read_constraints constraints/zcull_tile.func.sdc
+
+# ---------------------------------------------------------------- parasitics
+source $kit_dir/setRC.tcl
+# Before the tree the clock is ideal, so the arcs leave out the tile's own
+# insertion delay.
+if {$stage in {floorplan gplace place}} {
+  estimate_parasitics -placement
+} elseif {$stage eq "cts"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+}
+
+# ---------------------------------------------------------------- views
+write_timing_model -library_name zcull_tile_$corner -cell_name zcull_tile \
+  $block_dir/zcull_tile_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $block_dir/zcull_tile.lef
+}

@@ -1,0 +1,45 @@
+# ============================================================================
+# zcull_tile.toml
+# Sign-off configuration of the quadrant tile
+# ============================================================================
+
+include = "signoff/zcull_tile.limits.toml"
+design = "designs/zcull_tile.json"
+
+[files]
+synth = "build/zcull_tile/synth.v"
+odb   = "build/zcull_tile/final.odb"
+gds   = "build/zcull_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zcull_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zcull_tile.shift.sdc"]
+
+# Port budgets from the top floorplan: a flop in the top's trunk or south
+# band drives each input over a short wire, and each output reaches a flop
+# there, so each side of a boundary path takes half the period.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_ns   = [0.0, 0.50]
+output_ns  = [0.0, 0.50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "every flop is swapped to a scan flop after the floorplan and the two chains are stitched after global placement"
