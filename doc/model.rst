@@ -113,7 +113,7 @@ nearest depth of an empty quadrant  the least vertex depth, as computed
 ===============
 
 The test runs from the top of the checkout with
-``python3 -m unittest discover model`` and takes about 25 seconds. It needs no
+``python3 -m unittest discover model`` and takes about 45 seconds. It needs no
 package beyond the standard library.
 
 The property test draws 3,000 seeded triangles with quadrant parameters and
@@ -230,9 +230,68 @@ backpressure  random triangles of both views, cull on, view 0        811      80
 random        every kind, random parameters (some non-finite),       800      497
               random views, clears, control and noise in ignored
               bits
+edges         one-unit edges of the tile datapath in all eight       648      628
+              tiles (section 7), cull on, view 0 cleared to
+              0x8000 and view 1 to 0x6000
 ============  =====================================================  =======  =========
 
-7 Limits of the checks
+7 Edge case
+===========
+
+Most single-bit faults in the tile's arithmetic move one intermediate by one
+unit in the last place. Such a change reaches the ports only when it moves a
+pixel bound across a multiple of 32 or moves the nearest depth across the far
+value it is compared with, which random triangles almost never do. The
+``edges`` case is therefore found by search. ``gen_cases.py`` holds the vertex
+datapath in stages, can move one intermediate by one unit, and keeps a
+triangle only when that change alters its bin record against the case's far
+values. Every triangle has three equal vertices, so it reaches one quadrant
+and its rectangle and depth are those of one vertex. The searches below run
+in each of the eight tiles.
+
+The searches and the intermediate that each moves are listed below.
+
+==================  ==============================  ==========================================
+search              intermediate moved              vertices
+==================  ==============================  ==========================================
+reciprocal          r_hi by the quotient change     A = B = +0, w chosen so that w'_lo has a
+                                                    significand X for which a wrong bit in the
+                                                    seed error, refine, remainder or exactness
+                                                    step changes the quotient, including
+                                                    X = 2^15 (w'_lo a power of two, exact
+                                                    reciprocal), then x or y moved onto a bin
+                                                    edge
+projection          projected low magnitude, one    A = B = +0, x or y significand whose
+                    unit up or down                 product with floor(2^31 / X) leaves low
+                                                    bits within 32 of a carry or a borrow and
+                                                    whose carry-save sum has bit 5 on the
+                                                    side that reaches the kept bits, w'_hi a
+                                                    power of two in half the draws, pixel on
+                                                    a bin edge
+next magnitude      upper end of x or y taken a     fraction all ones but one bit, w placing
+                    binade up                       the pixel
+ramp step           Q_hi one unit down              B = 4 and y a power of two, so both
+                                                    fractions are zero, z moved onto the far
+                                                    value
+zero w              first sum w_hi + P_hi one unit  w = +0 or -0, A = 2, z moved onto the far
+                                                    value
+==================  ==============================  ==========================================
+
+The quotient changes come from the tile's reciprocal in integer form
+(``reciprocal_up``): a ten-bit seed, one Newton step, the remainder test and
+the exactness flag, evaluated for all 32,768 divisors with and without each
+single-bit fault. The same evaluation shows that the result cannot change for
+a wrong bit below bit 9 of a seed error row, or for a carry into rows 0 to 3
+and 9 of the refine step.
+
+The case is meant for a run with cull on as its control packets set it and no
+depth update, so its ``.bin.hex`` is the whole expected output. It takes about
+1,900 clocks in the testbench. A search that reads the tile's integer
+reciprocal or its carry-save tree uses a copy of that arithmetic in
+``gen_cases.py``, and an assertion holds the tree's sum and carry to the exact
+product.
+
+8 Limits of the checks
 ======================
 
 The property test shows that the model is conservative against exact
