@@ -26,7 +26,8 @@ TILE_DIR   ?= build/zcull_tile
 TILE_SETUP := $(COMMON_TCL) flow/zcull_tile/setup.tcl constraints/zcull_tile.func.sdc
 TILE_ENV   := env BLOCK_DIR=$(TILE_DIR) FLOW_BLOCK=zcull_tile
 
-# Delay target of ABC, below the period to leave room for wires and scan.
+# Delay target of ABC. With Yosys's own mapping script, 500 and 700 ps gave
+# the same tile netlist.
 ABC_DELAY_PS ?= 700
 
 .PHONY: synth-tile floorplan-tile gplace-tile place-tile lanes-trial check-floorplan
@@ -108,3 +109,20 @@ check-flow-bad: gplace-tile
 	    echo "$$case: stopped without $$message"; exit 1; \
 	  fi; \
 	done
+-include flow/zcull_tile/tile_backend.mk
+
+# ---------------------------------------------------------------- models and tests
+.PHONY: test model model-test
+
+# The continuous-integration run, as CI starts it.
+test:
+	bash .ci/run
+
+# Protocol models, outside CI (about three minutes).
+model:
+	command -v rumur > /dev/null || (apt-get update -q && apt-get install -y -q rumur)
+	$(MAKE) -C model/protocol
+
+# Reference model unit and property tests, and the case files' freshness.
+model-test:
+	python3 -m unittest discover model
