@@ -71,7 +71,9 @@
       "+test=special",
       "+test=backpressure +seed=1",
       "+test=random +seed=2",
-      "+test=protocol +seed=4"
+      "+test=protocol +seed=4",
+      "+test=control +seed=3",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -277,7 +277,8 @@ comes back when the merger joins v's record. The credits cover the round trip
 from dispatch to the join and back to the feeder, 31 clocks, divided by the
 triangle interval of 3 and rounded up. Each tile's result queue and each
 view's tag queue holds eleven entries, so backpressure on ``bin_ready`` never
-stops a tile.
+stops a tile. While both mergers hold a record, the output arbiter takes one
+record of each view in turn.
 
 A configuration packet or a depth clear waits at the feeder until every
 triangle of its view has left the tiles, and everything behind it in the FIFO

@@ -89,6 +89,13 @@ full credit return                     all eight credits are back at the end of
 latency (latency run)                  at most 40 clocks from the accepting edge
                                        to the first edge with ``bin_valid`` high
                                        for the record
+view turns (control run)               after a stall, from the fourth record on,
+                                       no two records of one view follow each
+                                       other while the other view has one left
+drain ahead of control (control run)   in an idle unit with ``bin_ready`` high,
+                                       the first triangle behind a view control
+                                       packet shows ``bin_valid`` at least 24
+                                       clocks after the last one ahead of it
 watchdog                               each run has a cycle limit, and a drain
                                        that makes no progress for 2,000 clocks
                                        fails
@@ -198,6 +205,14 @@ run                         stimulus and what it adds to the checks of section 3
                             reserved kinds, random reserved bits in every record
 ``+test=protocol``          the protocol model's counterexamples (section 8)
 ``+seed=4``
+``+test=control``           view turns, update bursts to one word, updates that meet a
+``+seed=3``                 clear of their view, and the drain ahead of a view control
+                            packet, on triangles of the workload case (section 9)
+``+test=edges``             edges case as the special run with fewer primed triangles and
+                            update delays of at most 8 clocks, then one or two coarse regions
+                            of every tile moved near and the case's triangles that test
+                            each coarse entry sent again (section 10); fails when the case
+                            files are missing
 ==========================  ===============================================================
 
 7 Figures
@@ -241,25 +256,106 @@ Probe T2, which tests the coarse level alone, is not used, because the
 back-end model sends a coarse value only as the largest of its fine entries.
 Cases 4 and 3 cover one gap each per run, not every gap from 0 to 40.
 
-9 Results
-=========
+9 Control run
+=============
 
-The runs below were made on the RTL of the current checkout, one after
-another, on a machine busy with other jobs. Together they took 28.3 s.
+The control run takes the parameter packets, the cull enables and the two
+clears at the head of the workload case, and then the phases below, each
+from an idle unit.
+
+=====================  ========================================================
+phase                  stimulus and expected outcome
+=====================  ========================================================
+view turns             ten triangles of each view are sent while ``bin_ready``
+                       is low, and 80 clocks later ``bin_ready`` goes high at
+                       random in 30% of clocks. Once the first three records
+                       have left, the views must take turns while both have
+                       records left (Johor-ZCULL depth cull and bin unit,
+                       section 8.1).
+update bursts          four updates to every bin of one fine-tested word in
+                       each view, each nearer than the one before, then the
+                       triangle behind their credits, which must be culled
+update meets a clear   a clear of view 0 to 0xFFFF. OFFSET clocks after its
+                       acceptance, one old-epoch update goes to each of the
+                       three other quadrants, and right behind them updates of
+                       the new epoch move every bin of a probe's fine-tested
+                       word to 0. OFFSET runs from 0 to 2. The probe behind
+                       their credits must be culled.
+control drain          in each view a clear to 0, two triangles, a control
+                       packet that turns cull off, two triangles and a packet
+                       that turns it on again. The two ahead are culled, the
+                       two behind are not, and the first behind leaves at
+                       least 24 clocks after the last ahead.
+=====================  ========================================================
+
+The first three records after the stall are not held to the turns, because
+the output register and the two-entry skid buffer ahead of it take records
+before the stall reaches them. A view control packet changes no stored state
+in the tiles, because each triangle carries the view's cull enable from the
+feeder, so a packet that did not wait for the drain would still give the
+right cull bits. The drain is therefore checked by time. The first triangle
+behind the packet cannot enter the tiles before the last one ahead has left
+them, and a tile takes 24 clocks (Johor-ZCULL depth cull and bin unit,
+section 3).
+
+The updates of the new epoch must reach the unit after the epoch has
+advanced, or they are dropped on entry while the testbench counts them as
+seen. In an idle unit the clear reaches the feeder three clocks after its
+acceptance and leaves it at once, which advances the epoch, and an update is
+compared with the epoch one clock after ``upd_valid`` (design specification,
+sections 3 and 10.4). The first new update is taken at ``upd_`` at least five
+clocks after the clear, behind the three old ones, so it always meets the new
+epoch. The old updates in flight keep the clear waiting for a few clocks, and
+the first new update reaches the head of the queue inside that wait. The
+interface gives the outcome (Johor-ZCULL interface, section 5): the update
+waits and is written after the sweep.
+
+10 Coarse regions
+=================
+
+A coarse entry is written only by an update that names it, or by a clear or
+reset, which write all sixteen. The back-end model sends with every update
+the largest fine value of its region, so a coarse entry falls only when all
+64 fine entries under it have fallen, which random updates almost never do.
+After the edges case has drained, the edges run therefore moves all 64 fine
+entries of one region of every tile to one near value, so that the region's
+last update lowers its coarse entry. A tile lowers the region that lets the
+case's triangles test the most of its sixteen entries, and a second region
+when that adds one.
+
+A quadrant tests entry k when its depth lies beyond the near value, it covers
+k and no other entry that was not lowered, and entry k is not nearer than its
+depth. Such a quadrant must be kept, so a coarse write that also lands in
+entry k culls it. A quadrant that covers lowered entries alone must be culled.
+One triangle is sent again for every entry that a tile can test, behind the
+parameter packets that it was generated with, and no update is sent in this
+phase. The run prints the lowered and the tested entries of each tile. How
+many entries are tested depends on the edges case.
+
+11 Results
+==========
+
+The runs below were made by the sign-off bench check on the RTL of the
+current checkout, on a machine busy with other jobs. The times are the wall
+times that Verilator prints in each run's log, 8.6 s together. Built with the
+plain Verilator command of section 1 and run one after another on the same
+machine, the twelve runs took 29.3 s together.
 
 ==========================  ======  =====  ==================================================
 run                         clocks  time   result
 ==========================  ======  =====  ==================================================
-workload                    2,196   2.8 s  pass, 333 triangles per 1,000 clocks in each view
-latency                     674     0.6 s  pass, 34 clocks
-idle                        1,988   1.3 s  pass
-onequad                     2,277   2.2 s  pass
-reset                       3,384   2.8 s  pass
-clear                       4,798   5.1 s  pass
-special                     2,448   2.3 s  pass
-backpressure, seed 1        3,657   4.9 s  pass
-random, seed 2              5,039   3.4 s  pass
-protocol, seed 4            3,697   2.9 s  pass
+workload                    2,196   0.9 s  pass, 333 triangles per 1,000 clocks in each view
+latency                     674     0.2 s  pass, 34 clocks
+idle                        1,988   0.5 s  pass
+onequad                     2,277   0.9 s  pass
+reset                       3,384   0.8 s  pass
+clear                       4,798   1.0 s  pass
+special                     2,448   0.6 s  pass
+backpressure, seed 1        3,657   0.9 s  pass
+random, seed 2              5,039   0.8 s  pass
+protocol, seed 4            3,697   0.6 s  pass
+control, seed 3             2,705   0.6 s  pass
+edges                       3,239   0.8 s  pass, every tile tests all sixteen coarse entries
 ==========================  ======  =====  ==================================================
 
 An earlier update distributor failed the protocol run in case 3 for G of 0 to
@@ -274,9 +370,34 @@ to 37 clocks in both cases.
 The reset, clear, special and backpressure runs also passed with seeds 2 to 5,
 and the random run with seeds 3, 5, 7, 11 and 13. The case-file check was seen
 to fail on a copy of the latency case with one bit of a bin record flipped,
-and on a copy of the special case with a line removed.
+and on a copy of the special case with a line removed. The control run also
+passed with seeds 1, 2 and 4 to 6, and the edges run with seeds 2 to 4. The
+edges run fails when its case files are missing.
 
-10 Not covered
+Each new check of the control and edges runs was seen to fail on a copy of
+the RTL with one edit, listed below with its number in the sign-off mutation
+check, which it had survived before.
+
+==========  ========================================  =======  ===================================
+mutant      edit                                      run      first failure
+==========  ========================================  =======  ===================================
+17          output arbiter's ``last`` set to 1 at     control  view turns, two view-0 records in a
+            every arrival                                      row, seventh record after the stall
+20          the input stage no longer marks a view    control  control drain, the records 4 clocks
+            control packet as waiting for the drain            apart in both views
+93          the distributor dispatches while a clear  control  update meets a clear, probe kept
+            blocks the head update                             at offsets 0 and 1
+100         coarse entry 12 of tile 5 written by      edges    a tile-5 quadrant kept by the RTL
+            every coarse write of its tile                     culled in the coarse regions
+==========  ========================================  =======  ===================================
+
+With these runs the sign-off mutation check on the top level caught 29 of the
+30 mutants drawn over all modules and 17 of the 20 drawn in control logic, in
+719 s. The one survivor over all modules is the bin conversion's leading-zero
+count in tile 5, which no run reaches yet. The three in control logic are the
+clock-gate enables of section 12, which no port shows.
+
+12 Not covered
 ==============
 
 The following are not checked by this testbench.
@@ -285,7 +406,36 @@ The following are not checked by this testbench.
 - Unknown values, because Verilator has two states. The four-state reset
   simulation covers them.
 - Gate-level runs, which the sign-off command makes from the same runs.
-- The coarse level is moved by updates only through primed triangles and the
-  protocol probes, because a coarse value falls only when all 64 fine entries
-  under it have fallen. Clears with low values cover the coarse test more
-  often.
+- The coarse level is moved by updates only through primed triangles, the
+  protocol probes and the coarse regions of the edges run (section 10),
+  because a coarse value falls only when all 64 fine entries under it have
+  fallen. Clears with low values cover the coarse test more often.
+- Clock-gate enables that only open a gate more often. No port shows them,
+  and the sign-off mutation check keeps three of them as survivors, listed
+  below.
+
+The three clock-gate survivors of the sign-off mutation check are listed
+below with the reason that no run can catch them.
+
+======  =========================  ============================================
+mutant  edit                       why no port shows it
+======  =========================  ============================================
+102     tile 3, lane stage 6 gate  the stage loads every clock. In a clock
+        enable always on           without a vertex it loads the values that
+                                   stage 5 still holds, and stage 7 takes
+                                   stage 6 only in the clock after a vertex,
+                                   when both designs hold the same vertex
+108     view 0 trunk, second       the stage loads every band clock outside
+        stage gate enable with     reset and none in reset. The first stage
+        the reset inverted         changes only when a packet loads it, and
+                                   both designs copy it in the next clock. The
+                                   missed reset leaves ``bc_cull_enable`` stale
+                                   only until the first packet, and a tile
+                                   samples it only with a triangle or
+                                   parameter valid
+110     view 0 merger, root gate   the root clock runs every clock. When the
+        enable always on           real enable is low, no result, tag or
+                                   credit is pending, every queue is empty and
+                                   every register's next value is its own
+======  =========================  ============================================
+

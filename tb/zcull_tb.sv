@@ -23,6 +23,10 @@ module zcull_tb;
   localparam int          DRAIN_LIMIT   = 2000;
   localparam int          RANDOM_SLICE  = 160;
   localparam int          CLEAR_RECORDS = 230;
+  localparam int          OUTPUT_AHEAD  = 3;
+  localparam int          ARBITER_DEPTH = 10;
+  localparam int          OFFSET_FIRST  = 0;
+  localparam int          OFFSET_LAST   = 2;
   localparam int          ERROR_LIMIT   = 20;
   localparam logic [15:0] FAR_DEPTH     = 16'hFFFF;
   localparam logic [TRI_WIDTH-1:0] UNREAD_LINE = {13{32'hDEAD_BEEF}};
@@ -54,6 +58,12 @@ module zcull_tb;
     logic [3:0]  must_cull;
     longint      accept_cycle;
   } flight_t;
+
+  // bin record as it left, in port order
+  typedef struct {
+    bit     view;
+    longint first_cycle;
+  } departure_t;
 
   // depth update of the back-end model
   typedef struct {
@@ -215,6 +225,7 @@ module zcull_tb;
   logic [BIN_WIDTH-1:0] bin_held;
   bit                   bin_seen;
   longint               bin_first_cycle;
+  departure_t           departures [$];
 
   // update port and back-end model
   update_t backend_queue [$];
@@ -928,6 +939,7 @@ module zcull_tb;
     if (latency > max_latency) begin
       max_latency = latency;
     end
+    departures.push_back('{view: view, first_cycle: bin_first_cycle});
     respond(view, entry.epoch, keep & keep_most, entry.triangle);
   endfunction
 
@@ -1910,6 +1922,405 @@ module zcull_tb;
     end
   endtask
 
+  task automatic wait_updates_done();
+    while (backend_queue.size() != 0 || outstanding.size() != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // first record from a position with an open, fine-eligible quadrant
+  function automatic int fine_probe(int first, int last, bit view, output int quadrant);
+    quadrant = 0;
+    for (int i = first; i < last; i++) begin
+      int t;
+      t = triangle_of[i];
+      if (t < 0 || case_exp[t][24] != view) begin
+        continue;
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (open_quadrant(t, q) && exp_fine(t, q) && exp_depth(t, q) > 16'h0100) begin
+          quadrant = q;
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Control paths
+  // ==========================================================================
+
+  // View arbitration, the drain ahead of a view control packet, updates that
+  // meet a clear of their view, and updates behind a busy fine controller,
+  // on triangles of the workload case.
+  task automatic test_control();
+    int first;
+    int last;
+    int body;
+    load_case("workload", first, last);
+    apply_reset(RESET_MIN_CYCLES);
+    body = first;
+    while (body < last && triangle_of[body] < 0) begin
+      queue_item(case_tri[body], -1, 0);
+      body++;
+    end
+    wait_ready();
+    wait_drained();
+
+    $display("note: view arbitration from cycle %0d", cycle);
+    control_arbiter(body, last);
+    $display("note: update bursts to one word from cycle %0d", cycle);
+    control_busy_word(body, last);
+    $display("note: updates meeting a clear from cycle %0d", cycle);
+    control_clear_update(body, last);
+    $display("note: drain ahead of view control from cycle %0d", cycle);
+    control_drain(body, last);
+    finish_run();
+  endtask
+
+  // Both mergers fill behind a stalled bins port and then drain with random
+  // bin_ready. The output register and its skid buffer may hold records
+  // taken before the stall, and after those the views must take turns while
+  // both have records left.
+  task automatic control_arbiter(int first, int last);
+    int left [2];
+    left[0] = 0;
+    left[1] = 0;
+    bin_mode = BIN_HOLD;
+    for (int i = first; i < last && (left[0] < ARBITER_DEPTH || left[1] < ARBITER_DEPTH); i++) begin
+      bit view;
+      if (triangle_of[i] < 0) begin
+        continue;
+      end
+      view = case_tri[i][TRI_VIEW_BIT];
+      if (left[view] < ARBITER_DEPTH) begin
+        queue_item(case_tri[i], triangle_of[i], 0);
+        left[view]++;
+      end
+    end
+    wait_sent();
+    wait_clocks(2 * LATENCY_BOUND);
+    departures.delete();
+    bin_mode          = BIN_RANDOM;
+    bin_ready_percent = 30;
+    wait_flight_empty();
+    bin_mode = BIN_ALWAYS;
+
+    for (int k = 0; k < departures.size(); k++) begin
+      bit view;
+      view = departures[k].view;
+      if (k >= OUTPUT_AHEAD && view == departures[k - 1].view && left[!view] > 0) begin
+        fail("the output arbiter took two records of one view while the other view had one waiting");
+        $display("  record %0d after the stall, view %0d, %0d records of view %0d left", k, view, left[!view],
+                 !view);
+        break;
+      end
+      left[view]--;
+    end
+  endtask
+
+  // Bursts of updates to the bins of one word queue behind the update in
+  // flight at their controller, and the triangle behind their credits is
+  // culled by every one of them.
+  task automatic control_busy_word(int first, int last);
+    for (int v = 0; v < 2; v++) begin
+      int          probe_record;
+      int          probe;
+      int          quadrant;
+      logic [19:0] rect;
+      logic [15:0] depth;
+      probe_record = fine_probe(first, last, v[0], quadrant);
+      if (probe_record < 0) begin
+        fail("the workload case holds no fine-tested triangle for the update bursts");
+        return;
+      end
+      probe = triangle_of[probe_record];
+      rect  = exp_rect(probe, quadrant);
+      depth = exp_depth(probe, quadrant);
+      for (int step = 1; step <= 4; step++) begin
+        for (int y = rect[14:10]; y <= rect[19:15]; y++) begin
+          for (int x = rect[4:0]; x <= rect[9:5]; x++) begin
+            void'(queue_update(v[0], clear_count[v][1:0], quadrant, x, y, depth - 16'(step * int'(depth) / 8), 0));
+          end
+        end
+      end
+      wait_updates_done();
+      queue_item(case_tri[probe_record], probe, 0);
+    end
+    wait_drained();
+  endtask
+
+  // An update of the epoch that a clear of its view has just opened must
+  // wait for the sweep and be written after it. Old-epoch updates to the
+  // view's other quadrants hold the clear while it waits for the updates in
+  // flight, and the new update arrives in that time, at one of several
+  // offsets from the clear's acceptance. The probe behind the clear is
+  // culled by the new update alone.
+  task automatic control_clear_update(int first, int last);
+    int          probe_record;
+    int          probe;
+    int          quadrant;
+    logic [19:0] rect;
+    probe_record = fine_probe(first, last, 1'b0, quadrant);
+    if (probe_record < 0) begin
+      fail("the workload case holds no fine-tested triangle for the clear probe");
+      return;
+    end
+    probe = triangle_of[probe_record];
+    rect  = exp_rect(probe, quadrant);
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+      int         clears;
+      logic [1:0] old_epoch;
+      clears    = clear_count[0];
+      old_epoch = clear_count[0][1:0];
+      queue_item(clear_record(0, FAR_DEPTH), -1, 0);
+      wait_clears(0, clears + 1);
+      for (int q = 0; q < 4; q++) begin
+        if (q != quadrant) begin
+          void'(queue_update(0, old_epoch, q, random_below(32), random_below(32), 16'h8000, offset));
+        end
+      end
+      for (int y = rect[14:10]; y <= rect[19:15]; y++) begin
+        for (int x = rect[4:0]; x <= rect[9:5]; x++) begin
+          void'(queue_update(0, clear_count[0][1:0], quadrant, x, y, 16'd0, offset + 1));
+        end
+      end
+      wait_updates_done();
+      queue_item(case_tri[probe_record], probe, 0);
+      wait_drained();
+    end
+  endtask
+
+  // A view control packet waits until the view's triangles have left the
+  // tiles. Two triangles that a clear to zero culls go ahead of a packet
+  // that turns cull off and two go behind it, so the first one behind leaves
+  // at least a tile latency after the last one ahead.
+  task automatic control_drain(int first, int last);
+    for (int v = 0; v < 2; v++) begin
+      int picked [4];
+      int count;
+      count = 0;
+      for (int i = first; i < last && count < 4; i++) begin
+        if (triangle_of[i] >= 0 && case_tri[i][TRI_VIEW_BIT] == v[0]) begin
+          picked[count] = i;
+          count++;
+        end
+      end
+      departures.delete();
+      queue_item(clear_record(v[0], 16'h0000), -1, 0);
+      queue_item(case_tri[picked[0]], triangle_of[picked[0]], 0);
+      queue_item(case_tri[picked[1]], triangle_of[picked[1]], 0);
+      queue_item(control_record(v[0], 0), -1, 0);
+      queue_item(case_tri[picked[2]], triangle_of[picked[2]], 0);
+      queue_item(case_tri[picked[3]], triangle_of[picked[3]], 0);
+      queue_item(control_record(v[0], 1), -1, 0);
+      wait_drained();
+      if (departures.size() != 4) begin
+        fail("bench: the drain check did not see its four records");
+      end else if (departures[2].first_cycle - departures[1].first_cycle < TILE_LATENCY) begin
+        fail("a triangle behind a view control packet left before the triangle ahead of it could leave the tiles");
+        $display("  view %0d, records %0d clocks apart", v, departures[2].first_cycle - departures[1].first_cycle);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Edges
+  // ==========================================================================
+
+  // The edges case as the special one, with fewer primed triangles, none of
+  // them coarse, and shorter update delays to keep the run short. Then one or
+  // two coarse regions of every tile are moved near and some of the case's
+  // triangles are sent again, so that a coarse write landing in a second
+  // entry culls a quadrant that must be kept.
+  task automatic test_edges();
+    int first;
+    int last;
+    load_case("edges", first, last);
+    gap_percent       = 5;
+    gap_max           = 3;
+    bin_mode          = BIN_RANDOM;
+    bin_ready_percent = 85;
+    update_percent    = 20;
+    update_burst      = 1;
+    update_delay      = 8;
+    apply_reset(RESET_MIN_CYCLES + random_below(8));
+    queue_case(first, last, 4, 0, 0);
+    wait_ready();
+    wait_drained();
+    $display("note: coarse regions from cycle %0d", cycle);
+    lower_regions(first, last);
+    finish_run();
+  endtask
+
+  // coarse entries that a quadrant's rectangle covers
+  function automatic logic [15:0] covered_entries(int triangle, int quadrant);
+    logic [19:0] rect;
+    logic [15:0] entries;
+    rect    = exp_rect(triangle, quadrant);
+    entries = '0;
+    for (int cy = rect[14:13]; cy <= rect[19:18]; cy++) begin
+      for (int cx = rect[4:3]; cx <= rect[9:8]; cx++) begin
+        entries[4 * cy + cx] = 1'b1;
+      end
+    end
+    return entries;
+  endfunction
+
+  // The coarse entry that a quadrant tests once the lowered entries are near,
+  // or -1. A quadrant within the lowered entries tests that they cull. One
+  // that covers a single other entry, which is not nearer than its depth,
+  // tests that no write to a lowered entry reached that one.
+  function automatic int probe_target(logic [15:0] covered, logic [15:0] far, logic [15:0] lowered);
+    logic [15:0] others;
+    others = covered & ~lowered;
+    if (others == '0) begin
+      return $clog2(int'(covered & -covered));
+    end
+    if ($onehot(others) && (others & far) != '0) begin
+      return $clog2(int'(others));
+    end
+    return -1;
+  endfunction
+
+  // Every update of a region carries the region's own far depth, so the last
+  // of its 64 updates moves the coarse entry. Each tile lowers the region that
+  // lets the case's triangles test the most coarse entries, and a second one
+  // when that adds an entry.
+  task automatic lower_regions(int first, int last);
+    logic [15:0] near;
+    logic [15:0] lowered [8];
+    int          regions [8][$];
+    int          lowering [$];
+    int          entry_order [$];
+    int          source [8][$];
+    logic [15:0] covered [8][$];
+    logic [15:0] far [8][$];
+    bit          chosen [int];
+    int          resent;
+    update_percent = 0;
+    gap_percent    = 0;
+    for (int v = 0; v < 2; v++) begin
+      if (reached_count[v] != clear_count[v]) begin
+        fail("bench: a clear of the edges case was not reached before the coarse regions");
+        return;
+      end
+    end
+    near = 16'h0040 + 16'(random_below(16'h00C0));
+
+    // quadrants that can test an entry, with the entries they cover and
+    // those not nearer than their depth
+    for (int i = first; i < last; i++) begin
+      int t;
+      t = triangle_of[i];
+      if (t < 0) begin
+        continue;
+      end
+      for (int q = 0; q < 4; q++) begin
+        int          tile;
+        bit          view;
+        logic [15:0] beyond;
+        view = case_exp[t][24];
+        tile = 4 * int'(view) + q;
+        if (!open_quadrant(t, q) || exp_depth(t, q) <= near) begin
+          continue;
+        end
+        beyond = '0;
+        for (int k = 0; k < 16; k++) begin
+          beyond[k] = must_coarse[view][clear_count[view][1:0]][q][k] >= exp_depth(t, q);
+        end
+        source[tile].push_back(i);
+        covered[tile].push_back(covered_entries(t, q));
+        far[tile].push_back(beyond);
+      end
+    end
+
+    // Regions to lower. The loops over queues keep Verilator from unrolling
+    // them, which would multiply the bench's compile time.
+    for (int k = 0; k < 16; k++) begin
+      entry_order.push_back(k);
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      int best_count;
+      lowered[tile] = '0;
+      best_count    = 0;
+      for (int round = 0; round < 2; round++) begin
+        int best;
+        best = -1;
+        foreach (entry_order[r]) begin
+          logic [15:0] targets;
+          logic [15:0] trial;
+          trial   = lowered[tile] | (16'(1) << r);
+          targets = '0;
+          foreach (covered[tile][j]) begin
+            int target;
+            target = probe_target(covered[tile][j], far[tile][j], trial);
+            if (target >= 0) begin
+              targets[target] = 1'b1;
+            end
+          end
+          if ($countones(targets) > best_count) begin
+            best       = r;
+            best_count = $countones(targets);
+          end
+        end
+        if (best >= 0) begin
+          lowered[tile][best] = 1'b1;
+          regions[tile].push_back(best);
+        end
+      end
+    end
+
+    // the updates, spread over the tiles
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        if (pass < regions[tile].size()) begin
+          lowering.push_back(8 * regions[tile][pass] + tile);
+        end
+      end
+    end
+    for (int n = 0; n < 64 * lowering.size(); n++) begin
+      int tile;
+      int region;
+      int position;
+      tile     = lowering[n % lowering.size()] % 8;
+      region   = lowering[n % lowering.size()] / 8;
+      position = n / lowering.size();
+      void'(queue_update(tile / 4 == 1, clear_count[tile / 4][1:0], tile % 4, 8 * (region % 4) + position % 8,
+                         8 * (region / 4) + position / 8, near, 0));
+    end
+    wait_updates_done();
+    $display("note: coarse regions written by cycle %0d", cycle);
+
+    // one triangle for each entry a tile can test, sent behind the parameter
+    // packets that it was generated with
+    for (int tile = 0; tile < 8; tile++) begin
+      logic [15:0] probed;
+      probed = '0;
+      foreach (covered[tile][j]) begin
+        int target;
+        target = probe_target(covered[tile][j], far[tile][j], lowered[tile]);
+        if (target >= 0 && !probed[target]) begin
+          probed[target]          = 1'b1;
+          chosen[source[tile][j]] = 1;
+        end
+      end
+      $display("note: tile %0d lowers entries %b to %h, tests entries %b", tile, lowered[tile], near, probed);
+    end
+    resent = 0;
+    for (int i = first; i < last; i++) begin
+      if (case_tri[i][2:0] == KIND_PARAMS) begin
+        queue_item(case_tri[i], -1, 0);
+      end else if (chosen.exists(i)) begin
+        queue_item(case_tri[i], triangle_of[i], 0);
+        resent++;
+      end
+    end
+    $display("note: %0d triangles sent again", resent);
+    wait_drained();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1991,6 +2402,8 @@ module zcull_tb;
       "special":      watchdog_cycles = 6000;
       "backpressure": watchdog_cycles = 8000;
       "protocol":     watchdog_cycles = 7000;
+      "control":      watchdog_cycles = 8000;
+      "edges":        watchdog_cycles = 10000;
       default:        watchdog_cycles = 12000;
     endcase
 
@@ -2010,6 +2423,8 @@ module zcull_tb;
       "backpressure": test_backpressure();
       "random":       test_random();
       "protocol":     test_protocol();
+      "control":      test_control();
+      "edges":        test_edges();
       default: begin
         fail({"unknown test ", test_name});
         finish_run_now();
