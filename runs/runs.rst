@@ -108,3 +108,10 @@ out paths inside the tiles.
      - bench 10 of 10, workload 333, latency 34, mutants 19 of 30 and 15 of
        20
      - ``mutants_1.rst``
+   * - mutants-2
+     - 4739349
+     - lock, design, bench, mutants
+     - PASS for these checks (a stale pending row then failed and was removed)
+     - bench 12 of 12, workload 333, latency 34, mutants 29 of 30 and 17 of
+       20
+     - ``mutants_2.rst``

@@ -23,8 +23,8 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -48.6 ps placed, ideal clocks | tile-place-1 (3f276d1) |
 | clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +9.3 ps placed, ideal clocks, tile by its placed view | top-place-1 (3f276d1) |
 | hold at FF | >= 0 | not measured | - |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-1 (75e02b3) |
-| latency, uncontended | <= 40 clocks | 34 | mutants-1 (75e02b3) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-2 (4739349) |
+| latency, uncontended | <= 40 clocks | 34 | mutants-2 (4739349) |
 | tile utilization | 60% | 56.1% after placement | tile-place-1 (3f276d1) |
 | channels between tiles | <= 12 um | 10 um | top-place-1 (3f276d1) |
 | SLVT share | <= 28% of cells | tile 14.1%, top 0.0% | tile-place-1, top-place-1 (3f276d1) |
@@ -34,19 +34,18 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 | one-quadrant power / full load | <= 40% | not measured | - |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,529 at synthesis | lanes-1 (bbc00a8) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,706 at synthesis | top-place-1 (3f276d1) |
-| bench mutants | 26 of 30, 14 of 20 | 19 of 30, 15 of 20 | mutants-1 (75e02b3) |
+| bench mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mutants-2 (4739349) |
 
 ## Status
 
 Closed: specification and interface, reference model with its property test,
 protocol models, RTL of both levels at full size, the self-checking bench
-(ten runs, all passing on the RTL), constraints for both modes at both
+(twelve runs, all passing on the RTL, with 29 of 30 and 17 of 20
+mutants caught), constraints for both modes at both
 levels, and the flow to placement for both levels.
 
 Open, each listed in `signoff/pending` or `tb/pending` with its figure:
 
-- the bench's mutation score (first run 19 of 30, new edge and control
-  checks added since),
 - clock trees, routing, fill, GDS and every sign-off check after placement
   at both levels, hold at FF, IR drop, power ratios, the scan shift
   simulation and the four-state reset check,
