@@ -28,6 +28,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # flops and the test enables of the clock gates are off.
 set_case_analysis 0 [get_ports scan_en]
 
+# ---------------------------------------------------------------- design rules
+# The tile views have no slew limit on their pins, and their input checks do
+# not depend on slew, so a slow edge into a tile would go unseen here (up to
+# 700 ps on the broadcast nets without this limit). Every net is held to
+# 200 ps. A limit of 100 ps added 8,900 buffers. The limit is set on the
+# design, because repair ignores one set on a clock's data paths.
+set_max_transition 200 [current_design]
+
 # ---------------------------------------------------------------- port loads and drivers
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -306,6 +306,6 @@ proc report_design_metrics {file} {
   puts $handle [format "%-22s %12.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
   puts $handle [format "%-22s %12.1f" slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]]
   puts $handle [format "%-22s %12d" flops $flops]
-  puts $handle [format "%-22s %12.1f" gated_flops_pct [expr {100.0 * $gated / max($flops, 1)}]]
+  puts $handle [format "%-22s %12.2f" gated_flops_pct [expr {100.0 * $gated / max($flops, 1)}]]
   close $handle
 }

@@ -169,8 +169,10 @@ source flow/zcull/grid.tcl
 # ---------------------------------------------------------------- pins
 # clk and rst_n at the north centre, triangles across the north centre,
 # bins at the south centre between the middle fine macros, updates on the
-# east edge of the south band beside the distributor, scan on the west edge
-# of the south band.
+# east edge of the south band beside the distributor. On the west edge, the
+# scan inputs and enable are in the south band, and the scan outputs in the
+# north band, level with the tiles' scan pins at their north-west corners,
+# so that the tile chains reach them without crossing the tile row.
 set pin_x [expr {$centre_x - 240}]
 foreach name $pins_centre {
   place_pin -pin_name $name -layer $pin_layer_vertical \
@@ -185,7 +187,15 @@ set_io_pin_constraint -region "top:[microns [expr {$centre_x - $north_half}]]-[m
 set_io_pin_constraint -region "bottom:[microns [expr {$centre_x - $south_half}]]-[microns [expr {$centre_x + $south_half}]]" \
   -pin_names [port_names $pins_south]
 set_io_pin_constraint -region "right:0-[microns $south_height]" -pin_names [port_names $pins_east]
-set_io_pin_constraint -region "left:0-[microns $south_height]"  -pin_names [port_names $pins_west]
+set west_south {}
+foreach name [port_names $pins_west] {
+  if {$name ni [port_names $pins_west_north]} {
+    lappend west_south $name
+  }
+}
+set_io_pin_constraint -region "left:0-[microns $south_height]" -pin_names $west_south
+set_io_pin_constraint -region "left:[microns $tile_top]-[microns $die_height]" \
+  -pin_names [port_names $pins_west_north]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # ---------------------------------------------------------------- scan swap

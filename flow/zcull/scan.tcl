@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Chain k runs from scan_in[k] through a top segment into scan_in[k mod 2] of
-# tile k / 2, whose chain ends at scan_out[k]. The top's flops are cut into
+# tile k / 2, whose chain ends at scan_out[k]. Each segment starts with the
+# free flop nearest its scan_in port, so that the port path is short and the
+# long run east is a flop-to-flop path. The remaining flops are cut into
 # sixteen slices of equal count from west to east, so that segment k lies
 # near tile k / 2. Each slice is walked in strips from the south band to the
 # north band, east and west in turn, and so ends near the tile's scan pins at
@@ -29,6 +31,27 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height} {
       lappend flops [list $inst $x $y]
     }
   }
+  # ---------------------------------------------------------------- heads
+  set heads {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set port_x [$box xMin]
+    set port_y [$box yMin]
+    set nearest 0
+    set best_distance {}
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lappend heads [lindex $flops $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+  }
+
   set flops [lsort -integer -index 1 $flops]
   set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
   set strip [expr {int($strip_height * $dbu)}]
@@ -41,7 +64,7 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height} {
     foreach flop $members {
       dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
     }
-    set ordered {}
+    set ordered [list [lindex $heads $chain]]
     set eastward 1
     foreach key [lsort -integer [dict keys $strips]] {
       set row [lsort -integer -index 1 [dict get $strips $key]]

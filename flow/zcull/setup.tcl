@@ -57,11 +57,13 @@ set tap_distance      25
 set macro_orientations {R0 MY}
 
 # ---------------------------------------------------------------- pins by edge
-set pins_north   {tri_*}
-set pins_south   {bin_*}
-set pins_east    {upd_*}
-set pins_west    {scan_*}
-set pins_centre  {clk rst_n}
+set pins_north       {tri_*}
+set pins_south       {bin_*}
+set pins_east        {upd_*}
+set pins_west        {scan_*}
+set pins_west_north  {scan_out*}
+set pins_centre      {clk rst_n}
+set centre_pin_span  2.0
 set north_pin_span   130.0
 set south_pin_span   40.0
 set pin_layer_horizontal M4

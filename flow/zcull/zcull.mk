@@ -48,8 +48,8 @@ gplace-top: floorplan-top
 
 place-top: gplace-top
 	@$(STAGE) $(TOP_DIR)/place.odb $(TOP_DIR)/logs/place.log \
-	  $(TOP_DIR)/gplace.odb $(TOP_SETUP) flow/common/place.tcl -- \
-	  $(TOP_ENV) $(TOP_OPENROAD) flow/common/place.tcl
+	  $(TOP_DIR)/gplace.odb $(TOP_SETUP) flow/zcull/place.tcl -- \
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/zcull/place.tcl
 	@cat $(TOP_DIR)/reports/place_metrics.txt
 
 # Placed paths by the boundaries that they cross, and a picture of the layout
@@ -63,3 +63,11 @@ report-top: place-top
 # configuration from the floorplan's M9 straps.
 bump-sources: floorplan-top
 	$(TOP_ENV) $(TOP_OPENROAD) flow/zcull/bump_sources.tcl
+
+# Static drop of the placed top on estimated power, ahead of sign-off
+.PHONY: ir-top
+ir-top: place-top
+	@$(STAGE) $(TOP_DIR)/reports/ir_VDD.csv $(TOP_DIR)/logs/ir.log \
+	  $(TOP_DIR)/place.odb $(TOP_SETUP) flow/zcull/ir_estimate.tcl -- \
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/zcull/ir_estimate.tcl
+	@grep -E '^(Net|Percentage drop|Worstcase IR drop)' $(TOP_DIR)/logs/ir.log

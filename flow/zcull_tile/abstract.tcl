@@ -41,8 +41,35 @@ if {$stage in {floorplan gplace place}} {
 }
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name zcull_tile_$corner -cell_name zcull_tile \
-  $block_dir/zcull_tile_$corner.lib
+set view $block_dir/zcull_tile_$corner.lib
+write_timing_model -library_name zcull_tile_$corner -cell_name zcull_tile $view
+
+# Before the tree, the arcs are measured on an ideal clock, but the clock
+# tree path is traced through the unbuffered clock nets (about 1.9 ns at
+# SS). The top, on an ideal clock, takes that path off every clock-to-output
+# arc, which made the tile's outputs arrive 1.7 ns before the clock. The
+# tree path is set to zero to match the ideal arcs.
+if {$stage in {floorplan gplace place}} {
+  set handle [open $view]
+  set lines [split [read $handle] \n]
+  close $handle
+  set tree_path 0
+  set edited {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+      set tree_path 1
+    } elseif {[regexp {^\s*(timing|pin|bus)\s*\(} $line]} {
+      set tree_path 0
+    }
+    if {$tree_path} {
+      regsub {values\("[^"]*"\)} $line {values("0.00000")} line
+    }
+    lappend edited $line
+  }
+  set handle [open $view w]
+  puts -nonewline $handle [join $edited \n]
+  close $handle
+}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $block_dir/zcull_tile.lef

@@ -1,0 +1,24 @@
+# ============================================================================
+# route.tcl
+# Tile detailed route and antenna check
+# ============================================================================
+
+source flow/zcull_tile/backend.tcl
+set ::clock_tree_built 1
+load_stage $block_dir groute $sdc_func
+set_routing_layers -signal $route_layers -clock $route_layers
+set reports $block_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------- detailed route
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ---------------------------------------------------------------- antennas
+# The kit's LEF carries no antenna rules, so the check is expected to be
+# empty. It is run to show that.
+check_antennas -report_file $reports/route_antennas.txt
+
+save_stage $block_dir route
