@@ -78,6 +78,18 @@ means the stage was not reached or the figure was not measured.
      - 20,474
      - 87,001
      - ``top_place_1.rst``
+   * - tile-route-1
+     - tile
+     - 5a4153f
+     - global route
+     - -180.1
+     - -62,175.6
+     - +10.1 (FF)
+     - none reported
+     - -
+     - 52,035
+     - -
+     - ``tile_route_1.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
