@@ -10,8 +10,10 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after placement, run top-place-1](runs/top_place.png)
 
-The design is **not signed off**. It is placed at full size at both levels;
-clock tree, routing, GDS and the whole `signoff` run are open (see Status).
+The design is **not signed off**. It is placed at full size at both levels.
+The tile's first clock tree and global route are recorded (run tile-route-1,
+setup -180 ps at SS, hold met); routing to GDS and the whole `signoff` run
+are open (see Status).
 
 ## Targets
 
@@ -22,7 +24,7 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -48.6 ps placed, ideal clocks | tile-place-1 (3f276d1) |
 | clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +9.3 ps placed, ideal clocks, tile by its placed view | top-place-1 (3f276d1) |
-| hold at FF | >= 0 | not measured | - |
+| hold at FF, tile | >= 0 | +10.1 ps at global route | tile-route-1 (5a4153f) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-2 (4739349) |
 | latency, uncontended | <= 40 clocks | 34 | mutants-2 (4739349) |
 | tile utilization | 60% | 56.1% after placement | tile-place-1 (3f276d1) |
