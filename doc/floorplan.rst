@@ -306,3 +306,287 @@ on the current tile was::
 
     FAIL  pin_sides        1 on the wrong edge {bc_data[0]}, 0 without a planned edge
     check_floorplan: build/zcull_tile/checks/wrong_edge.odb, 1 failed
+
+10 Top level
+============
+
+10.1 Die and bands
+------------------
+
+The top's die is built around the tile row. Eight tiles stand in index order
+on a fixed pitch, with tiles 0 and 7 flush with the west and east edges, so
+the die width follows from the tile width alone. The south band is the
+height of an upright fine macro plus a corridor of rows under the tiles, and
+the north band is the height of an upright FIFO macro plus a strip of rows
+above and below it. ``flow/zcull/floorplan.tcl`` reads the tile outline from
+the tile's LEF, which is written from the tile database, and derives every
+size below from it.
+
+Tiles sit on a grid of 0.432 um in x and 2.16 um in y. These are the least
+common multiples of the site width and the M5 pitch, and of the row height
+and the M4 pitch, so every tile pin and strap lands on a track of the top.
+The tile pitch is the tile width plus the 10 um channel, rounded up to that
+grid. The SRAMs sit on the M4 pitch in y, because their pins are on M4.
+
+The derivation for the current tile is given below.
+
+===================================  =============================  ==========
+quantity                             rule                           value
+===================================  =============================  ==========
+tile outline, w x h                  from the tile LEF              95.202 x
+                                                                    99.360 um
+tile pitch, p                        w + 10 um, up to 0.432 um      105.408 um
+channel, c                           p - w, at most 12 um           10.206 um
+die width, W                         7 p + w                        833.058 um
+fine macro offset                    core margin, up to 0.048 um    0.576 um
+south band, S                        offset + 42.0 + 7.0, up to     49.680 um
+                                     2.16 um
+north band, N                        28.0 + 2 x 4.0, up to a row    36.180 um
+die height, H                        S + h + N                      185.220 um
+aspect                               W / H                          4.50
+core                                 the die, less two rows north   833.058 x
+                                     and south                      184.140 um
+===================================  =============================  ==========
+
+The core spans the die in x so that tiles 0 and 7 can be flush with its
+edges. It keeps two rows (0.54 um) from the north and south edges, because a
+row on the die edge loses its outer rail and fails the grid check.
+
+The south corridor leaves 7.1 um of rows between the fine macros and the
+tile row. It carries the tiles' fine, coarse-write and result nets to the
+controllers and mergers, and the distributor's command bus along the band.
+The north strips are 4.32 um below the FIFO macros and 3.86 um above them.
+The upper strip holds the input register under the ``tri_`` pins (417
+flops, about 150 um\ :sup:`2`), and the lower one the feeder's reads and the
+start of the broadcast trunk.
+
+10.2 Tiles and channels
+-----------------------
+
+The tiles are placed with ``place_macro`` in R0 and fixed. The placed
+positions are listed below. Every tile's south-west corner is at
+y = 49.680 um.
+
+======  ==========  ======  ==========  ======  ==========  ======  ==========
+tile    x (um)      tile    x (um)      tile    x (um)      tile    x (um)
+======  ==========  ======  ==========  ======  ==========  ======  ==========
+0       0.000       2       210.816     4       421.632     6       632.448
+1       105.408     3       316.224     5       527.040     7       737.856
+======  ==========  ======  ==========  ======  ==========  ======  ==========
+
+The seven channels are 10.206 um wide. Each lies under a hard placement
+blockage over the tile row's height, and its rows are removed, so it carries
+routing only and needs no taps.
+
+10.3 Macros
+-----------
+
+Each fine macro (fakeram_256x64, 16.72 x 42.00 um) stands upright under its
+tile, mirrored (MY) so that its pin edge faces east into an 18 um channel of
+rows. That channel lies under the east end of the tile's south edge, where
+the tile's fine, coarse-write and result pins are, and the fine controller is
+placed in it. The macro's east edge is 18 um west of its tile's east edge,
+so the macros of tiles 3 and 4 stand clear of the centre, where the mergers,
+the output register and the ``bin_`` pins are. The channel east of the last
+macro reaches the east edge and holds the update distributor's input beside
+the ``upd_`` pins.
+
+The seven FIFO banks (fakeregfile_64x64, 8.36 x 28.00 um) stand upright at
+the centre of the north band, 4.32 um above the tile row. Banks 0, 2, 4 and 6
+are mirrored (MY) and banks 1, 3 and 5 are in R0, so that they form three
+facing pairs and a single bank, each pair sharing an 18 um column of rows
+between its pin edges. The write data arrives in a column from the input
+register above, and the read data leaves it for the feeder below. Each bank
+is snapped up to the 0.432 um grid, so the backs of two pairs stand 0.28 um
+apart, inside the halo. The group spans 351.2 to 484.3 um, about the die's
+centre at 416.5 um.
+
+The macro positions are listed below.
+
+==================  ==========  ===========  ===========  ======
+macro               count       x (um)       y (um)       orient
+==================  ==========  ===========  ===========  ======
+fine, tile t        8           105.408 t    0.576        MY
+                                + 60.480
+FIFO bank 0         1           351.216      153.360      MY
+FIFO banks 1 to 6   6           378.000 to   153.360      R0, MY
+                                457.488
+==================  ==========  ===========  ===========  ======
+
+Every macro is either flush with another macro or at least 14 um from a row
+end, so no short row loses its taps.
+
+10.4 Keep-outs, rows and taps
+-----------------------------
+
+Every tile and macro has a keep-out halo of 1.0 um, as a hard placement
+blockage and as a cut in the rows. A row left shorter than 14 um by the cuts
+is removed. ``tapcell`` places taps at a distance of 25 um and a tap at each
+end of every row, as in the tile.
+
+10.5 Power grid
+---------------
+
+The top grid is listed below. Layers M5 to M9 carry straps in VDD and VSS
+pairs, and M8 and M9 carry power only.
+
+=========  ========  ========  =========  ========  ===========================
+layer      width     spacing   pitch      offset    joins
+=========  ========  ========  =========  ========  ===========================
+M1, M2     0.018 um  \-        row        \-        cell rails in the bands
+M5         0.120 um  0.072 um  5.400 um   1.500 um  rails, SRAM M4 supply strips
+M6         0.288 um  0.096 um  8.640 um   2.000 um  tile M5 strap pins, M5
+M7         0.544 um  0.160 um  10.880 um  3.000 um  M6, M8
+M8         1.600 um  0.800 um  8.000 um   2.000 um  M7, M9
+M9         1.600 um  0.800 um  8.000 um   2.000 um  bump pads
+=========  ========  ========  =========  ========  ===========================
+
+The vias between M6 and M7 have a cut pitch of 0.078 um, and those between
+M8 and M9 of 0.114 um, because the default via arrays there break the cut
+spacing of the kit's rules. The tiles and SRAMs have macro grids of their
+own, which only join their pins to the straps that pass over them (M5 to M6
+for a tile, M4 to M5 for an SRAM).
+
+The bump array is registered to the die's south-west corner. Each 50 um cell
+holds a VDD bump at (12.5 um, 12.5 um) and a VSS bump at (37.5 um, 37.5 um)
+within it, each over a 16 um pad. The M9 pitch of 8 um puts two straps of
+each net under every pad. ``make bump-sources`` runs
+``flow/zcull/bump_sources.tcl`` on the floorplan, which finds the M9 straps
+of each net under each pad inside the die and writes a feed point on each at
+the pad's centre row and 6 um to either side into the generated section of
+the sign-off configuration. The current die has 68 VDD pads (408 points)
+and 48 VSS pads (288 points).
+
+10.6 Pins
+---------
+
+The pins are placed by edge as listed below, on M5 on the north and south
+edges and on M4 on the east and west edges.
+
+=============================================  =====  ==========================
+ports                                          edge   span
+=============================================  =====  ==========================
+``clk``, ``rst_n``                             north  within 0.5 um of the centre
+``tri_valid``, ``tri_data``, ``tri_ready``     north  130 um about the centre,
+                                                      over the FIFO group
+``bin_valid``, ``bin_data``, ``bin_ready``     south  40 um about the centre,
+                                                      between the fine macros
+                                                      of tiles 3 and 4
+``upd_valid``, ``upd_data``, ``upd_credit``    east   the south band
+``scan_en``, ``scan_in``                       west   the south band
+``scan_out``                                   west   the north band
+=============================================  =====  ==========================
+
+The scan outputs are in the north band, level with the tiles' scan pins at
+their north-west corners, so that a tile chain reaches its port without
+crossing the tile row.
+
+10.7 Scan segments
+------------------
+
+The 7,835 top flops are swapped to SDFHx1 after the floorplan. After the
+first global placement they are stitched into sixteen top segments
+(``flow/zcull/scan.tcl``). Segment k starts at ``scan_in[k]`` and ends at
+``scan_in[k mod 2]`` of tile k / 2, whose chain then runs to
+``scan_out[k]``. Each segment begins with the free flop nearest its
+``scan_in`` port, so that the port path is short and the run east is a
+flop-to-flop path. The remaining flops are cut into sixteen slices of equal
+count from west to east and walked in 5.4 um strips from the south band to
+the north band, so that each segment ends near its tile's scan pins. Fifteen
+segments hold 490 flops and the last one 485.
+
+10.8 Placement results
+----------------------
+
+The placed top, after ``make report-top``, is listed below. Timing is at SS
+with estimated parasitics, ideal clocks, scan flops, clock gates, 5% OCV,
+30 ps uncertainty and the 10% derate on the typical-only SRAM arcs. Each tile
+is timed by its view written from the tile's placed database, so every
+figure here is an estimate and leaves out the paths inside the tiles.
+
+=================================  ==========================================
+figure                             value
+=================================  ==========================================
+WNS / TNS                          -81.1 / -168.5 ps
+failing endpoints                  3 (``scan_out[14]``, ``[15]``, ``[12]``)
+worst other path                   +12.0 ps (``upd_credit``)
+cells (without taps)               24,429
+utilization, macros and tiles in   57.0% of the core
+SLVT share                         0.1%
+flops behind a clock gate          99.92%
+slew violations (200 ps)           19
+=================================  ==========================================
+
+The worst slack of each kind of path is listed below. A path is named by the
+region of its start and of its end: a port, a tile, a macro or the band that
+holds the cell.
+
+==================================  =========  ==========  =========
+start and end                       worst ps   length um   endpoints
+==================================  =========  ==========  =========
+tile to port                        -81.1      748.9       16
+south band to port                  +12.0      394.7       114
+port to south band                  +30.6      335.3       76
+south band to south band            +139.7     72.3        10,950
+FIFO macro to FIFO macro            +168.6     134.3       49
+tile to south band                  +174.4     383.7       251
+FIFO macro to north band            +195.4     70.3        379
+south band to tile                  +213.6     487.1       698
+north band to tile                  +336.2     417.6       2,350
+port to north band                  +466.6     14.0        414
+fine macro to south band            +689.9     58.9        512
+==================================  =========  ==========  =========
+
+The only failing paths are the scan outputs of tiles 6 and 7 in the
+functional mode, which carry the last flop of a tile chain 640 to 750 um to
+the west edge within the 400 ps output budget. Of the 570 ps left, the tile's
+clock-to-output arc takes 200 ps and the wire about 480 ps at the kit's
+average wire resistance. The broadcast into the tiles keeps 336 ps, and the
+gather from the tiles to the mergers 174 ps.
+
+The remaining slew violations are the eight tile ``scan_en`` pins, whose
+placed view gives 4.9 pF, their drivers, and three scan outputs at up to
+211 ps.
+
+10.9 Static drop estimate
+-------------------------
+
+``make ir-top`` runs ``flow/zcull/ir_estimate.tcl`` on the placed top. Cell
+power comes from a 10% activity on the inputs at TT, with ``scan_en`` held,
+each tile draws 16.6 mW (its placed netlist at the same activity), and the
+SRAMs draw 1.5 mW and 1.0 mW. The bumps are modelled as a 50 um array for
+each net, and M8 and M9 take the extraction rules' resistance, which the
+kit's setup leaves out. The result is an estimate, and the sign-off ir check
+on the testbench's activity and the bump points of section 10.5 is the
+measure.
+
+=======  ==========  ==========  =========================================
+net      power       worst drop  place
+=======  ==========  ==========  =========================================
+VDD      162 mW      8.5 mV      strip under FIFO bank 1, x = 388 um
+         (1.21%)
+VSS      162 mW      8.4 mV      the same strip
+         (1.20%)
+=======  ==========  ==========  =========================================
+
+Both are within the top's share of 1.5% (10.5 mV at 0.70 V).
+
+10.10 Checks
+------------
+
+The floorplan stops when the channel would be wider than 12 um or when an
+instance count differs from the design's 8 tiles, 8 fine macros and 7 FIFO
+banks. ``bump_sources.tcl`` stops when a bump pad has no strap of its net
+under it. Both were seen to fail on a bad input: a channel target of 13 um
+gave ``FLW-0042 channel of 13.230 um is over 12.0 um``, and a pad of 0.5 um
+gave ``FLW-0050 no VDD strap under the bump at (62.5, 12.5)``. The shared
+stage checks (constrained endpoints, supplies and legal macros) pass on the
+placed top.
+
+The tile's floorplan check (``make check-floorplan``) does not yet serve the
+top. It fails ``layers`` on the M8 and M9 grid, which the top has by design,
+and ``scan_chains``, because it follows a chain only through flops and not
+through a tile. With a utilization bound of 60% supplied, which
+the top does not have, every other item passes on the placed top, and each
+of the sixteen segments (490 flops, the last 485) ends at its tile's
+``scan_in`` pin.

@@ -90,6 +90,30 @@ means the stage was not reached or the figure was not measured.
      - 52,035
      - -
      - ``tile_route_1.rst``
+   * - top-place-2
+     - top
+     - 5a4153f
+     - placement
+     - -81.1
+     - -168.5
+     - -
+     - -
+     - -
+     - 24,429
+     - -
+     - ``top_place_2.rst``
+   * - tile-signoff-1
+     - tile
+     - 5a4153f
+     - routed, GDS
+     - -195.5
+     - -26,310
+     - +4.4 (FF)
+     - 0
+     - 8
+     - 52,035
+     - 5,574
+     - ``tile_route_1.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves

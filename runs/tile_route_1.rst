@@ -108,9 +108,87 @@ sign-off result before the stop time.
 3 Detailed route and finish
 ===========================
 
-To be filled in from the detailed-route and finish logs.
+Detailed routing on M2 to M5 with eight threads took 2,781 s and ended
+clean after the eighth pass. The tool's counts per pass were as follows.
 
-4 Open items
+=====  ===========
+pass   violations
+=====  ===========
+0      14,760
+1      2,692
+2      2,244
+5      25
+7      0
+=====  ===========
+
+The router reported 164,714 um of wire (M2 43,817, M3 81,225, M4 32,047,
+M5 7,529 um after pass 2) and 470,935 vias. ``check_antennas`` found 0 net
+and 0 pin violations, as expected from a technology LEF without antenna
+rules. The finish stage placed 41,648 fill and decap cells, wrote
+``final.odb``, ``final.v`` and ``final.def`` (79 s), and the GDS was
+streamed in 5 s with 524 pin shapes on datatype 251.
+
+The finish stage's own extracted timing (WNS +27.5 ps, hold -52.5 ps) is
+not valid. With two timer corners defined, ``extract_parasitics`` left the
+timer without parasitics, and the same figures came out of a trial on the
+unrouted database. ``finish.tcl`` now writes the SPEF and reads it back at
+each corner, which has not yet been run. The figures below are from the
+sign-off run, which extracts on its own.
+
+4 Sign-off
+==========
+
+``signoff run signoff/zcull_tile.toml --only
+placement,macros,grid,routing,antenna,timing,drc,lvs -j 8 --out
+build/signoff_tile_layout`` read ``final.odb`` and ``final.gds``. Routing,
+LVS, grid, placement, macros, antenna, parasitics, corners, clocks, sdc,
+constrained and exceptions passed every item of their own. Each of them
+still failed one item,
+``pending/*``, because the pending list holds a row for it that now matches
+nothing. The real misses were::
+
+    fail setup/func/SS: -0.19547 ns (at least 0), vertex_last$_SDFF_PN0_/QN to
+      g_lane[0].u_lane.s1_w_low[22]$_DFF_P_/D; 617 of 8181 endpoints miss, by 26.31 ns in all
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: bc_param_valid, bc_tri_valid
+
+    fail rule/M5.S.1: 8 of 'Min. horizontal spacing between M5 : 24nm' at (39.96, 99.32) ...
+
+The deck ran on 36 of the tile's 100 windows, so other windows may hold more
+markers. The eight markers are 12 nm gaps beside four ``bc_data`` pins at the
+north edge (x = 39.76, 39.95, 45.32 and 45.52 um), within the pins' own
+height, where the router saw no violation. Their cause was not found before
+the stop time. The two wake inputs feed the root gate's enable OR gate
+directly, and a buffer on each (``insert_buffer``) is the fix for the next
+run. The sign-off figures are given below.
+
+==============================  ===============  ===============  ===============
+figure                          SS               TT               FF
+==============================  ===============  ===============  ===============
+setup slack, func               -195.5 ps        +108.3 ps        +187.1 ps
+hold slack, func                +23.3 ps         +13.7 ps         +4.4 ps
+setup slack, shift              +5,465.8 ps      +5,608.3 ps      +5,687.1 ps
+hold slack, shift               +23.3 ps         +13.7 ps         +4.4 ps
+mean clock arrival              396.4 ps         287.7 ps         228.9 ps
+==============================  ===============  ===============  ===============
+
+==============================  ===============
+figure                          value
+==============================  ===============
+setup endpoints missing, SS     617 of 8,181, -26.31 ns in all
+clock skew                      49.8 ps
+clock-pin slew (TT)             29.4 ps
+port skew                       24.2 ps
+placed cells (no fill or taps)  52,035
+cell area                       5,574.3 um\ :sup:`2`
+utilization                     60.7%
+wire length                     164,714 um
+vias                            470,935
+router violations               0
+DRC markers (judged)            8
+DRC markers (stock rules)       11,456
+==============================  ===============
+
+5 Open items
 ============
 
 - Setup at SS is not met. The logic depth of the lane's first stages

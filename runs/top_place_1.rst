@@ -37,3 +37,7 @@ inside a tile, and its clock arrivals at the tiles are ideal, so this figure
 says nothing yet about the tile boundary once the trees are built. Later top
 placements with the tile's clock-tree views were run while this record was
 written and are not recorded here.
+
+The WNS of this run is wrong. The tile view written from the placed tile
+carried a clock tree path of 1.86 ns through its unbuffered clock nets, which
+made every tile output arrive early at the top (Top placement run 2).

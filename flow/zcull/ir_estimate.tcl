@@ -25,6 +25,7 @@ read_constraints constraints/zcull.func.sdc
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
 set_power_activity -input -activity 0.1
+set_power_activity -input_ports scan_en -activity 0
 
 # ---------------------------------------------------------------- macro and tile power
 set tile_power_mw     16.6

@@ -35,9 +35,15 @@ save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/G
   $reports/final.png
 
 # ---------------------------------------------------------------- extracted timing
+# Extraction alone leaves the timer without parasitics when two corners are
+# defined, so the SPEF is written and read back at each corner.
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $block_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $block_dir/final.spef
+}
 foreach corner {SS FF} {
   report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/final_setup_$corner.txt
   report_checks -corner $corner -path_delay min -format full_clock_expanded > $reports/final_hold_$corner.txt

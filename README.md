@@ -8,12 +8,14 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after placement, run top-place-1](runs/top_place.png)
+![Top level after placement, run top-place-2](runs/top_place.png)
 
 The design is **not signed off**. It is placed at full size at both levels.
-The tile's first clock tree and global route are recorded (run tile-route-1,
-setup -180 ps at SS, hold met); routing to GDS and the whole `signoff` run
-are open (see Status).
+The tile is routed and streamed to GDS once (run tile-route-1): routing,
+antennas and LVS pass in `signoff`, while setup at SS (-195.5 ps), eight M5
+spacing markers and two unbuffered wake ports fail. The top is placed with
+WNS -81.1 ps at SS on three tile scan outputs (run top-place-2). The whole
+`signoff` run at both levels is open (see Status).
 
 ## Targets
 
@@ -22,9 +24,9 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -48.6 ps placed, ideal clocks | tile-place-1 (3f276d1) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +9.3 ps placed, ideal clocks, tile by its placed view | top-place-1 (3f276d1) |
-| hold at FF, tile | >= 0 | +10.1 ps at global route | tile-route-1 (5a4153f) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -48.6 ps placed (ideal clocks); -195.5 ps routed, extracted, by `signoff` | tile-place-1 (3f276d1), tile-route-1 (5a4153f) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -81.1 ps placed, ideal clocks, tiles by their placed view (run 1's +9.3 ps came from a wrong tile view) | top-place-2 (5a4153f) |
+| hold at FF, tile | >= 0 | +4.4 ps routed, extracted, by `signoff` | tile-route-1 (5a4153f) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-2 (4739349) |
 | latency, uncontended | <= 40 clocks | 34 | mutants-2 (4739349) |
 | tile utilization | 60% | 56.1% after placement | tile-place-1 (3f276d1) |
@@ -48,8 +50,12 @@ levels, and the flow to placement for both levels.
 
 Open, each listed in `signoff/pending` or `tb/pending` with its figure:
 
-- clock trees, routing, fill, GDS and every sign-off check after placement
-  at both levels, hold at FF, IR drop, power ratios, the scan shift
+- the tile's setup at SS, its M5 spacing markers and wake-port buffers, and
+  every check not yet run on it (gate-level simulation, equivalence,
+  structure, crossings, power, IR),
+- the top's scan outputs of tiles 5 to 7 in ``func`` (-81.1 ps placed), and
+  its clock tree, routing, GDS and every sign-off check after placement,
+- IR drop as the levels add, power ratios, flat timing, the scan shift
   simulation and the four-state reset check,
 - coverage, which joins CI at RTL freeze; the RTL is not frozen.
 
