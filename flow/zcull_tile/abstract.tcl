@@ -30,14 +30,21 @@ read_constraints constraints/zcull_tile.func.sdc
 source $kit_dir/setRC.tcl
 # Before the tree the clock is ideal, so the arcs leave out the tile's own
 # insertion delay.
-if {$stage in {floorplan gplace place}} {
-  estimate_parasitics -placement
-} elseif {$stage eq "cts"} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-} else {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+switch -- $stage {
+  floorplan - gplace - place {
+    estimate_parasitics -placement
+  }
+  cts - groute {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  route - final {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  }
+  default {
+    utl::error FLW 30 "no view is written from stage $stage"
+  }
 }
 
 # ---------------------------------------------------------------- views

@@ -30,14 +30,14 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 | throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-2 (4739349) |
 | latency, uncontended | <= 40 clocks | 34 | mutants-2 (4739349) |
 | tile utilization | 60% | 56.1% after placement | tile-place-1 (3f276d1) |
-| channels between tiles | <= 12 um | 10 um | top-place-1 (3f276d1) |
-| SLVT share | <= 28% of cells | tile 14.1%, top 0.0% | tile-place-1, top-place-1 (3f276d1) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.9% | tile-place-1, top-place-1 (3f276d1) |
-| static IR drop | <= 2% per rail (1.5% top, 0.5% tile) | not measured | - |
+| channels between tiles | <= 12 um | 10.2 um | top-place-2 (5a4153f) |
+| SLVT share | <= 28% of cells | tile 14.1%, top 0.1% | tile-place-1 (3f276d1), top-place-2 (5a4153f) |
+| flops behind clock gates | >= 90% | tile 99.98%, top 99.92% | tile-place-1 (3f276d1), top-place-2 (5a4153f) |
+| static IR drop | <= 2% per rail (1.5% top, 0.5% tile) | top grid estimate 1.21% (own estimate, not signoff) | top-place-2 (5a4153f) |
 | idle power / full load | <= 15% | not measured | - |
 | one-quadrant power / full load | <= 40% | not measured | - |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,529 at synthesis | lanes-1 (bbc00a8) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,706 at synthesis | top-place-1 (3f276d1) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,706 at synthesis, 24,429 placed | top-place-2 (5a4153f) |
 | bench mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mutants-2 (4739349) |
 
 ## Status
