@@ -9,6 +9,12 @@ source $kit_dir/setRC.tcl
 set_dont_use $dont_use_repair
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own, so that the tile's pins see
+# one known load and the root gate's enable is not driven from outside.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -176,6 +176,107 @@ proc report_worst_paths {file count} {
   close $handle
 }
 
+# ---------------------------------------------------------------- clock tree
+# Nets below a clock net, through the tree's buffers, that drive registers.
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$iterm isClocked]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Latest rising arrival at a clock pin at one corner, in ps.
+proc clock_pin_latency {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latency 0.0
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock key_corner edge
+    if {$key_corner eq $corner && $edge eq "rise"} {
+      set latency [expr {max($latency, [sta::time_sta_ui $time])}]
+    }
+  }
+  return $latency
+}
+
+# A block view's rising clock tree path, the largest in the file.
+proc liberty_tree_path {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set path 0.0
+  set inside 0
+  foreach line [split $text \n] {
+    if {[regexp {timing_type : max_clock_tree_path;} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
+      set path [expr {max($path, $value)}]
+      set inside 0
+    }
+  }
+  if {$path == 0.0} {
+    utl::error FLW 42 "no clock tree path in $file"
+  }
+  return $path
+}
+
+# A placed clock buffer driven from a net, with a new net on its output.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# A clock buffer that takes the given loads of a net behind it.
+proc insert_clock_delay {net loads master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] - 2 * [$block getDefUnits]}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+
 # ---------------------------------------------------------------- stage checks
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \

@@ -3,13 +3,24 @@
 # DEF to GDS with the kit's cell layouts
 # ============================================================================
 
+import argparse
 import glob
 import os
 import sys
 
 import klayout.db as db
 
-definition, output, top_name = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("definition")
+parser.add_argument("output")
+parser.add_argument("top_name")
+parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--gds", action="append", default=[])
+parser.add_argument("--abstract", action="append", default=[])
+arguments = parser.parse_args()
+definition = arguments.definition
+output = arguments.output
+top_name = arguments.top_name
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # ---------------------------------------------------------------- layer map
@@ -20,7 +31,7 @@ technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + sorted(
-    glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + arguments.lef
 
 # ---------------------------------------------------------------- read DEF
 layout = db.Layout()
@@ -38,6 +49,8 @@ for cell in layout.each_cell():
 for library in sorted(glob.glob(os.path.join(kit, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     if "SRAM" not in library:
         layout.read(library)
+for library in arguments.gds:
+    layout.read(library)
 
 # ---------------------------------------------------------------- top only
 result = db.Layout()
@@ -48,6 +61,9 @@ result_top.copy_tree(top)
 errors = 0
 for cell in result.each_cell():
     if cell.cell_index() != result_top.cell_index() and cell.is_empty():
+        if cell.name in arguments.abstract:
+            print(f"stream: {cell.name} has no layout and stays an empty cell")
+            continue
         print(f"stream: {cell.name} has no layout")
         errors += 1
     if cell.cell_index() != result_top.cell_index() and cell.parent_cells() == 0:

@@ -12,19 +12,34 @@ set block_dir  $::env(BLOCK_DIR)
 set tile_dir   $::env(TILE_DIR)
 set sdc_func   constraints/zcull.func.sdc
 
-set_thread_count 4
-read_views SS
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ---------------------------------------------------------------- macros and tile views
-# The tile is timed by its own view of the slow corner.
+# Up to placement the top is timed at SS alone. From the clock tree on, the
+# SS and FF corners are loaded together, each tile by the view of its corner.
+# The SRAM views are typical only and serve both corners.
+if {[info exists ::top_corners]} {
+  read_corner_views $::top_corners
+} else {
+  read_views SS
+}
 foreach lef $macro_lefs {
   read_lef $lef
 }
 read_lef $tile_dir/zcull_tile.lef
-foreach lib $macro_libs {
-  read_liberty $lib
+if {[info exists ::top_corners]} {
+  foreach corner $::top_corners {
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $tile_dir/zcull_tile_$corner.lib
+  }
+} else {
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  read_liberty $tile_dir/zcull_tile_SS.lib
 }
-read_liberty $tile_dir/zcull_tile_SS.lib
 
 # ---------------------------------------------------------------- floorplan
 # Tiles sit on a grid of 0.432 um in x and 2.16 um in y, the least common

@@ -9,8 +9,10 @@ TOP_CPUS     ?= 8-11
 TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -exit
 
 # ---------------------------------------------------------------- tile views
-# The views follow the tile's latest stage: placed now, routed once it is.
-TILE_VIEW_STAGE ?= place
+# The views are written from the tile's final database. TILE_VIEW_STAGE=place
+# lets the top start from the placed tile, with the tile's tree left out.
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_TARGET := $(if $(filter final,$(TILE_VIEW_STAGE)),finish,$(TILE_VIEW_STAGE))
 TILE_VIEW_DB    := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_SRC   := $(TILE_VIEW_DB) $(COMMON_TCL) flow/zcull_tile/abstract.tcl \
                    constraints/zcull_tile.func.sdc
@@ -21,7 +23,7 @@ TILE_VIEWS      := $(TILE_DIR)/zcull_tile.lef \
 
 # Each corner runs in a session of its own, and the SS session also writes
 # the LEF.
-abstract-tile: $(TILE_VIEW_STAGE)-tile
+abstract-tile: $(TILE_VIEW_TARGET)-tile
 	@for corner in SS TT FF; do \
 	  $(STAGE) $(TILE_DIR)/zcull_tile_$$corner.lib $(TILE_DIR)/logs/abstract_$$corner.log \
 	    $(TILE_VIEW_SRC) -- \
@@ -71,3 +73,41 @@ ir-top: place-top
 	  $(TOP_DIR)/place.odb $(TOP_SETUP) flow/zcull/ir_estimate.tcl -- \
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/zcull/ir_estimate.tcl
 	@grep -E '^(Net|Percentage drop|Worstcase IR drop)' $(TOP_DIR)/logs/ir.log
+
+# ---------------------------------------------------------------- top back end
+TOP_ROUTE_CPUS    ?= 8-11
+TOP_ROUTE_THREADS ?= 4
+TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl
+TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
+TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+                 taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
+
+.PHONY: cts-top groute-top route-top finish-top
+
+cts-top: place-top
+	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
+	  $(TOP_DIR)/place.odb $(TOP_BACKEND) flow/zcull/clock.tcl -- \
+	  $(TOP_STAGE_RUN) flow/zcull/clock.tcl
+
+groute-top: cts-top
+	@$(STAGE) $(TOP_DIR)/groute.odb $(TOP_DIR)/logs/groute.log \
+	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/global_route.tcl -- \
+	  $(TOP_ROUTE_RUN) flow/zcull/global_route.tcl
+
+route-top: groute-top
+	@$(STAGE) $(TOP_DIR)/route.odb $(TOP_DIR)/logs/route.log \
+	  $(TOP_DIR)/groute.odb $(TOP_BACKEND) flow/zcull/route.tcl -- \
+	  $(TOP_ROUTE_RUN) flow/zcull/route.tcl
+
+# The SRAM views have no layout in the kit, so they stay empty cells of the
+# top's GDS.
+finish-top: route-top
+	@$(STAGE) $(TOP_DIR)/final.odb $(TOP_DIR)/logs/finish.log \
+	  $(TOP_DIR)/route.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
+	  $(TOP_STAGE_RUN) flow/zcull/finish.tcl
+	@$(STAGE) $(TOP_DIR)/final.gds $(TOP_DIR)/logs/stream.log \
+	  $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_DIR)/zcull_tile.lef flow/common/stream.py -- \
+	  env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/stream.py \
+	  $(TOP_DIR)/final.def $(TOP_DIR)/final.gds zcull \
+	  --lef $(TILE_DIR)/zcull_tile.lef $(foreach macro,fakeram_256x64 fakeregfile_64x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef --abstract $(macro)) \
+	  --gds $(TILE_DIR)/final.gds

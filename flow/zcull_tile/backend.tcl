@@ -25,5 +25,5 @@ set clock_root       BUFx12_ASAP7_75t_L
 
 # ---------------------------------------------------------------- repair
 set hold_margin      10
-set setup_iterations 100
+set setup_iterations 300
 set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

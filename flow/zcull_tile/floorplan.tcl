@@ -62,8 +62,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name tile -pins M5
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
+# The straps stop at the core edge. Taken to the die edge, they left the
+# router's last M4 track and its vias 12 nm from them (M5.S.1).
 add_pdn_stripe -grid tile -layer M5 -width $strap_width -spacing $strap_gap \
-  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen

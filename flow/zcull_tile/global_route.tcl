@@ -39,10 +39,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
 
-# Setup was repaired after the tree. Here only hold is repaired, on the
-# routed parasitics, to keep the stage short.
+# Setup repair is capped as after the tree, and hold is repaired last so
+# that the setup moves do not undo it.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt

@@ -1,0 +1,186 @@
+# ============================================================================
+# clock.tcl
+# Top clock tree, post-tree repair and legalization
+# ============================================================================
+
+source flow/zcull/backend.tcl
+load_stage $block_dir place $sdc_func
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $route_layers -clock $route_layers
+set_dont_use $dont_use_repair
+set reports $block_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------- macro clock pins
+# The builder puts every macro and every clock gate on one tree, balanced
+# by their insertion delays, and the tiles carry 350 ps of their own tree.
+# In the first trial the top's registers then spread over 650 ps. The tiles
+# and SRAMs are taken off before the tree. The SRAMs join the nearest leaf
+# of their own domain afterwards, and the tiles get a tree of their own.
+set block [ord::get_db_block]
+set sram_pins {}
+set tile_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$master in $macro_names && $pin in {clk wclk rclk}} {
+      lappend sram_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {$master eq "zcull_tile" && $pin eq "clk"} {
+      lappend tile_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 40 "[llength $sram_pins] SRAM and [llength $tile_pins] tile clock pins taken off the tree"
+
+# ---------------------------------------------------------------- register tree
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ---------------------------------------------------------------- tile tree
+# The tiles form a row, so their tree is drawn by hand: a root buffer at the
+# clock pin, one branch buffer at the middle of each half of the row, and a
+# leaf buffer at each tile's clock pin. The builder stopped on this net
+# (CTS-0065), whose sinks carry 350 ps of insertion each.
+set dbu [$block getDefUnits]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 2 * $dbu}]
+set tile_root [clock_buffer tile_clock_root $clock_root $port_x $port_y $port_net]
+set branches {}
+foreach side {west east} {
+  set members {}
+  foreach iterm $tile_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {($side eq "west") == ($x < $port_x)} {
+      lappend members [list $iterm $x $y]
+    }
+  }
+  set xs {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+  }
+  set branch_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set branch [clock_buffer tile_clock_$side $clock_root $branch_x $port_y [[$tile_root findITerm Y] getNet]]
+  foreach member $members {
+    lassign $member iterm x y
+    set tile [[$iterm getInst] getName]
+    set leaf [clock_buffer ${tile}_clock $clock_root [expr {int($x)}] [expr {int($y) + 2 * $dbu}] \
+      [[$branch findITerm Y] getNet]]
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- tile and top registers at one arrival
+# The tile registers arrive at the tile pin's latency plus the view's tree
+# path. Buffers are added ahead of whichever tree is early, until the two
+# arrivals at SS are within about one buffer's delay.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set tile_tree [liberty_tree_path $tile_dir/zcull_tile_SS.lib]
+set balance_buffer BUFx4_ASAP7_75t_L
+for {set step 0} {$step < 40} {incr step} {
+  estimate_parasitics -placement
+  set top_mean [mean_clock_arrival clk SS]
+  set tile_latency 0.0
+  foreach iterm $tile_pins {
+    set name "[[$iterm getInst] getName]/clk"
+    set tile_latency [expr {max($tile_latency, [clock_pin_latency $name SS])}]
+  }
+  set gap [expr {$tile_latency + $tile_tree - $top_mean}]
+  utl::info FLW 41 [format "top registers %.1f ps, tile pins %.1f ps, tile registers %.1f ps" \
+    $top_mean $tile_latency [expr {$tile_latency + $tile_tree}]]
+  if {abs($gap) < 12.0} {
+    break
+  }
+  set top_loads {}
+  set tile_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^tile_(clock_root|delay_)} [[$iterm getInst] getName]]} {
+      lappend tile_loads $iterm
+    } else {
+      lappend top_loads $iterm
+    }
+  }
+  if {$gap > 0} {
+    insert_clock_delay $port_net $top_loads $balance_buffer top_delay_$step
+  } else {
+    insert_clock_delay $port_net $tile_loads $balance_buffer tile_delay_$step
+  }
+}
+
+# ---------------------------------------------------------------- SRAMs onto the register tree
+# Each SRAM joins the leaf of its own domain, within 60 um of its pin, whose
+# arrival is nearest the top registers' mean.
+set top_mean [mean_clock_arrival clk SS]
+foreach entry $sram_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best $root
+  set best_cost 1e18
+  foreach net [clock_leaf_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set cost [expr {abs([clock_pin_latency $name SS] - $top_mean) + ($distance > 60.0 ? 1000.0 : 0.0)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $iterm connect $best
+}
+estimate_parasitics -placement
+detailed_placement
+report_clock_latency -include_internal_latency > $reports/cts_latency.txt
+
+# ---------------------------------------------------------------- port budgets on the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew_before_repair.txt
+report_clock_latency -include_internal_latency > $reports/cts_latency.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+save_stage $block_dir cts
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+foreach corner {SS FF} {
+  report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/cts_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -format full_clock_expanded > $reports/cts_hold_$corner.txt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_design_metrics $reports/cts_metrics.txt

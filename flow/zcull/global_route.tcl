@@ -1,0 +1,53 @@
+# ============================================================================
+# global_route.tcl
+# Top global route and repair on routed parasitics
+# ============================================================================
+
+source flow/zcull/backend.tcl
+set ::clock_tree_built 1
+load_stage $block_dir cts $sdc_func
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment $route_layers 0.25
+set_dont_use $dont_use_repair
+set reports $block_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------- scan enable
+# scan_en is left free until the reports, so that hold on the shift paths
+# (SI pins and the hops into the tiles) is repaired with functional hold.
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------- global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+check_placement -verbose
+global_connect
+save_stage $block_dir groute
+
+# ---------------------------------------------------------------- reports
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/groute_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -format full_clock_expanded > $reports/groute_hold_$corner.txt
+}
+report_worst_paths $reports/groute_paths.txt 20
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
+report_design_metrics $reports/groute_metrics.txt
