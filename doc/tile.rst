@@ -37,7 +37,7 @@ cycle  stage         work
 =====  ============  ==========================================================
 0      edge          broadcast, update and reset inputs registered
 3      lane 1        ramp products A x and B y, both bounds from one tree
-4      lane 2        round the ramp products to signed bounds
+4      lane 2        round the ramp products to signed bounds, bounds of w
 5      lane 3        w plus A x, align and add
 6      lane 4        round
 7      lane 5        plus B y, align and add
@@ -49,8 +49,8 @@ cycle  stage         work
 13     lane 11       round the projections and the depth product
 14     lane 12       viewport products, depth to 16-bit unorm
 15     lane 13       round the viewport products to signed bounds
-16     lane 14       pixel offset, align and add
-17     lane 15       pixel bounds rounded straight to bins
+16     lane 14       pixel offset, compare and align
+17     lane 15       pixel offset add, bounds rounded straight to bins
 18     bound         merge with vertices 0 and 1, emptiness, clamp, fine request
 19     wait 1        ``fine_req_valid`` out, coarse test
 20     wait 2        no logic
@@ -61,10 +61,20 @@ cycle  stage         work
 =====  ============  ==========================================================
 
 A product takes a carry-save tree in one cycle and its carry-propagate add,
-normalise and directed round in the next. A sum takes compare, align and add
-in one cycle and normalise and round in the next. The stages carry their
-valid bits in a shift register, and each stage's data registers sit behind
-the stage's own clock gate.
+normalise and directed round in the next. Both windows of the product are
+rounded before its top bit selects one, and the exponent candidates are
+formed from the tree's exponent sum, so the round adds only selects after the
+add. A sum takes compare, align and add in one cycle and normalise and round
+in the next. The pixel offset sum is split differently, with its add in the
+bin stage, because a bin needs no normalise. The stages carry their valid
+bits in a shift register, and each stage's data registers sit behind the
+stage's own clock gate.
+
+A stage registers its own range flags apart from the running range flag and
+merges them one stage later, so the flag of the last lane stage reaches the
+bound through one OR. The vertex select at the lane input is held in one copy
+of the sequence flops per 24-bit component, which synthesis is told to keep,
+and the zero flags of x and y are formed ahead of the select.
 
 3 Arithmetic
 ============

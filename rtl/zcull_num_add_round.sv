@@ -28,9 +28,12 @@ module zcull_num_add_round (
   logic        zero;
   logic        inexact;
   logic        away;
-  logic [16:0] rounded;
+  logic [14:0] fraction;
+  logic        round_carry;
+  logic [9:0]  scale_next;
   logic [9:0]  scale_rounded;
   logic        overflow;
+  logic [3:0]  below;
 
   // ---------------------------------------------------------------- normalise
   assign shift[4] = ~|magnitude[19:4];
@@ -44,24 +47,30 @@ module zcull_num_add_round (
   assign shift[0] = ~stage_2[19];
   assign normal   = shift[0] ? {stage_2[18:0], 1'b0} : stage_2;
 
+  // The bits that leave the window are found from the shift, ahead of the
+  // normalised value.
   assign zero      = ~|magnitude;
   assign truncated = normal[19:4];
-  assign inexact   = (|normal[3:0]) | sticky;
+  assign below     = (shift > 5'd3) ? 4'd0 : magnitude[3:0] & (4'hf >> shift[1:0]);
+  assign inexact   = (|below) | sticky;
   assign scale     = {2'b00, exponent} + 10'd1 - {5'd0, shift};
 
   // ---------------------------------------------------------------- round
   // The magnitude moves away from zero when rounding up a positive sum or
-  // down a negative one.
+  // down a negative one. The exponent after a rounding carry is formed
+  // beside the increment and only selected by it.
   assign away          = round_up ^ sign;
   assign increment     = away & inexact;
-  assign rounded       = {1'b0, truncated} + {16'd0, increment};
-  assign scale_rounded = scale + {9'd0, rounded[16]};
+  assign fraction      = truncated[14:0] + {14'd0, increment};
+  assign round_carry   = increment & (&truncated);
+  assign scale_next    = {2'b00, exponent} + 10'd2 - {5'd0, shift};
+  assign scale_rounded = round_carry ? scale_next : scale;
   assign tiny          = $signed(scale) < 10'sd1;
-  assign overflow      = $signed(scale_rounded) > 10'sd254;
+  assign overflow      = ($signed(scale) > 10'sd254) | ((scale == 10'd254) & round_carry);
 
   // ---------------------------------------------------------------- special results
   always_comb begin
-    result = {sign, scale_rounded[7:0], rounded[14:0]};
+    result = {sign, scale_rounded[7:0], fraction};
     range  = 1'b0;
     if (zero) begin
       result = '0;

@@ -8,10 +8,14 @@
 // i_b L_a + i_a L_b + i_a i_b. A zero takes L = 2^15 at exponent 1 and no
 // step, so its upper end is 2^-126. The addend joins the tree's carry-save
 // pair in one more 3:2 row. Both significands at 2^16 give exactly 2^32,
-// which is flagged as power because it passes the 32-bit sum.
+// which is flagged as power because it passes the 32-bit sum. The zero
+// flags (exponent field 0) come from the caller, which can form them ahead
+// of an operand select.
 module zcull_num_mul_pair (
   input  logic [22:0] a,
   input  logic [22:0] b,
+  input  logic        a_zero,
+  input  logic        b_zero,
   output logic [31:0] low_sum,
   output logic [31:0] low_carry,
   output logic [31:0] high_sum,
@@ -21,8 +25,6 @@ module zcull_num_mul_pair (
   output logic        power
 );
 
-  logic        a_zero;
-  logic        b_zero;
   logic [15:0] a_significand;
   logic [15:0] b_significand;
   logic [9:0]  a_exponent;
@@ -30,8 +32,6 @@ module zcull_num_mul_pair (
   logic [16:0] addend;
   logic [31:0] high_majority;
 
-  assign a_zero        = a[22:15] == 8'd0;
-  assign b_zero        = b[22:15] == 8'd0;
   assign a_significand = a_zero ? 16'h8000 : {1'b1, a[14:0]};
   assign b_significand = b_zero ? 16'h8000 : {1'b1, b[14:0]};
   assign a_exponent    = a_zero ? 10'd1 : {2'b00, a[22:15]};

@@ -4,7 +4,10 @@
 // ============================================================================
 
 // The product is sum + carry modulo 2^32, with its significand at bits 31:16
-// or 30:15. The one product of exactly 2^32 comes in as power.
+// or 30:15. The one product of exactly 2^32 comes in as power. Both windows
+// are rounded before the top bit picks one, and the three exponents a result
+// can take are formed from exponent_sum alone, so only selects follow the
+// carry-propagate add.
 module zcull_num_mul_round (
   input  logic [31:0] sum,
   input  logic [31:0] carry,
@@ -18,32 +21,67 @@ module zcull_num_mul_round (
 
   logic [31:0] product;
   logic        top;
-  logic [15:0] truncated;
-  logic        inexact;
-  logic [16:0] rounded;
-  logic [9:0]  scale;
+
+  assign product = sum + carry;
+  assign top     = product[31];
+
+  // ---------------------------------------------------------------- exponent candidates
+  logic [2:0][9:0] scale;
+  logic [2:0]      scale_tiny;
+  logic [2:0]      scale_over;
+
+  for (genvar step = 0; step < 3; step++) begin : g_scale
+    assign scale[step]      = exponent_sum + 10'(step);
+    assign scale_tiny[step] = $signed(scale[step]) < 10'sd1;
+    assign scale_over[step] = $signed(scale[step]) > 10'sd254;
+  end
+
+  // ---------------------------------------------------------------- round both windows
+  logic        high_increment;
+  logic        low_increment;
+  logic [14:0] high_fraction;
+  logic [14:0] low_fraction;
+  logic        high_carry;
+  logic        low_carry;
+
+  assign high_increment = round_up & (|product[15:0]);
+  assign low_increment  = round_up & (|product[14:0]);
+  assign high_fraction  = product[30:16] + {14'd0, high_increment};
+  assign low_fraction   = product[29:15] + {14'd0, low_increment};
+  assign high_carry     = high_increment & (&product[31:16]);
+  assign low_carry      = low_increment & (&product[30:15]);
+
+  // ---------------------------------------------------------------- select
+  // The exponent step is the top bit plus the rounding carry, or two for the
+  // power product. A rounding carry leaves a zero fraction.
+  logic        round_carry;
+  logic [14:0] fraction;
+  logic [1:0]  step;
   logic [9:0]  scale_rounded;
   logic        underflow;
   logic        overflow;
 
-  // ---------------------------------------------------------------- normalise
-  assign product   = sum + carry;
-  assign top       = product[31];
-  assign truncated = power ? 16'h8000 : (top ? product[31:16] : product[30:15]);
-  assign inexact   = ~power & (top ? |product[15:0] : |product[14:0]);
-  assign scale     = exponent_sum + (power ? 10'd2 : {9'd0, top});
+  assign round_carry = top ? high_carry : low_carry;
+  assign fraction    = power ? 15'd0 : (top ? high_fraction : low_fraction);
 
-  // ---------------------------------------------------------------- round
-  assign rounded       = {1'b0, truncated} + {16'd0, round_up & inexact};
-  assign scale_rounded = scale + {9'd0, rounded[16]};
-  assign underflow     = $signed(scale) < 10'sd1;
-  assign overflow      = $signed(scale_rounded) > 10'sd254;
+  always_comb begin
+    if (power) begin
+      step = 2'd2;
+    end
+    else begin
+      step = {1'b0, top} + {1'b0, round_carry};
+    end
+  end
+
+  assign scale_rounded = scale[step];
+  assign overflow      = scale_over[step];
+  assign underflow     = power ? scale_tiny[2] : (top ? scale_tiny[1] : scale_tiny[0]);
 
   // ---------------------------------------------------------------- special results
   // Below 2^-126 the result is 0 or 2^-126 by direction. Overflow keeps the
   // largest magnitude and raises the range flag.
   always_comb begin
-    magnitude = {scale_rounded[7:0], rounded[14:0]};
+    magnitude = {scale_rounded[7:0], fraction};
     range     = 1'b0;
     if (zero) begin
       magnitude = '0;

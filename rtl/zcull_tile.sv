@@ -202,22 +202,80 @@ module zcull_tile
     end
   end
 
+  // ---------------------------------------------------------------- vertex select copies
+  // Each 24-bit component of the lane input has its own copy of the
+  // sequence flops, to avoid one flop driving the whole vertex mux. The keep
+  // attribute stops synthesis from merging the copies again.
+  logic [3:0] select_second;
+
+  for (genvar part = 0; part < 4; part++) begin : g_select
+    (* keep *)
+    always_ff @(posedge root_clk) begin
+      if (reset) begin
+        select_second[part] <= 1'b0;
+      end
+      else begin
+        select_second[part] <= tri_valid_edge;
+      end
+    end
+  end
+
+  // The zero flags of x and y are formed before the select, so the lane's
+  // ramp tree sees no exponent detect behind it.
+  logic [2:0][1:0] vertex_zero;
+
+  for (genvar index = 0; index < 3; index++) begin : g_zero
+    assign vertex_zero[index] = {vertex[index][46:39] == 8'd0, vertex[index][22:15] == 8'd0};
+  end
+
   logic [LANES-1:0]       lane_in_valid;
   logic [3:0]             lane_in_tag;
   logic [LANES-1:0][95:0] lane_in_vertex;
+  logic [LANES-1:0][1:0]  lane_in_zero;
   logic                   vertex_last;
 
   if (LANES == 2) begin : g_two_lanes
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign lane_in_vertex[0][24 * part +: 24] = select_second[part] ? vertex[2][24 * part +: 24] : vertex[0][24 * part +: 24];
+    end
+
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      assign lane_in_zero[0][axis] = select_second[axis] ? vertex_zero[2][axis] : vertex_zero[0][axis];
+    end
+
     assign lane_in_valid[0]  = tri_valid_edge | sequence_valid[1];
     assign lane_in_valid[1]  = tri_valid_edge;
-    assign lane_in_vertex[0] = sequence_valid[1] ? vertex[2] : vertex[0];
     assign lane_in_vertex[1] = vertex[1];
+    assign lane_in_zero[1]   = vertex_zero[1];
     assign vertex_last       = sequence_valid[1];
   end
   else begin : g_one_lane
-    assign lane_in_valid[0]  = tri_valid_edge | sequence_valid[1] | sequence_valid[2];
-    assign lane_in_vertex[0] = sequence_valid[1] ? vertex[1] : (sequence_valid[2] ? vertex[2] : vertex[0]);
-    assign vertex_last       = sequence_valid[2];
+    logic [3:0] select_third;
+
+    for (genvar part = 0; part < 4; part++) begin : g_select
+      (* keep *)
+      always_ff @(posedge root_clk) begin
+        if (reset) begin
+          select_third[part] <= 1'b0;
+        end
+        else begin
+          select_third[part] <= sequence_valid[1];
+        end
+      end
+    end
+
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign lane_in_vertex[0][24 * part +: 24] = select_second[part] ? vertex[1][24 * part +: 24]
+                                                : (select_third[part] ? vertex[2][24 * part +: 24] : vertex[0][24 * part +: 24]);
+    end
+
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      assign lane_in_zero[0][axis] = select_second[axis] ? vertex_zero[1][axis]
+                                   : (select_third[axis] ? vertex_zero[2][axis] : vertex_zero[0][axis]);
+    end
+
+    assign lane_in_valid[0] = tri_valid_edge | sequence_valid[1] | sequence_valid[2];
+    assign vertex_last      = sequence_valid[2];
   end
 
   assign lane_in_tag = {cull_enable_edge, nonfinite_edge, vertex_last, tri_valid_edge};
@@ -241,6 +299,7 @@ module zcull_tile
       .in_valid       (lane_in_valid[lane]),
       .in_tag         (lane_in_tag),
       .in_vertex      (lane_in_vertex[lane]),
+      .in_zero        (lane_in_zero[lane]),
       .ramp_x         (ramp_x),
       .ramp_y         (ramp_y),
       .scale_x        (scale_x),

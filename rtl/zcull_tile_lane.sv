@@ -11,6 +11,7 @@ module zcull_tile_lane (
   input  logic        in_valid,
   input  logic [3:0]  in_tag,
   input  logic [95:0] in_vertex,
+  input  logic [1:0]  in_zero,
 
   input  logic [23:0] ramp_x,
   input  logic [23:0] ramp_y,
@@ -41,7 +42,7 @@ module zcull_tile_lane (
   logic [3:0]      tag   [1:STAGES];
   logic            range [1:STAGES];
   logic [STAGES:1] stage_clock;
-  logic [STAGES:1] range_new;
+  logic [4:0]      range_new [1:STAGES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,22 +76,27 @@ module zcull_tile_lane (
       .gated_clk   (stage_clock[stage])
     );
 
+    // A stage keeps its own range flags apart and merges them one stage
+    // later, to keep the OR off the rounding paths.
     logic [3:0] stage_tag;
     logic       stage_range;
+    logic [4:0] stage_flags;
 
     always_ff @(posedge stage_clock[stage]) begin
       if (reset) begin
         stage_tag   <= '0;
         stage_range <= 1'b0;
+        stage_flags <= '0;
       end
       else begin
         stage_tag   <= previous_tag;
-        stage_range <= previous_range | range_new[stage];
+        stage_range <= previous_range;
+        stage_flags <= range_new[stage];
       end
     end
 
     assign tag[stage]   = stage_tag;
-    assign range[stage] = stage_range;
+    assign range[stage] = stage_range | (|stage_flags);
   end
 
   assign busy = |valid;
@@ -102,7 +108,6 @@ module zcull_tile_lane (
   logic [23:0]      vertex_y;
   logic [23:0]      vertex_z;
   logic [23:0]      vertex_w;
-  logic [22:0]      w_up;
   logic [1:0][23:0] component;
   logic [1:0][23:0] ramp;
 
@@ -114,11 +119,6 @@ module zcull_tile_lane (
   assign component = {vertex_y, vertex_x};
   assign ramp      = {ramp_y, ramp_x};
 
-  zcull_num_up u_w_up (
-    .magnitude (vertex_w[22:0]),
-    .next      (w_up)
-  );
-
   logic [1:0][31:0] s1_ramp_low_sum;
   logic [1:0][31:0] s1_ramp_low_carry;
   logic [1:0][31:0] s1_ramp_high_sum;
@@ -127,8 +127,7 @@ module zcull_tile_lane (
   logic [1:0]       s1_ramp_zero;
   logic [1:0]       s1_ramp_power;
   logic [1:0]       s1_ramp_sign;
-  logic [23:0]      s1_w_low;
-  logic [23:0]      s1_w_high;
+  logic [23:0]      s1_w;
   logic [23:0]      s1_x;
   logic [23:0]      s1_y;
   logic [23:0]      s1_z;
@@ -145,6 +144,8 @@ module zcull_tile_lane (
     zcull_num_mul_pair u_pair (
       .a            (ramp[axis][22:0]),
       .b            (component[axis][22:0]),
+      .a_zero       (ramp[axis][22:15] == 8'd0),
+      .b_zero       (in_zero[axis]),
       .low_sum      (low_sum),
       .low_carry    (low_carry),
       .high_sum     (high_sum),
@@ -167,17 +168,16 @@ module zcull_tile_lane (
   end
 
   always_ff @(posedge stage_clock[1]) begin
-    s1_w_low  <= vertex_w[23] ? {1'b1, w_up} : {1'b0, vertex_w[22:0]};
-    s1_w_high <= vertex_w[23] ? {1'b1, vertex_w[22:0]} : {1'b0, w_up};
-    s1_x      <= vertex_x;
-    s1_y      <= vertex_y;
-    s1_z      <= vertex_z;
+    s1_w <= vertex_w;
+    s1_x <= vertex_x;
+    s1_y <= vertex_y;
+    s1_z <= vertex_z;
   end
 
-  assign range_new[1] = 1'b0;
+  assign range_new[1] = '0;
 
   // ============================================================================
-  // Stage 2, round ramp products to signed bounds
+  // Stage 2, round ramp products to signed bounds, w bounds
   // ============================================================================
   logic [1:0][23:0] s2_ramp_low;
   logic [1:0][23:0] s2_ramp_high;
@@ -220,15 +220,22 @@ module zcull_tile_lane (
     end
   end
 
+  logic [22:0] w_up;
+
+  zcull_num_up u_w_up (
+    .magnitude (s1_w[22:0]),
+    .next      (w_up)
+  );
+
   always_ff @(posedge stage_clock[2]) begin
-    s2_w_low  <= s1_w_low;
-    s2_w_high <= s1_w_high;
+    s2_w_low  <= s1_w[23] ? {1'b1, w_up} : {1'b0, s1_w[22:0]};
+    s2_w_high <= s1_w[23] ? {1'b1, s1_w[22:0]} : {1'b0, w_up};
     s2_x      <= s1_x;
     s2_y      <= s1_y;
     s2_z      <= s1_z;
   end
 
-  assign range_new[2] = |ramp_range;
+  assign range_new[2] = {1'b0, ramp_range};
 
   // ============================================================================
   // Stage 3, w plus A x, align
@@ -290,7 +297,7 @@ module zcull_tile_lane (
     s3_z              <= s2_z;
   end
 
-  assign range_new[3] = 1'b0;
+  assign range_new[3] = '0;
 
   // ============================================================================
   // Stage 4, w plus A x, round
@@ -346,7 +353,7 @@ module zcull_tile_lane (
     s4_z            <= s3_z;
   end
 
-  assign range_new[4] = partial_low_range | partial_high_range;
+  assign range_new[4] = {3'd0, partial_low_range, partial_high_range};
 
   // ============================================================================
   // Stage 5, plus B y, align
@@ -404,7 +411,7 @@ module zcull_tile_lane (
     s5_z              <= s4_z;
   end
 
-  assign range_new[5] = 1'b0;
+  assign range_new[5] = '0;
 
   // ============================================================================
   // Stage 6, scaled w round and reciprocal seeds
@@ -498,7 +505,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[6] = scaled_low_range | scaled_high_range;
+  assign range_new[6] = {3'd0, scaled_low_range, scaled_high_range};
 
   // ============================================================================
   // Stage 7, Newton error term
@@ -546,11 +553,24 @@ module zcull_tile_lane (
     .error   (error_low)
   );
 
+  // The tiny case has constant operands, so its error is a constant picked
+  // after the tree instead of a select ahead of it.
+  logic [25:0] error_scaled;
+  logic [25:0] error_tiny;
+
   zcull_num_rcp_error u_error_high (
-    .divisor (divisor_high),
-    .seed    (seed_high_used),
-    .error   (error_high)
+    .divisor (s6_divisor_high),
+    .seed    (s6_seed_high),
+    .error   (error_scaled)
   );
+
+  zcull_num_rcp_error u_error_tiny (
+    .divisor (17'h08000),
+    .seed    (seed_first),
+    .error   (error_tiny)
+  );
+
+  assign error_high = s6_tiny_high ? error_tiny : error_scaled;
 
   assign low_divisor_power  = s6_divisor_low == 17'h08000;
   assign high_divisor_power = divisor_high == 17'h08000;
@@ -580,7 +600,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[7] = 1'b0;
+  assign range_new[7] = '0;
 
   // ============================================================================
   // Stage 8, quotient estimate
@@ -636,7 +656,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[8] = 1'b0;
+  assign range_new[8] = '0;
 
   // ============================================================================
   // Stage 9, remainder test and projection operands
@@ -725,7 +745,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[9] = 1'b0;
+  assign range_new[9] = '0;
 
   // ============================================================================
   // Stage 10, projection products
@@ -855,7 +875,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[10] = 1'b0;
+  assign range_new[10] = '0;
 
   // ============================================================================
   // Stage 11, projection round
@@ -928,7 +948,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[11] = |project_range;
+  assign range_new[11] = project_range;
 
   // ============================================================================
   // Stage 12, viewport products and depth
@@ -1014,7 +1034,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[12] = 1'b0;
+  assign range_new[12] = '0;
 
   // ============================================================================
   // Stage 13, viewport round to signed bounds
@@ -1070,18 +1090,22 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[13] = |viewport_range;
+  assign range_new[13] = {1'b0, viewport_range};
 
   // ============================================================================
-  // Stage 14, pixel offset, align
+  // Stage 14, pixel offset, compare and align
   // ============================================================================
   logic [1:0]       s14_low_sign;
   logic [1:0][7:0]  s14_low_exponent;
-  logic [1:0][19:0] s14_low_magnitude;
+  logic [1:0][18:0] s14_low_big;
+  logic [1:0][18:0] s14_low_aligned;
+  logic [1:0]       s14_low_subtract;
   logic [1:0]       s14_low_sticky;
   logic [1:0]       s14_high_sign;
   logic [1:0][7:0]  s14_high_exponent;
-  logic [1:0][19:0] s14_high_magnitude;
+  logic [1:0][18:0] s14_high_big;
+  logic [1:0][18:0] s14_high_aligned;
+  logic [1:0]       s14_high_subtract;
   logic [1:0]       s14_high_sticky;
   logic [15:0]      s14_depth;
   logic             s14_whole;
@@ -1095,40 +1119,52 @@ module zcull_tile_lane (
   for (genvar axis = 0; axis < 2; axis++) begin : g_pixel
     logic        low_sign;
     logic [7:0]  low_exponent;
-    logic [19:0] low_magnitude;
+    logic [18:0] low_big;
+    logic [18:0] low_aligned;
+    logic        low_subtract;
     logic        low_sticky;
     logic        high_sign;
     logic [7:0]  high_exponent;
-    logic [19:0] high_magnitude;
+    logic [18:0] high_big;
+    logic [18:0] high_aligned;
+    logic        high_subtract;
     logic        high_sticky;
 
-    zcull_num_add_align u_low (
+    zcull_num_add_order u_low (
       .a         (s13_low[axis]),
       .b         (offset_low[axis]),
       .sign      (low_sign),
       .exponent  (low_exponent),
-      .magnitude (low_magnitude),
+      .big_field (low_big),
+      .aligned   (low_aligned),
+      .subtract  (low_subtract),
       .sticky    (low_sticky)
     );
 
-    zcull_num_add_align u_high (
+    zcull_num_add_order u_high (
       .a         (s13_high[axis]),
       .b         (offset_high[axis]),
       .sign      (high_sign),
       .exponent  (high_exponent),
-      .magnitude (high_magnitude),
+      .big_field (high_big),
+      .aligned   (high_aligned),
+      .subtract  (high_subtract),
       .sticky    (high_sticky)
     );
 
     always_ff @(posedge stage_clock[14]) begin
-      s14_low_sign[axis]       <= low_sign;
-      s14_low_exponent[axis]   <= low_exponent;
-      s14_low_magnitude[axis]  <= low_magnitude;
-      s14_low_sticky[axis]     <= low_sticky;
-      s14_high_sign[axis]      <= high_sign;
-      s14_high_exponent[axis]  <= high_exponent;
-      s14_high_magnitude[axis] <= high_magnitude;
-      s14_high_sticky[axis]    <= high_sticky;
+      s14_low_sign[axis]      <= low_sign;
+      s14_low_exponent[axis]  <= low_exponent;
+      s14_low_big[axis]       <= low_big;
+      s14_low_aligned[axis]   <= low_aligned;
+      s14_low_subtract[axis]  <= low_subtract;
+      s14_low_sticky[axis]    <= low_sticky;
+      s14_high_sign[axis]     <= high_sign;
+      s14_high_exponent[axis] <= high_exponent;
+      s14_high_big[axis]      <= high_big;
+      s14_high_aligned[axis]  <= high_aligned;
+      s14_high_subtract[axis] <= high_subtract;
+      s14_high_sticky[axis]   <= high_sticky;
     end
   end
 
@@ -1145,10 +1181,10 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[14] = 1'b0;
+  assign range_new[14] = '0;
 
   // ============================================================================
-  // Stage 15, pixel round to bins
+  // Stage 15, pixel sum and round to bins
   // ============================================================================
   logic [1:0][6:0]  s15_bin_low;
   logic [1:0][6:0]  s15_bin_high;
@@ -1157,13 +1193,31 @@ module zcull_tile_lane (
   logic [3:0]       pixel_range;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_bin
-    logic [6:0] low_bin;
-    logic [6:0] high_bin;
+    logic [19:0] low_magnitude;
+    logic [19:0] high_magnitude;
+    logic [6:0]  low_bin;
+    logic [6:0]  high_bin;
+
+    zcull_num_add_sum u_low_sum (
+      .big_field (s14_low_big[axis]),
+      .aligned   (s14_low_aligned[axis]),
+      .subtract  (s14_low_subtract[axis]),
+      .sticky    (s14_low_sticky[axis]),
+      .magnitude (low_magnitude)
+    );
+
+    zcull_num_add_sum u_high_sum (
+      .big_field (s14_high_big[axis]),
+      .aligned   (s14_high_aligned[axis]),
+      .subtract  (s14_high_subtract[axis]),
+      .sticky    (s14_high_sticky[axis]),
+      .magnitude (high_magnitude)
+    );
 
     zcull_num_bin u_low (
       .sign      (s14_low_sign[axis]),
       .exponent  (s14_low_exponent[axis]),
-      .magnitude (s14_low_magnitude[axis]),
+      .magnitude (low_magnitude),
       .sticky    (s14_low_sticky[axis]),
       .round_up  (1'b0),
       .bin       (low_bin),
@@ -1173,7 +1227,7 @@ module zcull_tile_lane (
     zcull_num_bin u_high (
       .sign      (s14_high_sign[axis]),
       .exponent  (s14_high_exponent[axis]),
-      .magnitude (s14_high_magnitude[axis]),
+      .magnitude (high_magnitude),
       .sticky    (s14_high_sticky[axis]),
       .round_up  (1'b1),
       .bin       (high_bin),
@@ -1199,7 +1253,7 @@ module zcull_tile_lane (
     end
   end
 
-  assign range_new[15] = |pixel_range;
+  assign range_new[15] = {1'b0, pixel_range};
 
   // ---------------------------------------------------------------- outputs
   assign out_valid      = valid[STAGES];
