@@ -4,7 +4,9 @@
     "rtl/zcull_pkg.sv",
     "rtl/zcull_clock_gate.sv",
     "rtl/zcull_num_add_align.sv",
+    "rtl/zcull_num_add_order.sv",
     "rtl/zcull_num_add_round.sv",
+    "rtl/zcull_num_add_sum.sv",
     "rtl/zcull_num_bin.sv",
     "rtl/zcull_num_csa_tree.sv",
     "rtl/zcull_num_depth.sv",
