@@ -193,7 +193,8 @@ run                         stimulus and what it adds to the checks of section 3
 ``+test=special``           special case (non-finite values, zeros of both signs,
                             denormals, axis cases, reserved kinds, triangles before any
                             parameter packet) with gaps, random ``bin_ready``, primed
-                            triangles and live updates
+                            triangles and live updates, then the rounding case with cull
+                            off (section 12.2)
 ``+test=backpressure``      three quarters of the backpressure case with ``bin_ready``
 ``+seed=1``                 high half the time and stalls of 40 to 340 clocks, four
                             updates a kept quadrant with no delay; ``bin_ready`` is held
@@ -395,9 +396,108 @@ With these runs the sign-off mutation check on the top level caught 29 of the
 30 mutants drawn over all modules and 17 of the 20 drawn in control logic, in
 719 s. The one survivor over all modules is the bin conversion's leading-zero
 count in tile 5, which no run reaches yet. The three in control logic are the
-clock-gate enables of section 12, which no port shows.
+clock-gate enables of section 13, which no port shows.
 
-12 Not covered
+12 Coverage
+===========
+
+The sign-off coverage check builds the testbench with line and branch
+coverage and runs the twelve runs of section 6. A module counts once,
+however many instances it has, and each level must reach 90% of its lines
+and 90% of its branches (both arms of every ``if`` and ``?:``, and every case
+item). The tile level runs the same testbench and counts only the modules of
+``zcull_tile``.
+
+12.1 Figures
+------------
+
+The figures of both levels are listed below. The rows marked before were
+measured on the RTL and testbench of an earlier commit, without the rounding
+case. The rows marked coverage-1 come from run coverage-1, one sign-off
+coverage run of each level on the current RTL with the rounding case and the
+exclusions of section 12.3. At the top, the same run also passed the lock,
+design and bench checks, with 8.2 s of simulation for the twelve runs.
+
+=====  ==========  ==================  ==================
+level  run         lines               branches
+=====  ==========  ==================  ==================
+top    before      921 of 925, 99.6%   361 of 368, 98.1%
+top    coverage-1  951 of 951, 100%    385 of 386, 99.7%
+tile   before      515 of 515, 100%    204 of 208, 98.1%
+tile   coverage-1  545 of 545, 100%    228 of 228, 100%
+=====  ==========  ==================  ==================
+
+The testbench of the tile level contains the top's RTL, so it builds only
+when the tile's sign-off configuration names the two macros of the top
+(``fakeram_256x64``, and ``fakeregfile_64x64`` with its model in
+``rtl/fakeregfile_64x64.sv``). The tile figures were measured with those two
+entries added.
+
+12.2 Rounding case
+------------------
+
+Four branches were missed at both levels. Each is an arm of a directed
+operation that the other cases never reach. The rounding case
+(``tests/cases/rounding``) reaches them in quadrant 0 of both views, with cull
+off, and ``model/gen_cases.py`` asserts each condition from the reference
+model when it writes the case.
+
+=======================  ===============================  =========================================
+module                   arm                              stimulus
+=======================  ===============================  =========================================
+``zcull_num_add_round``  a w' sum below 2^-126, rounded   w of (1 + 2^-15) 2^-126, of either sign,
+                         to zero                          against a ramp product bound of 2^-126
+                                                          (A = +0)
+``zcull_num_mul_round``  a product of exactly 2^32        A and x with all-ones significands, so
+                                                          both upper bounds are powers of two
+``zcull_num_bin``        an exact zero sum above 2^29     Sx near 2^30, and Ox whose lower bound
+                                                          is exactly -V_lo
+``zcull_num_bin``        a negative sum below 2^-126,     Sx near 2^-118, and Ox one step beyond
+                         rounded up                       V_hi
+=======================  ===============================  =========================================
+
+Two of the four arms show at the ports. On copies of the RTL of the last
+commit, the special run failed at cycle 2,501 when the negative sum below
+2^-126 gave bin -1, and at cycle 2,407 when the product of 2^32 was taken as
+1.5 times its value. The other two arms change only values that are masked
+later. A w' near 2^-126 gives the whole quadrant either way, and the select of
+``zcull_num_bin`` gives bin 0 for a zero sum whatever its window gives. With
+the rounding case the special run takes 2,603 clocks.
+
+12.3 Exclusions
+---------------
+
+The exclusions below stand in the top's sign-off configuration. The tile level
+has none.
+
+=====================  ==================  ===============================================
+module                 text                reason
+=====================  ==================  ===============================================
+``zcull_fine_ctl``     ``default: begin``  ``state`` holds one of the six codes of
+                                           ``state_t`` from reset on, and the other two
+                                           codes of its three bits are never assigned
+``zcull_update_dist``  ``default: begin``  ``clear_state`` holds one of the three codes of
+                                           ``clear_state_t`` from reset on, and the fourth
+                                           code of its two bits is never assigned
+=====================  ==================  ===============================================
+
+A scan shift can load the unused codes, but the unit must be reset after a
+shift (design specification, section 9.3).
+
+12.4 Missed branch
+------------------
+
+One branch of the top stays missed. It is the ``else`` arm of the sweep write
+in ``zcull_fine_ctl`` (``if (!fine_req_valid)`` in state ``SWEEP_WRITE``), where a
+fine test would meet a sweep write. It cannot be reached. A sweep runs only
+after reset, or after a clear that left the feeder once its view's tiles were
+empty, and the feeder sends nothing until the sweep ends (design
+specification, section 8.5). It is not excluded, because an exclusion matches
+by the text of a line, and the same text stands in states ``UPDATE_READ`` and
+``UPDATE_WRITE``. Excluding it would also drop the reachable arms of those two
+lines and the lines under them.
+
+13 Not covered
 ==============
 
 The following are not checked by this testbench.

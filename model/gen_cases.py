@@ -932,6 +932,87 @@ def edges_case():
 
 
 # ============================================================================
+# Rounding corners
+# ============================================================================
+# Operand values that reach the rarer arms of the directed operations in
+# quadrant 0: a w' sum below 2^-126 rounded toward zero, a ramp product whose
+# two upper bounds are powers of two, an exact zero pixel sum of operands at
+# or above 2^29, and a negative pixel sum below 2^-126 rounded up.
+
+TINY_W = 0x00800100
+ONES_RAMP = 0x3FFFFF00
+ONES_X = 0x3E7FFF00
+BIG_SCALE = 2.0 ** 30 * 1.3
+SMALL_SCALE = 2.0 ** -118 * 1.3
+
+TINY_SUM_SET = (0.0, 1.0, 1024.0, 0.0, 1024.0, 0.0)
+TINY_SUM_TRIANGLES = [
+    [(-0.5, 0.5, 0.5, TINY_W), (0.5, 0.5, 0.5, 1.0), (0.5, 0.6, 0.5, 1.0)],
+    [(0.5, 0.5, 0.5, TINY_W | NEGATIVE_ZERO), (0.5, 0.5, 0.5, 1.0), (0.5, 0.6, 0.5, 1.0)],
+]
+
+# Sx puts the low x edge of the first vertex just above pixel 64, so an
+# upper ramp product that is too large moves it into bin 1.
+ONES_SET = (ONES_RAMP, 0.25, 1170.0, 0.0, 1280.0, 0.0)
+ONES_TRIANGLE = [(ONES_X, 0.25, 0.5, 4.0), (0.5, 0.25, 0.5, 4.0), (0.5, 0.5, 0.5, 4.0)]
+
+CORNER_TRIANGLE = [(0.75, 0.5, 0.5, 1.0), (0.75, 0.55, 0.5, 1.0), (0.75, 0.6, 0.4, 1.0)]
+
+
+def next_below(magnitude):
+    if significand(magnitude) == 1 << number.FRACTION_BITS:
+        return magnitude - ulp(magnitude) / 2
+    return magnitude - ulp(magnitude)
+
+
+def pixel_x_bounds(values, vertex):
+    codes = parameter_codes(values)
+    vertex_codes = tuple(value_code(component) for component in vertex)
+    result = model.vertex_datapath(model.QuadrantParameters(codes, False), vertex_codes)
+    return result.pixel_x
+
+
+# Ox is set against the x viewport product V of the corner triangle's first
+# vertex. With Ox = +0 the low pixel sum is V_lo, and with Ox = -0 the high
+# one is V_hi.
+def offset_for_zero_sum(scale):
+    viewport_low = pixel_x_bounds((0.0, 0.0, scale, 0.0, 1024.0, 0.0), CORNER_TRIANGLE[0])[0]
+    offset = -next_below(viewport_low)
+    values = (0.0, 0.0, scale, fp32_of_code(number.encode(offset)), 1024.0, 0.0)
+    assert viewport_low >= 2 ** 29
+    assert pixel_x_bounds(values, CORNER_TRIANGLE[0])[0] == 0
+    return values
+
+
+def offset_for_tiny_sum(scale):
+    viewport_high = pixel_x_bounds((0.0, 0.0, scale, NEGATIVE_ZERO, 1024.0, 0.0), CORNER_TRIANGLE[0])[1]
+    offset = -number.up(viewport_high)
+    values = (0.0, 0.0, scale, fp32_of_code(number.encode(offset)), 1024.0, 0.0)
+    assert 0 < number.up(viewport_high) - viewport_high < number.MIN_NORMAL
+    assert pixel_x_bounds(values, CORNER_TRIANGLE[0])[1] == 0
+    return values
+
+
+def rounding_case():
+    stream = Stream(11)
+    assert pixel_x_bounds(ONES_SET, ONES_TRIANGLE[0])[0] // 32 == 2
+    plan = [
+        (TINY_SUM_SET, TINY_SUM_TRIANGLES),
+        (ONES_SET, [ONES_TRIANGLE]),
+        (offset_for_zero_sum(BIG_SCALE), [CORNER_TRIANGLE]),
+        (offset_for_tiny_sum(SMALL_SCALE), [CORNER_TRIANGLE]),
+    ]
+    for view in range(2):
+        stream.control(view, False)
+    for values, triangles in plan:
+        stream.parameter_sets([[values] + QUARTER_SET[1:]] * 2)
+        for triangle in triangles:
+            for view in range(2):
+                stream.triangle(view, triangle)
+    return stream
+
+
+# ============================================================================
 # Expected results
 # ============================================================================
 def expect_record(result):
@@ -985,6 +1066,7 @@ CASES = {
     "backpressure": backpressure_case,
     "random": random_case,
     "edges": edges_case,
+    "rounding": rounding_case,
 }
 
 

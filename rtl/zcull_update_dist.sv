@@ -83,7 +83,6 @@ module zcull_update_dist
   // ---------------------------------------------------------------- clock gates
   logic root_enable;
   logic root_clk;
-  logic port_clk;
   logic command_clk;
   logic value_clk;
   logic stale_clk;
@@ -106,13 +105,6 @@ module zcull_update_dist
     .enable      (root_enable),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
-  );
-
-  zcull_clock_gate u_gate_port (
-    .clk         (clk),
-    .enable      (upd_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
   );
 
   zcull_clock_gate u_gate_command (
@@ -147,7 +139,10 @@ module zcull_update_dist
     end
   end
 
-  always_ff @(posedge port_clk) begin
+  // The port register runs on the free clock. A gate enabled straight from
+  // upd_valid would be clocked ahead of the band's registers and leave the
+  // enable short of the port budget.
+  always_ff @(posedge clk) begin
     port_data <= upd_data[RECORD_WIDTH-1:0];
   end
 

@@ -112,6 +112,14 @@ output_pct = [0.0, 40.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5.0
 
+# The tile's bench is the top's, which also holds the SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

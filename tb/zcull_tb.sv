@@ -1507,11 +1507,15 @@ module zcull_tb;
     finish_run();
   endtask
 
-  // special values, with primed fine and coarse culls
+  // special values, with primed fine and coarse culls, then the rounding
+  // corners
   task automatic test_special();
     int first;
     int last;
+    int rounding_first;
+    int rounding_last;
     load_case("special", first, last);
+    load_case("rounding", rounding_first, rounding_last);
     gap_percent       = 5;
     gap_max           = 3;
     bin_mode          = BIN_RANDOM;
@@ -1522,6 +1526,11 @@ module zcull_tb;
     apply_reset(RESET_MIN_CYCLES + random_below(8));
     queue_case(first, last, 6, 1, 0);
     wait_ready();
+
+    // The rounding case goes in once the special case is sent, so the
+    // special stimulus stays as it was.
+    wait_sent();
+    queue_case(rounding_first, rounding_last, 0, 0, 0);
     finish_run();
   endtask
 
