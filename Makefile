@@ -111,6 +111,28 @@ check-flow-bad: gplace-tile
 	done
 -include flow/zcull_tile/tile_backend.mk
 
+# ---------------------------------------------------------------- own checks
+-include scripts/verify.mk
+-include scripts/measure.mk
+
+# ---------------------------------------------------------------- whole sign-off
+# Both levels from the sources to GDS, sign-off of each, and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   := scan-shift-tile scan-shift-top four-state flat-timing shares \
+                utilization power-ratios ir-levels
+
+.PHONY: signoff
+signoff: finish-tile finish-top
+	@status=0; \
+	signoff run signoff/zcull_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------- models and tests
 .PHONY: test model model-test
 

@@ -52,9 +52,10 @@ the next reset.
 1.2 Reset behaviour
 -------------------
 
-``rst_n`` must stay low for at least 8 clocks. While it is low, and for the
-256-clock sweep after it rises, ``tri_ready``, ``bin_valid`` and ``upd_credit``
-are low. Then ``tri_ready`` rises, and ``upd_credit`` is high for eight
+``rst_n`` must stay low for at least 8 clocks. The reset is pipelined, so
+``tri_ready`` is low from the third clock of reset and ``bin_valid`` and
+``upd_credit`` from the fifth. They stay low for the rest of the reset and for
+the 256-clock sweep after ``rst_n`` rises. Then ``tri_ready`` rises, and ``upd_credit`` is high for eight
 consecutive clocks. A record offered on ``tri_`` in the first cycle of
 ``tri_ready`` is taken. No transfer on any port is taken while the logic
 behind it is in reset.
