@@ -208,6 +208,7 @@ proc clock_leaf_nets {root} {
 
 # Latest rising arrival at a clock pin at one corner, in ps.
 proc clock_pin_latency {pin_name corner} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set latency 0.0
   dict for {key time} [::clock_arrival::edges $vertex rise max] {
@@ -217,6 +218,39 @@ proc clock_pin_latency {pin_name corner} {
     }
   }
   return $latency
+}
+
+# The mean clock arrival, in ps, of the registers that feed an instance's
+# inputs or take its outputs, with their count.
+proc neighbour_arrival {inst corner} {
+  set clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {![$start is_top_level_port] && [get_property $start is_clock]} {
+        lappend clock_pins [get_full_name $start]
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {![$end is_top_level_port]} {
+        set clock_pin [get_pins -quiet -of_objects [$end instance] -filter "is_clock == 1"]
+        if {[llength $clock_pin]} {
+          lappend clock_pins [get_full_name [lindex $clock_pin 0]]
+        }
+      }
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach name [lsort -unique $clock_pins] {
+    set latency [clock_pin_latency $name $corner]
+    if {$latency > 0.0} {
+      set total [expr {$total + $latency}]
+      incr count
+    }
+  }
+  return [list $count [expr {$total / max($count, 1)}]]
 }
 
 # A block view's rising clock tree path, the largest in the file.

@@ -4,6 +4,17 @@
 # ============================================================================
 
 source flow/zcull/backend.tcl
+
+# The clock pin of a flop on a leaf net, whose arrival stands for the leaf.
+proc leaf_register {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isClocked] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
 load_stage $block_dir place $sdc_func
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -80,72 +91,61 @@ foreach side {west east} {
 }
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- tile and top registers at one arrival
-# The tile registers arrive at the tile pin's latency plus the view's tree
-# path. Buffers are added ahead of whichever tree is early, until the two
-# arrivals at SS are within about one buffer's delay.
+# ---------------------------------------------------------------- each tile at its neighbours' arrival
+# A tile's registers arrive at its pin's latency plus the view's tree path.
+# The top's registers that feed or take the tile's ports arrive over a
+# spread of 300 ps along the die, so each tile is matched to its own
+# neighbours' mean. Buffers are added ahead of the tile's leaf buffer until
+# the two are within about one buffer's delay.
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set tile_tree [liberty_tree_path $tile_dir/zcull_tile_SS.lib]
 set balance_buffer BUFx4_ASAP7_75t_L
-for {set step 0} {$step < 40} {incr step} {
-  estimate_parasitics -placement
-  set top_mean [mean_clock_arrival clk SS]
-  set tile_latency 0.0
-  foreach iterm $tile_pins {
-    set name "[[$iterm getInst] getName]/clk"
-    set tile_latency [expr {max($tile_latency, [clock_pin_latency $name SS])}]
-  }
-  set gap [expr {$tile_latency + $tile_tree - $top_mean}]
-  utl::info FLW 41 [format "top registers %.1f ps, tile pins %.1f ps, tile registers %.1f ps" \
-    $top_mean $tile_latency [expr {$tile_latency + $tile_tree}]]
-  if {abs($gap) < 12.0} {
-    break
-  }
-  set top_loads {}
-  set tile_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
+foreach iterm $tile_pins {
+  set tile [[$iterm getInst] getName]
+  lassign [neighbour_arrival $tile SS] count target
+  set leaf [$block findInst ${tile}_clock]
+  for {set step 0} {$step < 24} {incr step} {
+    set arrival [expr {[clock_pin_latency $tile/clk SS] + $tile_tree}]
+    if {$arrival > $target - 12.0} {
+      break
     }
-    if {[regexp {^tile_(clock_root|delay_)} [[$iterm getInst] getName]]} {
-      lappend tile_loads $iterm
-    } else {
-      lappend top_loads $iterm
-    }
+    insert_clock_delay [[$leaf findITerm A] getNet] [list [$leaf findITerm A]] $balance_buffer ${tile}_clock_delay_$step
+    estimate_parasitics -placement
   }
-  if {$gap > 0} {
-    insert_clock_delay $port_net $top_loads $balance_buffer top_delay_$step
-  } else {
-    insert_clock_delay $port_net $tile_loads $balance_buffer tile_delay_$step
-  }
+  utl::info FLW 41 [format "%s: %d neighbours at %.1f ps, registers at %.1f ps after %d delay buffers" \
+    $tile $count $target [expr {[clock_pin_latency $tile/clk SS] + $tile_tree}] $step]
 }
 
 # ---------------------------------------------------------------- SRAMs onto the register tree
-# Each SRAM joins the leaf of its own domain, within 60 um of its pin, whose
-# arrival is nearest the top registers' mean.
-set top_mean [mean_clock_arrival clk SS]
+# Each SRAM clock pin joins a leaf of its own domain, chosen by its arrival
+# against that of the registers that the SRAM reads from and writes to, and
+# by its distance at 2 ps an um, the delay of the unbuffered wire.
 foreach entry $sram_pins {
   lassign $entry iterm root
+  set inst [[$iterm getInst] getName]
+  lassign [neighbour_arrival $inst SS] count target
   lassign [$iterm getAvgXY] found x y
   set best $root
   set best_cost 1e18
   foreach net [clock_leaf_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    set register [leaf_register $net]
+    if {$driver eq "NULL" || $register eq ""} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
     set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set cost [expr {abs([clock_pin_latency $name SS] - $top_mean) + ($distance > 60.0 ? 1000.0 : 0.0)}]
+    set cost [expr {abs([clock_pin_latency $register SS] - $target) + 2.0 * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
   $iterm connect $best
+  utl::info FLW 44 [format "%s/%s: neighbours at %.1f ps, on %s" $inst [[$iterm getMTerm] getName] $target [$best getName]]
 }
 estimate_parasitics -placement
 detailed_placement
@@ -164,7 +164,12 @@ report_worst_slack -min
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair stops at its buffer cap (RSZ-0060) while the top's tree is
+# this uneven. The stage goes on, says so, and the hold misses left stand
+# in the reports.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+  utl::warn FLW 43 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

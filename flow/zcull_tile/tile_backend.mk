@@ -18,7 +18,7 @@ TILE_ROUTE_RUN := env BLOCK_DIR=$(TILE_DIR) FLOW_BLOCK=zcull_tile FLOW_THREADS=$
 
 .PHONY: cts-tile groute-tile route-tile finish-tile signoff-tile-layout
 
-cts-tile:
+cts-tile: place-tile
 	@$(STAGE) $(TILE_DIR)/cts.odb $(TILE_DIR)/logs/cts.log \
 	  $(TILE_DIR)/place.odb $(TILE_BACKEND) flow/zcull_tile/clock.tcl -- \
 	  $(TILE_STAGE_RUN) flow/zcull_tile/clock.tcl
