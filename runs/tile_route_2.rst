@@ -1,0 +1,82 @@
+.. ============================================================================
+.. tile_route_2.rst
+.. Tile rebuilt on shorter lane stages, routed and signed off
+.. ============================================================================
+
+=====================
+Tile routing run 2
+=====================
+
+The first routed tile missed setup at SS by 195.5 ps on 617 endpoints
+(tile-route-1). Its worst groups were lane stages 27 to 32 cells deep and
+the fan-out of the one vertex-select flop. The lane was rebalanced in the
+RTL at the same latency of 24 clocks (commit 4699550): both product windows
+are rounded in parallel, the sum round needs no exponent adder of its own,
+the align is split into an order and a sum unit, the w increment moves to
+stage 2, each 24-bit component gets its own select flop, and range flags
+are ORed one stage later. Timed after synthesis at SS with no wires, the
+worst group went from -361.9 ps to -14.8 ps, for 0.9% more cells (42,529 to
+42,928).
+
+The flow changed in four places (commit 9c5462b). The three valid inputs,
+which also open the root clock gate, now have 350 ps outside the tile, as
+the floorplan document derives. Every switching port gets its own buffer.
+The M5 straps stop at the core edge, because the router's last M4 track
+and its vias sat 12 nm from the straps' extension (the 8 M5.S.1 markers of
+run 1). Setup is also repaired at global route, with 300 moves at most per
+stage.
+
+The stages ran with ``make finish-tile FLOW_CPUS=0-7 STAGE_CPUS=0-7
+STAGE_THREADS=8`` on the tile sources of commit 5836d94. The figures of
+each stage are below (SS, OCV, 30 ps uncertainty; hold is the worse of SS
+and FF).
+
+==============  ========  =========  ========  =======  ======  =====  ========
+stage           WNS ps    TNS ps     hold ps   cells    util    SLVT   time s
+==============  ========  =========  ========  =======  ======  =====  ========
+placed          -0.1      -0.1       n/a       47,020   54.2%   2.2%   89
+clock tree      -6.9      -24.0      +4.7      49,358   57.5%   8.0%   217
+global route    -37.6     -1,327.1   +8.1      50,049   58.4%   12.6%  477
+routed, own     -24.4     -115.3     -2.5      50,049   58.4%   11.8%  2,478
+extraction
+==============  ========  =========  ========  =======  ======  =====  ========
+
+The tree took 1,200 hold buffers, global route 257 more. Global routing
+ended without overflow. Detailed routing on M2 to M5 with eight threads
+took 38 minutes and went from 2,111 violations after the first pass to 112
+and then 0. ``check_antennas`` found 0 net and 0 pin violations.
+
+Sign-off
+========
+
+``signoff run signoff/zcull_tile.toml -j 8`` (run tile-signoff-2) read the
+final database and GDS. It passed lock, design, bench, coverage, gatesim,
+equiv, rtl, structure, crossings, placement, size, grid, routing,
+parasitics, corners, sdc, constrained, exceptions, electrical, clocks,
+power, ir, drc and lvs. Its verdict was FAIL only because eleven rows of
+the pending list no longer had a miss under them; they are removed. Three
+items stay open.
+
+=========================  ==================================================
+item                       result
+=========================  ==================================================
+setup, func, SS            -24.4 ps, 12 of 8,315 endpoints, -115.3 ps in all
+hold, func, FF             +3.8 ps
+setup, shift, SS           +5,356.7 ps
+clock skew, latency        67.3 ps, 399.4 ps
+clock slew, TT             36.4 ps
+port skew                  36.1 ps
+IR drop                    1.37 mV (0.20%)
+power (workload)           11.58 mW
+DRC                        0 beyond the stock block's classes
+mutants                    23 of 30 (bar 26); control logic 15 of 20 (bar 14)
+record                     no runs/signoff.csv yet (needs a run with --record)
+=========================  ==================================================
+
+The worst setup path runs from ``g_one_lane.select_third[0]`` to
+``g_lane[0].u_lane.g_ramp_round[0].u_high.sum[15]``. A scripted ECO on the
+routed database (``flow/zcull_tile/eco.tcl``: repair on extracted
+parasitics, new and resized cells legalized with the rest locked, only
+their nets routed again) is the next step. The seven surviving mutants at
+the tile level are in the rounding, reciprocal error tree, depth
+conversion, order unit and parameter reset logic, and need tests.
