@@ -74,9 +74,15 @@ record                     no runs/signoff.csv yet (needs a run with --record)
 =========================  ==================================================
 
 The worst setup path runs from ``g_one_lane.select_third[0]`` to
-``g_lane[0].u_lane.g_ramp_round[0].u_high.sum[15]``. A scripted ECO on the
-routed database (``flow/zcull_tile/eco.tcl``: repair on extracted
-parasitics, new and resized cells legalized with the rest locked, only
-their nets routed again) is the next step. The seven surviving mutants at
+``g_lane[0].u_lane.g_ramp_round[0].u_high.sum[15]``.
+
+A first ECO trial on a copy of the routed database failed. It read the
+extracted parasitics, repaired 12 setup endpoints (19 cells resized, 18 of
+them by threshold flavour) and 17 hold endpoints (17 buffers), and
+legalized only the new and resized cells. Its step that destroys the wires
+of the touched nets found no wire on any of them ("0 nets to route again"),
+so the old wires stayed on the split nets, and the detailed router reported
+1,002,613 violations in its first pass. The trial was stopped and its
+script withdrawn, and the ECO stage is still to be written. The seven surviving mutants at
 the tile level are in the rounding, reciprocal error tree, depth
 conversion, order unit and parameter reset logic, and need tests.
