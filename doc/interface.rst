@@ -30,7 +30,7 @@ port             width  dir  edge   function
 ``upd_credit``   1      out  east   one update credit is returned
 ``scan_en``      1      in   west   scan shift enable
 ``scan_in``      16     in   west   scan chain inputs
-``scan_out``     16     out  west   scan chain outputs
+``scan_out``     16     out  west   chain outputs, low unless ``scan_en``
 ===============  =====  ===  =====  ==========================================
 
 1.1 Handshakes

@@ -374,8 +374,11 @@ back-end must be reset with the unit.
 Scan is full scan with SDFH flops, whose only output is QN, so the chains
 invert. The top has sixteen chains, each a top segment followed by one of the
 two chains of one tile. ``scan_en`` is not registered, because it must switch
-every SE pin and clock gate test enable in the same cycle. The unit must be
-reset after a shift.
+every SE pin and clock gate test enable in the same cycle. The top's
+``scan_out`` pins are the tile chains' outputs ANDed with ``scan_en``, so they
+are low in functional mode. The chains of tiles 5 to 7 end 540 to 750 um from
+the west edge, and that hop is then timed only in shift mode, where 40% of
+the 10 ns period serves it. The unit must be reset after a shift.
 
 =====  =========  ========================================
 mode   period     case analysis

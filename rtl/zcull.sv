@@ -242,13 +242,20 @@ module zcull
   logic [7:0]            res_valid;
   logic [7:0]            res_keep;
   logic [RECT_WIDTH-1:0] res_rect [8];
+  logic [SCAN_CHAINS-1:0] tile_scan_out;
+
+  // ---------------------------------------------------------------- scan outputs
+  // Each chain ends in a tile, up to 750 um from the west edge. The outputs
+  // are held low while scan_en is low, so that the long hop is timed only in
+  // shift mode and the pins do not toggle in functional mode.
+  assign scan_out = tile_scan_out & {SCAN_CHAINS{scan_en}};
 
   zcull_tile u_tile_0 (
     .clk            (clk),
     .rst_n          (rst_tile_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
-    .scan_out       (scan_out[1:0]),
+    .scan_out       (tile_scan_out[1:0]),
     .bc_tri_valid   (bc_tri_valid_0[0]),
     .bc_param_valid (bc_param_valid_0[0]),
     .bc_nonfinite   (bc_nonfinite_0),
@@ -271,7 +278,7 @@ module zcull
     .rst_n          (rst_tile_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
-    .scan_out       (scan_out[3:2]),
+    .scan_out       (tile_scan_out[3:2]),
     .bc_tri_valid   (bc_tri_valid_0[1]),
     .bc_param_valid (bc_param_valid_0[1]),
     .bc_nonfinite   (bc_nonfinite_0),
@@ -294,7 +301,7 @@ module zcull
     .rst_n          (rst_tile_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:4]),
-    .scan_out       (scan_out[5:4]),
+    .scan_out       (tile_scan_out[5:4]),
     .bc_tri_valid   (bc_tri_valid_0[2]),
     .bc_param_valid (bc_param_valid_0[2]),
     .bc_nonfinite   (bc_nonfinite_0),
@@ -317,7 +324,7 @@ module zcull
     .rst_n          (rst_tile_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
-    .scan_out       (scan_out[7:6]),
+    .scan_out       (tile_scan_out[7:6]),
     .bc_tri_valid   (bc_tri_valid_0[3]),
     .bc_param_valid (bc_param_valid_0[3]),
     .bc_nonfinite   (bc_nonfinite_0),
@@ -340,7 +347,7 @@ module zcull
     .rst_n          (rst_tile_n[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[9:8]),
-    .scan_out       (scan_out[9:8]),
+    .scan_out       (tile_scan_out[9:8]),
     .bc_tri_valid   (bc_tri_valid_1[0]),
     .bc_param_valid (bc_param_valid_1[0]),
     .bc_nonfinite   (bc_nonfinite_1),
@@ -363,7 +370,7 @@ module zcull
     .rst_n          (rst_tile_n[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:10]),
-    .scan_out       (scan_out[11:10]),
+    .scan_out       (tile_scan_out[11:10]),
     .bc_tri_valid   (bc_tri_valid_1[1]),
     .bc_param_valid (bc_param_valid_1[1]),
     .bc_nonfinite   (bc_nonfinite_1),
@@ -386,7 +393,7 @@ module zcull
     .rst_n          (rst_tile_n[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[13:12]),
-    .scan_out       (scan_out[13:12]),
+    .scan_out       (tile_scan_out[13:12]),
     .bc_tri_valid   (bc_tri_valid_1[2]),
     .bc_param_valid (bc_param_valid_1[2]),
     .bc_nonfinite   (bc_nonfinite_1),
@@ -409,7 +416,7 @@ module zcull
     .rst_n          (rst_tile_n[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:14]),
-    .scan_out       (scan_out[15:14]),
+    .scan_out       (tile_scan_out[15:14]),
     .bc_tri_valid   (bc_tri_valid_1[3]),
     .bc_param_valid (bc_param_valid_1[3]),
     .bc_nonfinite   (bc_nonfinite_1),

@@ -128,8 +128,28 @@ def port_library(module):
 
 
 # ---------------------------------------------------------------- chain trace
-# Walk back from scan_out[k] through flops (QN to SI), buffers and inverters,
-# and through a tile instance by its own traced chain, to scan_in[k].
+# Whether a net is a port, or a buffered copy of it.
+def from_port(module, net, port):
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        if net == port:
+            return True
+        if net in module.aliases:
+            net = module.aliases[net]
+            continue
+        if net not in module.drivers:
+            return False
+        instance, pin = module.drivers[net]
+        if not (re.match(r"BUF|HB", module.cells[instance]) and pin == "Y"):
+            return False
+        net = module.pins[instance].get("A", "")
+    return False
+
+
+# Walk back from scan_out[k] through flops (QN to SI), buffers, inverters and
+# the output gates that hold it low outside shift, and through a tile
+# instance by its own traced chain, to scan_in[k].
 def trace_chain(module, chain, tile_chains):
     net = f"scan_out[{chain}]"
     net = module.aliases.get(net, net)
@@ -163,6 +183,10 @@ def trace_chain(module, chain, tile_chains):
             net = pins.get("A", "")
         elif re.match(r"BUF|HB", cell) and pin == "Y":
             net = pins.get("A", "")
+        elif re.match(r"AND2", cell) and pin == "Y" and from_port(module, pins.get("B", ""), "scan_en"):
+            net = pins.get("A", "")
+        elif re.match(r"AND2", cell) and pin == "Y" and from_port(module, pins.get("A", ""), "scan_en"):
+            net = pins.get("B", "")
         elif cell in tile_chains and pin.startswith("scan_out["):
             inner = int(pin[9:-1])
             inner_length, inner_parity, _, fault = tile_chains[cell][inner]

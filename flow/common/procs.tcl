@@ -177,35 +177,6 @@ proc report_worst_paths {file count} {
 }
 
 # ---------------------------------------------------------------- clock tree
-# Nets below a clock net, through the tree's buffers, that drive registers.
-proc clock_leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[$iterm isClocked]} {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 # Latest rising arrival at a clock pin at one corner, in ps.
 proc clock_pin_latency {pin_name corner} {
   sta::worst_slack_cmd max

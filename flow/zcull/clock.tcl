@@ -4,17 +4,6 @@
 # ============================================================================
 
 source flow/zcull/backend.tcl
-
-# The clock pin of a flop on a leaf net, whose arrival stands for the leaf.
-proc leaf_register {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isClocked] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return ""
-}
 load_stage $block_dir place $sdc_func
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -27,8 +16,8 @@ file mkdir $reports
 # The builder puts every macro and every clock gate on one tree, balanced
 # by their insertion delays, and the tiles carry 350 ps of their own tree.
 # In the first trial the top's registers then spread over 650 ps. The tiles
-# and SRAMs are taken off before the tree. The SRAMs join the nearest leaf
-# of their own domain afterwards, and the tiles get a tree of their own.
+# and SRAMs are taken off before the tree, and each gets a branch of its own
+# afterwards.
 set block [ord::get_db_block]
 set sram_pins {}
 set tile_pins {}
@@ -119,33 +108,37 @@ foreach iterm $tile_pins {
     $tile $count $target [expr {[clock_pin_latency $tile/clk SS] + $tile_tree}] $step]
 }
 
-# ---------------------------------------------------------------- SRAMs onto the register tree
-# Each SRAM clock pin joins a leaf of its own domain, chosen by its arrival
-# against that of the registers that the SRAM reads from and writes to, and
-# by its distance at 2 ps an um, the delay of the unbuffered wire.
+# ---------------------------------------------------------------- SRAM clocks
+# Each SRAM clock pin gets a leaf buffer beside it, fed from its own
+# domain's net (the SRAMs on the free clock from a root buffer at the clock
+# pin), and delay buffers beside the leaf until it meets the registers that
+# the SRAM reads from and writes to. Joined to the tree's nearest leaves
+# instead, the SRAMs spread from 550 to 980 ps against registers at 660 to
+# 720 ps.
+set sram_root [clock_buffer sram_clock_root $clock_root $port_x $port_y $port_net]
 foreach entry $sram_pins {
   lassign $entry iterm root
   set inst [[$iterm getInst] getName]
-  lassign [neighbour_arrival $inst SS] count target
-  lassign [$iterm getAvgXY] found x y
-  set best $root
-  set best_cost 1e18
-  foreach net [clock_leaf_nets $root] {
-    set driver [$net getFirstOutput]
-    set register [leaf_register $net]
-    if {$driver eq "NULL" || $register eq ""} {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
-    set cost [expr {abs([clock_pin_latency $register SS] - $target) + 2.0 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
+  set pin [[$iterm getMTerm] getName]
+  if {$root eq $port_net} {
+    set root [[$sram_root findITerm Y] getNet]
   }
-  $iterm connect $best
-  utl::info FLW 44 [format "%s/%s: neighbours at %.1f ps, on %s" $inst [[$iterm getMTerm] getName] $target [$best getName]]
+  lassign [$iterm getAvgXY] found x y
+  set leaf [clock_buffer ${inst}_${pin}_clock $clock_root $x $y $root]
+  $iterm connect [[$leaf findITerm Y] getNet]
+  lassign [neighbour_arrival $inst SS] count target
+  estimate_parasitics -placement
+  for {set step 0} {$step < 24} {incr step} {
+    if {[clock_pin_latency $inst/$pin SS] > $target - 12.0} {
+      break
+    }
+    set delay [clock_buffer ${inst}_${pin}_delay_$step $balance_buffer $x $y [[$leaf findITerm A] getNet]]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$delay findITerm Y] getNet]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 44 [format "%s/%s: neighbours at %.1f ps, pin at %.1f ps after %d delay buffers" \
+    $inst $pin $target [clock_pin_latency $inst/$pin SS] $step]
 }
 estimate_parasitics -placement
 detailed_placement
