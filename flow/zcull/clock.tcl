@@ -92,6 +92,37 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tile_tree [liberty_tree_path $tile_dir/zcull_tile_SS.lib]
 set balance_buffer BUFx4_ASAP7_75t_L
+
+# The top's registers are delayed as a whole while the tiles are late on
+# average, and each early tile is delayed on its own after that.
+set targets [dict create]
+foreach iterm $tile_pins {
+  set tile [[$iterm getInst] getName]
+  dict set targets $tile [lindex [neighbour_arrival $tile SS] 1]
+}
+for {set step 0} {$step < 12} {incr step} {
+  set late 0.0
+  dict for {tile target} $targets {
+    set late [expr {$late + [clock_pin_latency $tile/clk SS] + $tile_tree - $target}]
+  }
+  set late [expr {$late / [dict size $targets]}]
+  utl::info FLW 45 [format "tiles %.1f ps after their neighbours on average" $late]
+  if {$late < 12.0} {
+    break
+  }
+  set top_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "tile_clock_root"} {
+      lappend top_loads $iterm
+    }
+  }
+  insert_clock_delay $port_net $top_loads $balance_buffer top_clock_delay_$step
+  estimate_parasitics -placement
+  foreach tile [dict keys $targets] {
+    dict set targets $tile [lindex [neighbour_arrival $tile SS] 1]
+  }
+}
+
 foreach iterm $tile_pins {
   set tile [[$iterm getInst] getName]
   lassign [neighbour_arrival $tile SS] count target
@@ -115,13 +146,23 @@ foreach iterm $tile_pins {
 # the SRAM reads from and writes to. Joined to the tree's nearest leaves
 # instead, the SRAMs spread from 550 to 980 ps against registers at 660 to
 # 720 ps.
+# A gated domain's SRAMs hang on a buffer of their own beside the gate,
+# because the ICGx1 already drives the domain's tree.
 set sram_root [clock_buffer sram_clock_root $clock_root $port_x $port_y $port_net]
+set sram_feeds [dict create]
 foreach entry $sram_pins {
   lassign $entry iterm root
   set inst [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
   if {$root eq $port_net} {
     set root [[$sram_root findITerm Y] getNet]
+  } elseif {[dict exists $sram_feeds [$root getName]]} {
+    set root [dict get $sram_feeds [$root getName]]
+  } else {
+    lassign [[$root getFirstOutput] getAvgXY] found gate_x gate_y
+    set feed [clock_buffer [$root getName]_sram_clock $clock_root $gate_x $gate_y $root]
+    dict set sram_feeds [$root getName] [[$feed findITerm Y] getNet]
+    set root [[$feed findITerm Y] getNet]
   }
   lassign [$iterm getAvgXY] found x y
   set leaf [clock_buffer ${inst}_${pin}_clock $clock_root $x $y $root]
