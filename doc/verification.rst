@@ -26,7 +26,9 @@ depth and the whole, empty and fine-eligible flags. The testbench computes the
 cull decision itself from these fields and from its own copies of the depth
 levels, so it can insert clears, control packets, depth updates and resets of
 its own while the geometry stays that of the reference model. Parameter
-packets are always sent as the case orders them.
+packets are sent as the case orders them. The one exception is a set of the
+testbench's own at the end of the reset run, which the reset after it must
+clear again.
 
 Before a case is used, the testbench applies its cull rule with no update to
 the whole case and compares the result with the case's bin records. A
@@ -183,7 +185,10 @@ run                         stimulus and what it adds to the checks of section 3
                             through the reset and an update sent on the first credit;
                             after the last one, the special case's triangles from before
                             its parameter packets (parameters +0), primed triangles with
-                            cull off, then with cull on
+                            cull off, then with cull on; last, parameters of the
+                            testbench's own in every tile (ramps 0.25, scales 1,280,
+                            offsets 300), one more reset and the special case's first
+                            triangles again, which must see parameters +0
 ``+test=clear``             first 230 records of the clear case (seven clears, parameter
                             and control changes), updates delayed up to 80 clocks so that
                             old-epoch updates arrive after each clear, then four clears of
@@ -193,8 +198,8 @@ run                         stimulus and what it adds to the checks of section 3
 ``+test=special``           special case (non-finite values, zeros of both signs,
                             denormals, axis cases, reserved kinds, triangles before any
                             parameter packet) with gaps, random ``bin_ready``, primed
-                            triangles and live updates, then the rounding case with cull
-                            off (section 12.2)
+                            triangles and live updates, then the rounding case, with cull
+                            off but for its last triangle (sections 12.2 and 14.2)
 ``+test=backpressure``      three quarters of the backpressure case with ``bin_ready``
 ``+seed=1``                 high half the time and stalls of 40 to 340 clocks, four
                             updates a kept quadrant with no delay; ``bin_ready`` is held
@@ -338,25 +343,25 @@ many entries are tested depends on the edges case.
 
 The runs below were made by the sign-off bench check on the RTL of the
 current checkout, on a machine busy with other jobs. The times are the wall
-times that Verilator prints in each run's log, 8.6 s together. Built with the
-plain Verilator command of section 1 and run one after another on the same
-machine, the twelve runs took 29.3 s together.
+times that Verilator prints in each run's log, 9.0 s together. Built with the
+plain Verilator command of section 1 and run one after another on one core of
+the same machine, the twelve runs took 22.5 s together.
 
 ==========================  ======  =====  ==================================================
 run                         clocks  time   result
 ==========================  ======  =====  ==================================================
-workload                    2,196   0.9 s  pass, 333 triangles per 1,000 clocks in each view
-latency                     674     0.2 s  pass, 34 clocks
+workload                    2,196   0.6 s  pass, 333 triangles per 1,000 clocks in each view
+latency                     674     0.1 s  pass, 34 clocks
 idle                        1,988   0.5 s  pass
-onequad                     2,277   0.9 s  pass
-reset                       3,384   0.8 s  pass
-clear                       4,798   1.0 s  pass
-special                     2,448   0.6 s  pass
-backpressure, seed 1        3,657   0.9 s  pass
-random, seed 2              5,039   0.8 s  pass
+onequad                     2,277   0.7 s  pass
+reset                       3,995   0.9 s  pass
+clear                       4,798   1.3 s  pass
+special                     3,179   0.7 s  pass
+backpressure, seed 1        3,657   1.3 s  pass
+random, seed 2              5,039   1.2 s  pass
 protocol, seed 4            3,697   0.6 s  pass
-control, seed 3             2,705   0.6 s  pass
-edges                       3,239   0.8 s  pass, every tile tests all sixteen coarse entries
+control, seed 3             2,705   0.5 s  pass
+edges                       3,239   0.6 s  pass, every tile tests all sixteen coarse entries
 ==========================  ======  =====  ==================================================
 
 An earlier update distributor failed the protocol run in case 3 for G of 0 to
@@ -392,11 +397,8 @@ mutant      edit                                      run      first failure
             every coarse write of its tile                     culled in the coarse regions
 ==========  ========================================  =======  ===================================
 
-With these runs the sign-off mutation check on the top level caught 29 of the
-30 mutants drawn over all modules and 17 of the 20 drawn in control logic, in
-719 s. The one survivor over all modules is the bin conversion's leading-zero
-count in tile 5, which no run reaches yet. The three in control logic are the
-clock-gate enables of section 13, which no port shows.
+The results of the sign-off mutation check at both levels, and the reason for
+each survivor, are given in section 14.
 
 12 Coverage
 ===========
@@ -462,7 +464,8 @@ commit, the special run failed at cycle 2,501 when the negative sum below
 1.5 times its value. The other two arms change only values that are masked
 later. A w' near 2^-126 gives the whole quadrant either way, and the select of
 ``zcull_num_bin`` gives bin 0 for a zero sum whatever its window gives. With
-the rounding case the special run takes 2,603 clocks.
+the rounding case, including the tile corners of section 14.2, the special
+run takes 3,179 clocks.
 
 12.3 Exclusions
 ---------------
@@ -510,32 +513,142 @@ The following are not checked by this testbench.
   protocol probes and the coarse regions of the edges run (section 10),
   because a coarse value falls only when all 64 fine entries under it have
   fallen. Clears with low values cover the coarse test more often.
-- Clock-gate enables that only open a gate more often. No port shows them,
-  and the sign-off mutation check keeps three of them as survivors, listed
-  below.
+- Faults that no port can show. The survivors of the sign-off mutation check
+  are listed in section 14.3 with the reason for each.
 
-The three clock-gate survivors of the sign-off mutation check are listed
-below with the reason that no run can catch them.
+14 Mutation check
+=================
 
-======  =========================  ============================================
-mutant  edit                       why no port shows it
-======  =========================  ============================================
-102     tile 3, lane stage 6 gate  the stage loads every clock. In a clock
-        enable always on           without a vertex it loads the values that
-                                   stage 5 still holds, and stage 7 takes
-                                   stage 6 only in the clock after a vertex,
-                                   when both designs hold the same vertex
-108     view 0 trunk, second       the stage loads every band clock outside
-        stage gate enable with     reset and none in reset. The first stage
-        the reset inverted         changes only when a packet loads it, and
-                                   both designs copy it in the next clock. The
-                                   missed reset leaves ``bc_cull_enable`` stale
-                                   only until the first packet, and a tile
-                                   samples it only with a triangle or
-                                   parameter valid
-110     view 0 merger, root gate   the root clock runs every clock. When the
-        enable always on           real enable is low, no result, tag or
-                                   credit is pending, every queue is empty and
-                                   every register's next value is its own
-======  =========================  ============================================
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic, and must catch 26 and 14 of them. The top level draws from the
+whole design. The tile level runs this same testbench with the mutants inside
+``u_tile_0``, which is quadrant 0 of view 0, so only stimulus that reaches that
+tile counts there.
 
+14.1 Results
+------------
+
+The counts of both levels are listed below. The column before gives the last
+check ahead of the tile corners of section 14.2, and the column after gives
+the check on the current testbench and cases, run with four jobs.
+
+=====  =======  ========  ========  =====  ======
+level  draw     before    after     bar    time
+=====  =======  ========  ========  =====  ======
+tile   all      23 of 30  27 of 30  26     219 s
+tile   control  15 of 20  16 of 20  14
+top    all      28 of 30  29 of 30  26     870 s
+top    control  16 of 20  17 of 20  14
+=====  =======  ========  ========  =====  ======
+
+The tile check still reports a failure, because the project's list of pending
+checks holds a row for the tile's mutation check, and the check fails a row
+under which nothing fails any more.
+
+14.2 Tile corners
+-----------------
+
+The rounding case ends with triangles for single faults of the tile that no
+other case showed. ``model/gen_cases.py`` asserts each corner from the
+reference model when it writes the case. Cull is off for all but the depth
+corner, so a fault shows in the rectangle of the bin record. The range and
+ramp corners are mirrored into all four quadrants of both views, and the others
+stand in quadrant 0 of both views.
+
+=============  ==============================================  ====================================
+corner         stimulus                                        fault caught (special run)
+=============  ==============================================  ====================================
+scale bound    S_y of 2,047.98, whose fraction is all ones,    tile 17, upper bound of S_y formed
+               so its upper bound is 2^11                      without the exponent step, first
+                                                               failure at cycle 2,548
+pixel 2^124    upper bounds of 2^100 for S_y and of the        tile 6, overflow compare against
+               largest significand of 2^23 for y, so the       scale 250 instead of 254, cycle
+               upper y pixel sum rounds up from just below     2,595
+               2^124 to bin 32
+exact w + A x  A = -(2 - 2^-15), x = 0.25 (1 - 2^-15) and w    tile 14, trailing-zero count of the
+               from 600 to 1,000, so w + A x is exact after    smaller operand, cycle 2,642
+               an alignment of ten places. Four triangles,
+               each with y tuned so that one unit less in
+               the sum moves a bin
+range flag     A = 2^100, B = -2^97, scales +0, offsets 100.   tile 98, stage-6 range flag stuck
+               A x of the first vertex lies beyond 2^128, B y  at 0, cycle 2,698. Top 105, stage-4
+               is -2^127 and w is -1, so w' stays near 2^127   range flag held in reset, cycle
+               and only the ramp product's range flag makes    2,704
+               the quadrant whole
+ramp above w   A = 4, so A x is two and four times w and w is  top 3, exponent difference of w + A x
+               the smaller operand of w + A x                  with one bit inverted, cycle 2,757
+depth 2^-16    z / w of 1.5 x 2^-16, depth 1, after a clear    tile 11, exponent 111 read as 103,
+               of view 0 to 0 with cull on                     cycle 3,078, quadrant mask outside
+                                                               the update window
+=============  ==============================================  ====================================
+
+The cycles are those of the first failure in the sign-off check's log of each
+mutant. The reset run also gained the parameter reset of section 6, which
+checks the reset values of the parameter registers through results. It
+catches no fault of the draw, for the reason given for tile mutant 18 below.
+
+14.3 Survivors
+--------------
+
+The survivors of both levels are listed below with the reason that no run
+catches them. The sign-off check could not prove any of them equivalent within
+its time limit.
+
+=====  ====  ===============================  =============================================
+level  no.   edit                             why no port shows it
+=====  ====  ===============================  =============================================
+tile   8     bit 7 of row 8 of the low        the bit is a constant 1, so the error term is
+             Newton error tree inverted       128 lower for every divisor. The estimate then
+                                              moves by less than the one unit that the
+                                              remainder step corrects, and the generator
+                                              asserts over all 32,768 divisor significands,
+                                              on its bit-level model of the reciprocal, that
+                                              no quotient changes
+tile   30    bit 3 of the third row of        the bit is 1 for every divisor, so the error
+             level 3, group 0 of the same     term is 8 lower, which the same assertion
+             tree held at 0                   covers
+tile   18    lower x offset without its       the parameter gate also opens in reset, and
+             reset                            from the third clock of every reset the trunk
+                                              broadcasts zero data. A zero parameter
+                                              converts to exactly the reset values, and a
+                                              tile reset lasts at least eight clocks
+tile   94    tile busy without the vertex     in every clock with a sequence flop set, the
+             sequence flops                   lane's first valid flop is set as well, so
+                                              the root gate enable is unchanged
+tile   96    update edge valid high in every  the coarse level then rewrites the last
+             clock out of reset               written entry with the value it already
+                                              holds. After a reset the start-up sweep writes
+                                              0xFFFF into all sixteen entries before
+                                              ``tri_ready`` rises, which also undoes a stale
+                                              write right after the reset
+tile   102   lane input valid in every clock  the bound starts a triangle at the vertex
+                                              tagged first, and the three vertices of a
+                                              triangle enter in consecutive clocks, so an
+                                              extra vertex never falls inside a triangle
+tile   103   stage-15 range flag without its  the flag is read only with the stage's valid
+             reset                            bit, and the stage loads a new flag in every
+                                              clock in which that bit is set
+top    2     tile 5, bin of the lower x       the count feeds only the result exponent,
+             pixel sum, bit 9 taken as the    and it changes only when the leading one
+             leading one                      lies below bit 9. Such a sum is more than 2^9
+                                              below its larger operand, so neither design
+                                              reaches the range limit. The tiny flag is
+                                              read only when a negative sum is rounded
+                                              toward zero, which a lower bound never is
+top    101   tile 3, lane stage 6 gate        the stage loads every clock. In a clock
+             enable always on                 without a vertex it loads the values that
+                                              stage 5 still holds, and stage 7 takes stage
+                                              6 only in the clock after a vertex, when both
+                                              designs hold the same vertex
+top    108   view 0 trunk, second stage       the stage loads every band clock outside
+             gate enable with the reset       reset and none in reset. The first stage
+             inverted                         changes only when a packet loads it, and both
+                                              designs copy it in the next clock. The missed
+                                              reset leaves ``bc_cull_enable`` stale only
+                                              until the first packet, and a tile samples it
+                                              only with a triangle or parameter valid
+top    110   view 0 merger, root gate         the root clock runs every clock. When the
+             enable always on                 real enable is low, no result, tag or credit
+                                              is pending, every queue is empty and every
+                                              register's next value is its own
+=====  ====  ===============================  =============================================

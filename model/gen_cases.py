@@ -508,6 +508,50 @@ def reciprocal_faults():
     return faults
 
 
+# The error term 2^26 - X y0 as the tile's tree forms it: inverted rows, a
+# constant row that adds back one per row, and 3:2 levels. A fault names an
+# input row bit to invert or a level's third-row bit to hold at zero.
+def error_tree(divisor, seed, inverted_row_bit=None, held_third_bit=None):
+    mask = (1 << 27) - 1
+    rows = [~((divisor << row) if (seed >> row) & 1 else 0) & mask for row in range(10)]
+    rows.append((1 << 26) + 10)
+    if inverted_row_bit is not None:
+        row, bit = inverted_row_bit
+        rows[row] ^= 1 << bit
+    level = 0
+    while len(rows) > 2:
+        reduced = []
+        groups = len(rows) // 3
+        for group in range(groups):
+            first, second, third = rows[3 * group:3 * group + 3]
+            if held_third_bit is not None and held_third_bit[:2] == (level, group):
+                third &= ~(1 << held_third_bit[2])
+            majority = (first & second) | (first & third) | (second & third)
+            reduced += [first ^ second ^ third, (majority << 1) & mask]
+        reduced += rows[3 * groups:]
+        rows = reduced
+        level += 1
+    return (rows[0] + rows[1]) & ((1 << 26) - 1)
+
+
+# divisors whose rounded-up quotient a fault in the low error tree moves
+@lru_cache(maxsize=None)
+def error_tree_divisors(fault):
+    found = []
+    for divisor in range(1 << 15, 1 << 16):
+        seed = RECIPROCAL_SEEDS[(divisor >> 7) & 0xFF]
+        exact_error = error_tree(divisor, seed)
+        assert exact_error == ((1 << 26) - divisor * seed) % (1 << 26)
+        change = error_tree(divisor, seed, **dict(fault)) - exact_error
+        if change == 0:
+            continue
+        exact = reciprocal_up(divisor)
+        moved = reciprocal_up(divisor, error_change=change) - exact
+        if moved != 0:
+            found.append((divisor, exact, [moved]))
+    return found
+
+
 def reciprocal_divisors(rng):
     faults = reciprocal_faults()
     chosen = [1 << 15] * 3
@@ -539,8 +583,9 @@ def edge_scaled_w(codes, vertex, nudge):
     q_low, q_high = number.signed_bounds(*ops.product(model.operand(ramp_y), model.operand(y)))
     q_high = nudged(q_high, nudge.get("q_high", 0))
     w_low, w_high = number.signed_interval(w)
+    first_low = nudged(ops.add_dn(w_low, p_low), nudge.get("first_low", 0))
     first_high = nudged(ops.add_up(w_high, p_high), nudge.get("first_high", 0))
-    scaled_low = ops.add_dn(ops.add_dn(w_low, p_low), q_low)
+    scaled_low = ops.add_dn(first_low, q_low)
     scaled_high = ops.add_up(first_high, q_high)
     return scaled_low, scaled_high, ops.range
 
@@ -993,6 +1038,123 @@ def offset_for_tiny_sum(scale):
     return values
 
 
+# ============================================================================
+# Tile corners
+# ============================================================================
+# Values for single faults of the tile that no other case shows: an upper
+# scale bound that steps a binade, an exact w + A x after a long alignment, a
+# pixel sum that rounds up to 2^124 and a depth of 2^-16 against a clear to
+# zero in quadrant 0, and in every quadrant a range flag raised ahead of the
+# reciprocal and an A x above w.
+
+# S_y with a fraction of all ones, so its upper bound is 2^11
+ONES_SCALE = 0x44FFFF00
+SCALE_UP_SET = (0.0, 0.0, 1024.0, 0.0, ONES_SCALE, 0.0)
+SCALE_UP_TRIANGLE = [(0.3, 0.2, 0.5, 1.0), (0.35, 0.25, 0.5, 1.0), (0.3, 0.3, 0.4, 1.0)]
+
+# A x of the first vertex lies beyond 2^128 and B y is -2^127. A w of -1
+# keeps w + A x at the largest magnitude without a second range flag, so w'
+# stays near 2^127 and only the ramp product's flag makes the quadrant whole.
+RANGE_SET = (2.0 ** 100, -(2.0 ** 97), 0.0, 100.0, 0.0, 100.0)
+RANGE_TRIANGLE = [(2.0 ** 30, 2.0 ** 30, 0.5, -1.0), (2.0 ** -110, 2.0 ** -110, 0.5, 1.0),
+                  (2.0 ** -110, 2.0 ** -109, 0.5, 1.0)]
+
+# A x of two and four times w, so w is the smaller operand of w + A x
+ABOVE_SET = (4.0, 0.0, 1280.0, 0.0, 1280.0, 0.0)
+ABOVE_TRIANGLE = [(1.0, 0.2, 0.5, 1.0), (0.5, 0.2, 0.5, 1.0), (0.5, 0.3, 0.5, 1.0)]
+
+# The upper bounds of S_y and of the first vertex's y are 2^100 and the
+# largest significand of 2^23, so the upper viewport product is the largest
+# value below 2^124, and the offset's upper bound of 2^-126 rounds it up.
+HUGE_SCALE = (2 - 2.0 ** -15) * 2.0 ** 99
+HUGE_SET = (0.0, 0.0, 1024.0, 0.0, HUGE_SCALE, 0.0)
+HUGE_TRIANGLE = [(0.1, (2 - 2.0 ** -14) * 2.0 ** 23, 0.5, 1.0), (0.2, 300 * 2.0 ** -100, 0.5, 1.0),
+                 (0.2, 400 * 2.0 ** -100, 0.5, 1.0)]
+
+# depth 1.5 x 2^-16, which converts to 1
+DEPTH_SET = (0.0, 0.0, 1024.0, 0.0, 1024.0, 0.0)
+DEPTH_Z = 1.5 * 2.0 ** -16
+DEPTH_TRIANGLE = [(0.1, 0.1, DEPTH_Z, 1.0), (0.2, 0.1, DEPTH_Z, 1.0), (0.1, 0.2, DEPTH_Z, 1.0)]
+
+# The faults of the low error tree move the Newton error by -128 and -8 for
+# every divisor, which the remainder step always corrects.
+ERROR_TREE_FAULTS = ((("inverted_row_bit", (8, 7)),), (("held_third_bit", (3, 0, 3)),))
+
+
+# a quadrant-0 set and triangle moved into another quadrant, with the ramp
+# products unchanged and the pixels mirrored about 512
+def mirrored_set(values, quadrant):
+    negative_x, negative_y = quadrant_signs(quadrant)
+    ramp_x, ramp_y, scale_x, offset_x, scale_y, offset_y = values
+    return (-ramp_x if negative_x else ramp_x, -ramp_y if negative_y else ramp_y,
+            scale_x, 1024.0 - offset_x if negative_x else offset_x,
+            scale_y, 1024.0 - offset_y if negative_y else offset_y)
+
+
+def mirrored_triangle(triangle, quadrant):
+    negative_x, negative_y = quadrant_signs(quadrant)
+    return [(-x if negative_x else x, -y if negative_y else y, z, w) for x, y, z, w in triangle]
+
+
+def corner_datapath(values, vertex):
+    codes = parameter_codes(values)
+    vertex_codes = tuple(value_code(component) for component in vertex)
+    return model.vertex_datapath(model.QuadrantParameters(codes, False), vertex_codes)
+
+
+# A of -(2 - 2^-15) and x of 0.25 (1 - 2^-15) give a lower bound of -0.5 for
+# A x, and w from 512 to 1,024 lies ten binades above it, where w + A x is
+# exact. y is tuned until one unit less in that sum moves a bin.
+def order_search(rng, values, count):
+    codes = parameter_codes(values)
+    found = []
+    attempts = 0
+    while len(found) < count and attempts < 40 * count:
+        attempts += 1
+        w = value_code(rng.uniform(600.0, 1000.0))
+        scaled_w = number.decode(w) - Fraction(1, 2)
+        pixel = 32 * rng.randint(2, 30) + rng.uniform(-0.2, 0.2)
+        y = pixel_component(codes, 0, 1, pixel, scaled_w)
+        vertex = (value_code(ONES_X), y, value_code(0.2 * float(scaled_w)), w)
+        tuned = tune_component(codes, vertex, 1, model.FAR_DEPTH, {"first_low": -1}, 64)
+        if tuned is not None:
+            found.append(tuned)
+    return found
+
+
+def corner_plan(rng):
+    assert value_code(ONES_SCALE) & 0x7FFF == 0x7FFF
+    for fault in ERROR_TREE_FAULTS:
+        assert not error_tree_divisors(fault)
+
+    for quadrant in range(4):
+        values = mirrored_set(RANGE_SET, quadrant)
+        triangle = mirrored_triangle(RANGE_TRIANGLE, quadrant)
+        head = corner_datapath(values, triangle[0])
+        assert head.range and not head.whole
+        for vertex in triangle[1:]:
+            bins = corner_datapath(values, vertex).bins_x
+            assert bins[0] == bins[1] and 0 <= bins[0] <= 31
+        for vertex in mirrored_triangle(ABOVE_TRIANGLE, quadrant):
+            result = corner_datapath(mirrored_set(ABOVE_SET, quadrant), vertex)
+            assert not result.range and 0 <= min(result.bins_x + result.bins_y)
+
+    huge = corner_datapath(HUGE_SET, HUGE_TRIANGLE[0])
+    assert not huge.range and huge.pixel_y[1] == 2 ** 124
+
+    assert all(corner_datapath(DEPTH_SET, vertex).depth == 1 for vertex in DEPTH_TRIANGLE)
+
+    order_set = (fp32_of_code(signed_code(1, value_code(ONES_RAMP))), 0.0, 1024.0, 0.0,
+                 rng.uniform(900.0, 1300.0), 0.0)
+    order_triangles = [vertex_record(vertex) for vertex in order_search(rng, order_set, 4)]
+    assert len(order_triangles) == 4
+    return [
+        (SCALE_UP_SET, [SCALE_UP_TRIANGLE]),
+        (HUGE_SET, [HUGE_TRIANGLE]),
+        (order_set, order_triangles),
+    ]
+
+
 def rounding_case():
     stream = Stream(11)
     assert pixel_x_bounds(ONES_SET, ONES_TRIANGLE[0])[0] // 32 == 2
@@ -1002,6 +1164,7 @@ def rounding_case():
         (offset_for_zero_sum(BIG_SCALE), [CORNER_TRIANGLE]),
         (offset_for_tiny_sum(SMALL_SCALE), [CORNER_TRIANGLE]),
     ]
+    plan += corner_plan(stream.rng)
     for view in range(2):
         stream.control(view, False)
     for values, triangles in plan:
@@ -1009,6 +1172,19 @@ def rounding_case():
         for triangle in triangles:
             for view in range(2):
                 stream.triangle(view, triangle)
+
+    for values, triangle in ((RANGE_SET, RANGE_TRIANGLE), (ABOVE_SET, ABOVE_TRIANGLE)):
+        stream.parameter_sets([[mirrored_set(values, quadrant) for quadrant in range(4)]] * 2)
+        for quadrant in range(4):
+            for view in range(2):
+                stream.triangle(view, mirrored_triangle(triangle, quadrant))
+
+    # the depth corner with view 0 culled against zero
+    stream.parameter_sets([[DEPTH_SET] + QUARTER_SET[1:]] * 2)
+    stream.control(0, True)
+    stream.clear(0, 0x0000)
+    for view in range(2):
+        stream.triangle(view, DEPTH_TRIANGLE)
     return stream
 
 

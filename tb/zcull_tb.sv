@@ -362,6 +362,23 @@ module zcull_tb;
     return record;
   endfunction
 
+  // Values away from the reset state in every parameter register: ramps of
+  // 0.25, scales of 1,280 and offsets of 300.
+  function automatic logic [TRI_WIDTH-1:0] parameter_record(bit view, int quadrant);
+    logic [TRI_WIDTH-1:0] record;
+    record = '0;
+    record[2:0]                      = KIND_PARAMS;
+    record[TRI_VIEW_BIT]             = view;
+    record[TRI_WORD_LSB +: 2]        = 2'(quadrant);
+    record[TRI_WORD_LSB + 32 +: 32]  = 32'h3E80_0000;
+    record[TRI_WORD_LSB + 64 +: 32]  = 32'h3E80_0000;
+    record[TRI_WORD_LSB + 96 +: 32]  = 32'h44A0_0000;
+    record[TRI_WORD_LSB + 128 +: 32] = 32'h4396_0000;
+    record[TRI_WORD_LSB + 160 +: 32] = 32'h44A0_0000;
+    record[TRI_WORD_LSB + 192 +: 32] = 32'h4396_0000;
+    return record;
+  endfunction
+
   function automatic logic [TRI_WIDTH-1:0] clear_record(bit view, logic [15:0] value);
     logic [TRI_WIDTH-1:0] record;
     record = '0;
@@ -1732,6 +1749,20 @@ module zcull_tb;
     if (first_cycle_records < 3 || first_cycle_updates < 3) begin
       fail("a reset was not followed by a transfer in the first cycle allowed");
     end
+
+    // The bench's own parameters in every tile, then a reset. The special
+    // case's first triangles must see the parameters at +0 again.
+    $display("note: parameters before a reset from cycle %0d", cycle);
+    for (int v = 0; v < 2; v++) begin
+      for (int q = 0; q < 4; q++) begin
+        queue_item(parameter_record(v[0], q), -1, 0);
+      end
+    end
+    wait_drained();
+    wait_clocks(2 * LATENCY_BOUND);
+    apply_reset(RESET_MIN_CYCLES);
+    queue_case(special_first, special_end, 0, 0, 0);
+    wait_ready();
     finish_run();
   endtask
 
