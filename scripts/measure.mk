@@ -62,7 +62,7 @@ $(MEASURE_DIR)/top_place.v: $(MEASURE_TOP_PLACE_DB)
 # before the target fails.
 FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 
-flat-timing:
+flat-timing: $(MEASURE_TOP_NETLIST)
 	@mkdir -p $(MEASURE_DIR)
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
@@ -74,7 +74,7 @@ flat-timing:
 	done; exit $$failed
 
 # ---------------------------------------------------------------- shares and utilization
-shares:
+shares: $(MEASURE_TOP_NETLIST)
 	@mkdir -p $(MEASURE_DIR)
 	$(MEASURE_ENV) $(MEASURE_STA) scripts/shares.tcl 2>&1 | grep -v '^Warning' | tee $(MEASURE_DIR)/shares.log
 
