@@ -29,7 +29,8 @@ scan-shift-top        top-place-2, tile-route-1       PASS: 16 chains of 2,519 t
                                                       7,835 of 7,835 top scan flops on chains
 four-state            RTL of commit 5836d94           PASS: 8-clock reset, 5,901 clocks with traffic,
                                                       no X or Z on tri_ready, bin_valid, upd_credit
-four-state-tile       tile-route-1 netlist (Icarus)   PASS: no X on res_valid, fine_req_valid
+four-state-tile       tile-route-1 netlist (Icarus)   PASS: no X after an 8-clock reset, 120
+                                                      results
 shares                tile-route-2, top-place-4       PASS: SLVT 12.63% tile, 0.00% top, 11.92%
                                                       block; gated flops 99.98%, 99.32%, 99.85%
 utilization           tile-route-2, top-place-4       PASS: tile 58.40%; channels 10.044 um
