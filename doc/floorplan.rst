@@ -267,7 +267,7 @@ to global placement on every landing.
 check                               message    stage
 ==================================  =========  ==================================
 a warning while the SDC is read,    FLW-0001   every stage that reads the SDC
-such as a name that matches nothing
+such as a name matching nothing
 an unconstrained endpoint, an       FLW-0020   global placement
 unclocked register, a port without
 a delay, a combinational loop

@@ -20,13 +20,16 @@ and is the farther neighbour. Scan ports are on the west edge. ``clk`` and
 The port budgets are listed below. They count from the mean clock arrival at
 the unit's registers.
 
-=============================  ======  =======  ==================================
-ports                          input   output   note
-=============================  ======  =======  ==================================
-``tri_*``, ``bin_*``, ``rst_n``  400 ps  400 ps   func mode
-``upd_*``                      550 ps  550 ps   func mode, farther neighbour
-``scan_*``                     40%     40%      shift mode, 10 ns period
-=============================  ======  =======  ==================================
+=================================  ======  =======  ==================================
+ports                              input   output   note
+=================================  ======  =======  ==================================
+``tri_*``, ``bin_*``, ``rst_n``    400 ps  400 ps   func mode
+``upd_*``                          550 ps  550 ps   func mode, farther neighbour
+``scan_*``                         40%     40%      shift mode, 10 ns period
+=================================  ======  =======  ==================================
+
+``scan_out`` is held low while ``scan_en`` is low, so it carries no
+functional timing.
 
 2 Reset
 =======

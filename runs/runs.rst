@@ -114,6 +114,66 @@ means the stage was not reached or the figure was not measured.
      - 52,035
      - 5,574
      - ``tile_route_1.rst``
+   * - tile-route-2
+     - tile
+     - 5836d94
+     - routed, extracted by ``signoff``
+     - -24.4
+     - -115.3
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 50,049
+     - 5,443
+     - ``tile_route_2.rst``
+   * - top-place-3
+     - top
+     - 5836d94
+     - placement, routed tile views
+     - -78.0
+     - -117.3
+     - -
+     - -
+     - -
+     - 23,792
+     - 88,459
+     - ``top_place_4.rst``
+   * - top-place-4
+     - top
+     - 2759f42
+     - placement
+     - +11.6
+     - 0.0
+     - -
+     - -
+     - -
+     - 23,831
+     - 88,449
+     - ``top_place_4.rst``
+   * - top-cts-5
+     - top
+     - ad36c91
+     - clock tree
+     - -17.3
+     - -20.9
+     - -271.5 (FF)
+     - -
+     - -
+     - 31,974
+     - 89,443
+     - ``top_clock_1.rst``
+   * - top-groute-5
+     - top
+     - ad36c91
+     - global route, stopped (GRT-0116)
+     - -483.4
+     - -
+     - -255.0
+     - congestion after hold repair
+     - -
+     - -
+     - -
+     - ``top_clock_1.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -151,3 +211,33 @@ out paths inside the tiles.
      - bench 12 of 12, workload 333, latency 34, mutants 29 of 30 and 17 of
        20
      - ``mutants_2.rst``
+   * - coverage-1
+     - 5836d94
+     - lock, design, bench, coverage
+     - PASS for these checks
+     - lines 100%, branches 99.7% (top); tile 100% and 100%
+     - ``doc/verification.rst`` section 12
+   * - tile-signoff-2
+     - 5836d94
+     - every check of the tile
+     - FAIL (eleven stale pending rows, removed after it); open slack, mutants, record
+     - setup -24.4 ps on 12 endpoints, hold +3.8 ps, IR 0.20%, DRC and LVS clean, mutants 23 of 30
+     - ``tile_route_2.rst``
+   * - mutants-3
+     - e41f17f
+     - mutants, tile and top
+     - PASS for these checks
+     - tile 27 of 30 and 16 of 20, top 29 of 30 and 17 of 20
+     - ``doc/verification.rst`` section 14
+   * - ci-e41f17f
+     - e41f17f
+     - ``bash .ci/run`` on a clean clone (9 steps)
+     - 9 passed
+     - workload 333, latency 34, mutants 29 of 30 and 17 of 20, lines 100%, branches 99.7%
+     - this table
+   * - own-checks-1
+     - 14e77e8, 3a09d79
+     - the project's own checks
+     - see the record
+     - SLVT 11.92%, gated 99.85%, tile utilization 58.4%, idle 2.85%, one quadrant 29.64%, IR by level 1.90%
+     - ``own_checks_1.rst``

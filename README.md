@@ -10,12 +10,13 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after placement, run top-place-2](runs/top_place.png)
 
-The design is **not signed off**. It is placed at full size at both levels.
-The tile is routed and streamed to GDS once (run tile-route-1): routing,
-antennas and LVS pass in `signoff`, while setup at SS (-195.5 ps), eight M5
-spacing markers and two unbuffered wake ports fail. The top is placed with
-WNS -81.1 ps at SS on three tile scan outputs (run top-place-2). The whole
-`signoff` run at both levels is open (see Status).
+The design is **not signed off**. The tile is routed, streamed to GDS and run
+through the whole `signoff` (run tile-signoff-2): it passes every check but
+setup at SS, which misses by 24.4 ps on 12 endpoints, and the record of a
+`--record` run. The top is placed with WNS +11.6 ps at SS (run
+top-place-4), and its clock tree is built (run top-cts-5), but it is not yet
+routed: the hold buffers at the fine SRAMs' write pins overflowed its
+global route (see Status).
 
 ## Targets
 
@@ -24,45 +25,55 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -48.6 ps placed (ideal clocks); -195.5 ps routed, extracted, by `signoff` | tile-place-1 (3f276d1), tile-route-1 (5a4153f) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -81.1 ps placed, ideal clocks, tiles by their placed view (run 1's +9.3 ps came from a wrong tile view) | top-place-2 (5a4153f) |
-| hold at FF, tile | >= 0 | +4.4 ps routed, extracted, by `signoff` | tile-route-1 (5a4153f) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | mutants-2 (4739349) |
-| latency, uncontended | <= 40 clocks | 34 | mutants-2 (4739349) |
-| tile utilization | 60% | 56.1% after placement | tile-place-1 (3f276d1) |
-| channels between tiles | <= 12 um | 10.2 um | top-place-2 (5a4153f) |
-| SLVT share | <= 28% of cells | tile 14.1%, top 0.1% | tile-place-1 (3f276d1), top-place-2 (5a4153f) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.92% | tile-place-1 (3f276d1), top-place-2 (5a4153f) |
-| static IR drop | <= 2% per rail (1.5% top, 0.5% tile) | top grid estimate 1.21% (own estimate, not signoff) | top-place-2 (5a4153f) |
-| idle power / full load | <= 15% | not measured | - |
-| one-quadrant power / full load | <= 40% | not measured | - |
-| tile cells | 28,000 planned, 56,000 ceiling | 42,529 at synthesis | lanes-1 (bbc00a8) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,706 at synthesis, 24,429 placed | top-place-2 (5a4153f) |
-| bench mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mutants-2 (4739349) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -0.1 ps placed; -24.4 ps routed, extracted, by `signoff` (12 endpoints) | tile-route-2, tile-signoff-2 (5836d94) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +11.6 ps placed, ideal clocks; -17.3 ps after the tree, estimated parasitics; tiles by their routed views | top-place-4 (2759f42), top-cts-5 (ad36c91) |
+| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-2 (5836d94) |
+| hold, top | >= 0 | -271.5 ps at FF after the tree, fine SRAM write data | top-cts-5 (ad36c91) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | ci-e41f17f (e41f17f) |
+| latency, uncontended | <= 40 clocks | 34 | ci-e41f17f (e41f17f) |
+| tile utilization | 60% | 58.4% routed, without fill | tile-route-2 (5836d94) |
+| channels between tiles | <= 12 um | 10.044 um | own-checks-1 on top-place-4 (3a09d79) |
+| SLVT share | <= 28% of cells | tile 12.63%, top 0.00%, block 11.92% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
+| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
+| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-2 (5836d94) |
+| static IR drop as the levels add | <= 2% per rail | 1.90% (own check on the first routed tile and the placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
+| idle power / full load | <= 15% | 2.85% (gate-level activity, first routed tile, placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
+| one-quadrant power / full load | <= 40% | 29.64% (same) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
+| tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
+| top cells | 14,000 planned, 28,000 ceiling | 23,831 placed; 31,974 after the tree and 3,396 hold buffers (over the ceiling) | top-place-4 (2759f42), top-cts-5 (ad36c91) |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
+| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants-3 (e41f17f) |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-2 (5836d94) |
 
 ## Status
 
-Closed: specification and interface, reference model with its property test,
-protocol models, RTL of both levels at full size, the self-checking bench
-(twelve runs, all passing on the RTL, with 29 of 30 and 17 of 20
-mutants caught), constraints for both modes at both
-levels, and the flow to placement for both levels.
+Closed: specification and interface, reference model with its property
+test, protocol models, RTL of both levels at full size, the self-checking
+bench (twelve runs), coverage in CI, constraints for both modes at both
+levels, the flow to placement for both levels with WNS within 50 ps at SS,
+the tile's clock tree, routing, GDS and whole sign-off run, and the
+project's own checks (scan shift, four-state reset, flat timing, shares,
+utilization, power ratios, IR by level), each shown failing once on a bad
+input.
 
-Open, each listed in `signoff/pending` or `tb/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure:
 
-- the tile's setup at SS, its M5 spacing markers and wake-port buffers, and
-  every check not yet run on it (gate-level simulation, equivalence,
-  structure, crossings, power, IR),
-- the top's scan outputs of tiles 5 to 7 in ``func`` (-81.1 ps placed), and
-  its clock tree, routing, GDS and every sign-off check after placement,
-- IR drop as the levels add, power ratios, flat timing, the scan shift
-  simulation and the four-state reset check,
-- coverage, which joins CI at RTL freeze; the RTL is not frozen.
+- the tile's setup at SS (-24.4 ps on 12 endpoints): the ECO stage on the
+  routed database is still to be written, since the first trial kept the
+  old wires on split nets;
+- the top's hold at the SRAM inputs after the tree (-271.5 ps at FF), whose
+  repair at global route overflowed the router (GRT-0116), and so the top's
+  routing, GDS and every sign-off check after placement;
+- the top's cell count after the tree (31,974 against a ceiling of 28,000);
+- flat timing, scan shift and power on the routed top, which does not exist
+  yet;
+- the `--record` runs that write `runs/signoff.csv`;
+- RTL freeze, which is not declared while the top's clock and hold work may
+  still call for RTL changes.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
-from it (about 832 x 185 um against the planned 720 x 160 um). The tile's
-worst placed paths are three datapath stages of 27 to 32 logic levels.
+from it (about 832 x 185 um against the planned 720 x 160 um).
 
 ## Layout of the repository
 
@@ -85,12 +96,17 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff` on the lock, design, bench and mutation checks, the
-reference model tests, the tile's flow to global placement with its early
-sign-off and floorplan checks, and the top's synthesis with its early
-sign-off. Other targets: `make place-tile`, `make place-top`,
-`make lanes-trial`, `make model` (protocol models, outside CI) and
-`make model-test`.
+It runs `signoff` on the lock, design, bench, mutation and coverage checks,
+the reference model tests, the tile's flow to global placement with its
+early sign-off and floorplan checks, and the top's synthesis with its early
+sign-off. Other targets: `make finish-tile` (the tile to GDS),
+`make abstract-tile` (its LEF and Liberty, one corner a session),
+`make place-top`, `make cts-top`, `make groute-top`, `make finish-top`,
+the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
+shares utilization power-ratios ir-levels`, and `make scan-shift-bad
+four-state-bad measure-bad` for their bad inputs), `make signoff` (both
+levels to GDS, both sign-off runs and the own checks, outside CI),
+`make model` (protocol models, outside CI) and `make model-test`.
 
 Tools needed, all as installed on the build machine: `signoff` (the
 project's sign-off command), OpenROAD and OpenSTA, Yosys with `read_slang`,
