@@ -10,15 +10,12 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $route_layers -clock $route_layers
-set_global_routing_layer_adjustment $route_layers 0.25
+# The hold buffers at the SRAMs' M4 pins overflowed the incremental route
+# at 0.25, and the router asked for 0.22.
+set_global_routing_layer_adjustment $route_layers 0.22
 set_dont_use $dont_use_repair
 set reports $block_dir/reports
 file mkdir $reports
-
-# ---------------------------------------------------------------- scan enable
-# scan_en is left free until the reports, so that hold on the shift paths
-# (SI pins and the hops into the tiles) is repaired with functional hold.
-unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------- global route
 pin_access
@@ -28,9 +25,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
+# Setup is repaired in functional mode alone. scan_en is then freed for
+# hold repair, so that the shift paths (SI pins and the hops into the
+# tiles) are repaired with functional hold, and held again for the reports.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
@@ -39,7 +41,6 @@ global_connect
 save_stage $block_dir groute
 
 # ---------------------------------------------------------------- reports
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
   report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/groute_setup_$corner.txt
