@@ -16,7 +16,7 @@ TILE_STAGE_RUN := env BLOCK_DIR=$(TILE_DIR) FLOW_BLOCK=zcull_tile FLOW_THREADS=$
 TILE_ROUTE_RUN := env BLOCK_DIR=$(TILE_DIR) FLOW_BLOCK=zcull_tile FLOW_THREADS=$(ROUTE_THREADS) \
                   taskset -c $(ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-tile groute-tile route-tile finish-tile signoff-tile-layout
+.PHONY: cts-tile groute-tile route-tile eco-tile finish-tile signoff-tile-layout
 
 cts-tile: place-tile
 	@$(STAGE) $(TILE_DIR)/cts.odb $(TILE_DIR)/logs/cts.log \
@@ -33,9 +33,15 @@ route-tile: groute-tile
 	  $(TILE_DIR)/groute.odb $(TILE_BACKEND) flow/zcull_tile/route.tcl -- \
 	  $(TILE_ROUTE_RUN) flow/zcull_tile/route.tcl
 
-finish-tile: route-tile
+# Threshold swaps on the routed database, with every wire kept
+eco-tile: route-tile
+	@$(STAGE) $(TILE_DIR)/eco.odb $(TILE_DIR)/logs/eco.log \
+	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/zcull_tile/eco.tcl -- \
+	  $(TILE_STAGE_RUN) flow/zcull_tile/eco.tcl
+
+finish-tile: eco-tile
 	@$(STAGE) $(TILE_DIR)/final.odb $(TILE_DIR)/logs/finish.log \
-	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/zcull_tile/finish.tcl -- \
+	  $(TILE_DIR)/eco.odb $(TILE_BACKEND) flow/zcull_tile/finish.tcl -- \
 	  $(TILE_STAGE_RUN) flow/zcull_tile/finish.tcl
 	@$(STAGE) $(TILE_DIR)/final.gds $(TILE_DIR)/logs/stream.log \
 	  $(TILE_DIR)/final.def flow/common/stream.py -- \

@@ -1,0 +1,62 @@
+# ============================================================================
+# eco.tcl
+# Threshold swaps on the routed tile
+# ============================================================================
+
+source flow/zcull_tile/backend.tcl
+set ::clock_tree_built 1
+load_stage $block_dir route $sdc_func
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_dont_use $dont_use_repair
+
+# ---------------------------------------------------------------- extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $block_dir/eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $block_dir/eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- threshold swaps
+# The flavours of a cell share one layout, so a swap to SLVT leaves every
+# pin and wire in place and needs no routing. The resizer's own swap move
+# crashed here (signal 11), so the cells of the failing paths are swapped
+# by name, in rounds, until setup at SS meets with 5 ps to spare.
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 4 -slack_max 5]
+  if {![llength $paths]} {
+    break
+  }
+  set swapped 0
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavour]} {
+        continue
+      }
+      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${base}SL]
+      if {[llength $target]} {
+        replace_cell $inst [lindex $target 0]
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 51 "round $round: $swapped cells swapped to SLVT"
+  if {!$swapped} {
+    break
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage $block_dir eco
