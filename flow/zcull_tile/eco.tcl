@@ -11,11 +11,8 @@ source $kit_dir/setRC.tcl
 set_dont_use $dont_use_repair
 
 # ---------------------------------------------------------------- extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $block_dir/eco.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $block_dir/eco.spef
+  read_spef -corner $corner $block_dir/route.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -42,6 +39,10 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
       if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      # The clock tree keeps its cells, or hold on the short scan hops moves.
+      if {[regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
         continue
       }
       set target [get_lib_cells -quiet */${base}SL]

@@ -33,10 +33,14 @@ route-tile: groute-tile
 	  $(TILE_DIR)/groute.odb $(TILE_BACKEND) flow/zcull_tile/route.tcl -- \
 	  $(TILE_ROUTE_RUN) flow/zcull_tile/route.tcl
 
-# Threshold swaps on the routed database, with every wire kept
+# Threshold swaps on the routed database, with every wire kept, on the
+# parasitics extracted in a session of their own
 eco-tile: route-tile
+	@$(STAGE) $(TILE_DIR)/route.spef $(TILE_DIR)/logs/extract.log \
+	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/zcull_tile/extract.tcl -- \
+	  $(TILE_STAGE_RUN) flow/zcull_tile/extract.tcl
 	@$(STAGE) $(TILE_DIR)/eco.odb $(TILE_DIR)/logs/eco.log \
-	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/zcull_tile/eco.tcl -- \
+	  $(TILE_DIR)/route.odb $(TILE_DIR)/route.spef $(TILE_BACKEND) flow/zcull_tile/eco.tcl -- \
 	  $(TILE_STAGE_RUN) flow/zcull_tile/eco.tcl
 
 finish-tile: eco-tile

@@ -1,0 +1,13 @@
+# ============================================================================
+# extract.tcl
+# Parasitics of the routed tile for the ECO
+# ============================================================================
+
+# Extraction drops the router's patches from the database, so it runs in a
+# session of its own that saves nothing but the SPEF.
+source flow/zcull_tile/backend.tcl
+set ::clock_tree_built 1
+load_stage $block_dir route $sdc_func
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $block_dir/route.spef
