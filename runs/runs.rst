@@ -174,6 +174,30 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - ``top_clock_1.rst``
+   * - top-groute-6
+     - top
+     - ec83938
+     - global route
+     - -287.4
+     - -10,772.9
+     - -30.1 (FF)
+     - 0
+     - -
+     - 36,732
+     - 89,930
+     - ``top_clock_1.rst``
+   * - tile-eco-3
+     - tile
+     - 88cf915
+     - ECO, routed, extracted by ``signoff``
+     - +6.7
+     - 0.0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 50,049
+     - 5,443
+     - ``tile_route_2.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -241,3 +265,9 @@ out paths inside the tiles.
      - see the record
      - SLVT 11.92%, gated 99.85%, tile utilization 58.4%, idle 2.85%, one quadrant 29.64%, IR by level 1.90%
      - ``own_checks_1.rst``
+   * - tile-signoff-3
+     - 88cf915
+     - every check of the tile, with ``--record``
+     - PASS
+     - setup +6.7 ps, hold +3.8 ps, IR 0.20%, DRC and LVS clean, coverage 100% and 100%, mutants 27 of 30 and 16 of 20
+     - ``tile_route_2.rst``, ``signoff.csv``

@@ -76,6 +76,9 @@ record                     no runs/signoff.csv yet (needs a run with --record)
 The worst setup path runs from ``g_one_lane.select_third[0]`` to
 ``g_lane[0].u_lane.g_ramp_round[0].u_high.sum[15]``.
 
+ECO
+===
+
 A first ECO trial on a copy of the routed database failed. It read the
 extracted parasitics, repaired 12 setup endpoints (19 cells resized, 18 of
 them by threshold flavour) and 17 hold endpoints (17 buffers), and
@@ -83,6 +86,54 @@ legalized only the new and resized cells. Its step that destroys the wires
 of the touched nets found no wire on any of them ("0 nets to route again"),
 so the old wires stayed on the split nets, and the detailed router reported
 1,002,613 violations in its first pass. The trial was stopped and its
-script withdrawn, and the ECO stage is still to be written. The seven surviving mutants at
-the tile level are in the rounding, reciprocal error tree, depth
-conversion, order unit and parameter reset logic, and need tests.
+script withdrawn.
+
+The ECO stage that followed (``make eco-tile``, ``flow/zcull_tile/eco.tcl``)
+moves no cell and adds none. It swaps the cells of the failing paths to
+their SLVT flavour, which shares the layout, so every pin and wire stays in
+place. The resizer's own swap move crashed on this database (signal 11), so
+the script swaps by name, in rounds, until setup at SS meets with 5 ps to
+spare. Two faults were found on the way. The parasitics were first
+extracted in the ECO session, which drops the router's patches from the
+database, and the GDS then lacked one M2 wire (lvs ``gds/wires``); they
+are now extracted in a session of their own (``flow/zcull_tile/extract.tcl``).
+Swapping clock tree buffers as well moved hold on one scan hop to -0.6 ps;
+the tree's cells are now kept. The final ECO swapped 71 cells in one round.
+
+================================  ============  ============
+figure (own extraction, SS)       routed        after ECO
+================================  ============  ============
+setup WNS                         -24.4 ps      +8.8 ps
+setup TNS                         -115.3 ps     0.0 ps
+hold WNS (FF)                     -2.5 ps       -2.5 ps
+================================  ============  ============
+
+Of the seven mutants of the whole draw that survived at the tile level in
+tile-signoff-2, four are caught by new bench cases (mutants-3), and of the
+five in control logic, one. The other seven are shown to change no output
+(verification document, section 14.3).
+
+Sign-off after the ECO
+======================
+
+``signoff run signoff/zcull_tile.toml --record -j 10`` (run tile-signoff-3,
+commit 88cf915) read the ECO's final database and GDS and ended in
+``SIGNOFF PASS zcull_tile``: 26 checks passed, and frozen, macros, antenna,
+rebuilt, levels, goals, faults and record had nothing to judge. It wrote
+``runs/signoff.csv``.
+
+=========================  ==================================================
+item                       result
+=========================  ==================================================
+setup, func, SS            +6.7 ps
+hold, func, FF             +3.8 ps
+setup, shift, SS           +5,356.7 ps
+clock skew, latency        67.3 ps, 399.4 ps
+clock slew, TT             36.4 ps
+IR drop                    1.37 mV (0.20%)
+power (workload)           11.58 mW
+DRC, LVS                   clean, pass
+coverage                   100% lines, 100% branches
+mutants                    27 of 30 (90%); control logic 16 of 20 (80%)
+=========================  ==================================================
+

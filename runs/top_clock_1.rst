@@ -90,7 +90,33 @@ the scan output hops, which are constant in ``func``. The global-route
 script now repairs setup with ``scan_en`` held at 0 and frees it for hold
 repair only, with the layer adjustment at 0.22.
 
-3 Open
+3 Run 6
+=======
+
+``make groute-top`` at commit ec83938 repeated the global route on the tree
+of run 5 with the new script. It finished without overflow in 2,282 s.
+Before repair, setup was -129.6 ps and hold -287.1 ps. Hold repair found
+2,117 endpoints and added 1,949 buffers, again mostly at the fine SRAMs'
+write pins, and moved them into setup.
+
+=========================  ===============================================
+figure                     after global route (top-groute-6)
+=========================  ===============================================
+setup WNS, TNS at SS       -287.4 ps, -10,772.9 ps
+worst setup paths          ``upd_data`` into the update port register (the
+                           hold buffers on these input paths), then the
+                           fine SRAMs' write data (-120 to -140 ps)
+hold at FF                 -30.1 ps, ``upd_data[42]`` into the port
+                           register
+cells                      36,732 (ceiling 28,000)
+utilization incl. macros   58.1%
+=========================  ===============================================
+
+These are figures of the tile views before the tile's ECO. Detailed
+routing of this database was started after it (``make route-top``) and had
+not ended when this record was written.
+
+4 Open
 ======
 
 The top is not routed, and none of its sign-off checks after placement has

@@ -10,13 +10,13 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after placement, run top-place-2](runs/top_place.png)
 
-The design is **not signed off**. The tile is routed, streamed to GDS and run
-through the whole `signoff` (run tile-signoff-2): it passes every check but
-setup at SS, which misses by 24.4 ps on 12 endpoints, and the record of a
-`--record` run. The top is placed with WNS +11.6 ps at SS (run
-top-place-4), and its clock tree is built (run top-cts-5), but it is not yet
-routed: the hold buffers at the fine SRAMs' write pins overflowed its
-global route (see Status).
+The design is **not signed off**. The tile is signed off: its whole `signoff` run
+ends in SIGNOFF PASS (run tile-signoff-3, commit 88cf915), after an ECO
+that swapped 71 cells of the failing paths to SLVT on the routed database.
+The top is placed with WNS +11.6 ps at SS (run top-place-4), its clock tree
+is built and it is globally routed without overflow (run top-groute-6), but
+it misses setup and hold at the fine SRAMs' write pins and is not yet
+routed in detail, so none of its sign-off checks after placement has run.
 
 ## Targets
 
@@ -25,49 +25,46 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | -0.1 ps placed; -24.4 ps routed, extracted, by `signoff` (12 endpoints) | tile-route-2, tile-signoff-2 (5836d94) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +11.6 ps placed, ideal clocks; -17.3 ps after the tree, estimated parasitics; tiles by their routed views | top-place-4 (2759f42), top-cts-5 (ad36c91) |
-| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-2 (5836d94) |
-| hold, top | >= 0 | -271.5 ps at FF after the tree, fine SRAM write data | top-cts-5 (ad36c91) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` (-24.4 ps before it) | tile-signoff-3 (88cf915), tile-signoff-2 (5836d94) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +11.6 ps placed, ideal clocks; -17.3 ps after the tree; -287.4 ps at global route, after 1,949 hold buffers | top-place-4 (2759f42), top-cts-5 (ad36c91), top-groute-6 (ec83938) |
+| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-3 (88cf915) |
+| hold, top | >= 0 | -271.5 ps at FF after the tree (fine SRAM write data); -30.1 ps at global route | top-cts-5 (ad36c91), top-groute-6 (ec83938) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | ci-e41f17f (e41f17f) |
 | latency, uncontended | <= 40 clocks | 34 | ci-e41f17f (e41f17f) |
 | tile utilization | 60% | 58.4% routed, without fill | tile-route-2 (5836d94) |
 | channels between tiles | <= 12 um | 10.044 um | own-checks-1 on top-place-4 (3a09d79) |
 | SLVT share | <= 28% of cells | tile 12.63%, top 0.00%, block 11.92% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
 | flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
-| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-2 (5836d94) |
+| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
 | static IR drop as the levels add | <= 2% per rail | 1.90% (own check on the first routed tile and the placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
 | idle power / full load | <= 15% | 2.85% (gate-level activity, first routed tile, placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
 | one-quadrant power / full load | <= 40% | 29.64% (same) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
-| top cells | 14,000 planned, 28,000 ceiling | 23,831 placed; 31,974 after the tree and 3,396 hold buffers (over the ceiling) | top-place-4 (2759f42), top-cts-5 (ad36c91) |
+| top cells | 14,000 planned, 28,000 ceiling | 23,831 placed; 36,732 at global route with the clock tree and hold buffers (over the ceiling) | top-place-4 (2759f42), top-groute-6 (ec83938) |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants-3 (e41f17f) |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-2 (5836d94) |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-3 (88cf915) |
 
 ## Status
 
 Closed: specification and interface, reference model with its property
 test, protocol models, RTL of both levels at full size, the self-checking
-bench (twelve runs), coverage in CI, constraints for both modes at both
-levels, the flow to placement for both levels with WNS within 50 ps at SS,
-the tile's clock tree, routing, GDS and whole sign-off run, and the
-project's own checks (scan shift, four-state reset, flat timing, shares,
-utilization, power ratios, IR by level), each shown failing once on a bad
-input.
+bench (twelve runs), coverage and mutants in CI, constraints for both modes
+at both levels, the flow to placement for both levels with WNS within 50 ps
+at SS, the tile from synthesis to GDS with a whole sign-off that passes,
+and the project's own checks (scan shift, four-state reset, flat timing,
+shares, utilization, power ratios, IR by level), each shown failing once on
+a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the tile's setup at SS (-24.4 ps on 12 endpoints): the ECO stage on the
-  routed database is still to be written, since the first trial kept the
-  old wires on split nets;
-- the top's hold at the SRAM inputs after the tree (-271.5 ps at FF), whose
-  repair at global route overflowed the router (GRT-0116), and so the top's
-  routing, GDS and every sign-off check after placement;
-- the top's cell count after the tree (31,974 against a ceiling of 28,000);
-- flat timing, scan shift and power on the routed top, which does not exist
-  yet;
-- the `--record` runs that write `runs/signoff.csv`;
+- the top's SRAM clocks: the fine SRAMs hang on delay chains tuned at SS,
+  which are late at FF, so their write pins miss hold after the tree
+  (-271.5 ps) and the hold buffers then push them into setup;
+- the top's setup at global route (-287.4 ps, the update input port paths
+  and the fine SRAM write data), its cell count (36,732 against 28,000),
+  and its detailed routing, GDS and every sign-off check after placement;
+- flat timing, scan shift and power on the routed top;
 - RTL freeze, which is not declared while the top's clock and hold work may
   still call for RTL changes.
 
