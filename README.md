@@ -56,6 +56,10 @@ and the project's own checks (scan shift, four-state reset, flat timing,
 shares, utilization, power ratios, IR by level), each shown failing once on
 a bad input.
 
+The RTL is frozen at commit 2759f42, its last change. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
 Open, each listed in `signoff/pending` with its figure:
 
 - the top's SRAM clocks: the fine SRAMs hang on delay chains tuned at SS,
@@ -65,8 +69,6 @@ Open, each listed in `signoff/pending` with its figure:
   and the fine SRAM write data), its cell count (36,732 against 28,000),
   and its detailed routing, GDS and every sign-off check after placement;
 - flat timing, scan shift and power on the routed top;
-- RTL freeze, which is not declared while the top's clock and hold work may
-  still call for RTL changes.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
