@@ -98,7 +98,8 @@ The test command, which CI runs, is
 It runs `signoff` on the lock, design, bench, mutation and coverage checks,
 the reference model tests, the tile's flow to global placement with its
 early sign-off and floorplan checks, and the top's synthesis with its early
-sign-off. Other targets: `make finish-tile` (the tile to GDS),
+sign-off. Other targets: `make finish-tile` (the tile to GDS, through its
+ECO stage `make eco-tile`),
 `make abstract-tile` (its LEF and Liberty, one corner a session),
 `make place-top`, `make cts-top`, `make groute-top`, `make finish-top`,
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
