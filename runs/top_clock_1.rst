@@ -113,8 +113,9 @@ utilization incl. macros   58.1%
 =========================  ===============================================
 
 These are figures of the tile views before the tile's ECO. Detailed
-routing of this database was started after it (``make route-top``) and had
-not ended when this record was written.
+routing of this database (``make route-top`` with eight threads) was
+started and then stopped in its first pass, at 20% with 395 violations, to
+keep to the time.
 
 4 Open
 ======
