@@ -191,9 +191,9 @@ proc clock_pin_latency {pin_name corner} {
   return $latency
 }
 
-# The mean clock arrival, in ps, of the registers that feed an instance's
-# inputs or take its outputs, with their count.
-proc neighbour_arrival {inst corner} {
+# The clock pins of the registers that feed an instance's inputs or take
+# its outputs.
+proc neighbour_clock_pins {inst} {
   set clock_pins {}
   foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
@@ -212,9 +212,15 @@ proc neighbour_arrival {inst corner} {
       }
     }
   }
+  return [lsort -unique $clock_pins]
+}
+
+# The mean clock arrival, in ps, of the registers that feed an instance's
+# inputs or take its outputs, with their count.
+proc neighbour_arrival {inst corner} {
   set total 0.0
   set count 0
-  foreach name [lsort -unique $clock_pins] {
+  foreach name [neighbour_clock_pins $inst] {
     set latency [clock_pin_latency $name $corner]
     if {$latency > 0.0} {
       set total [expr {$total + $latency}]
@@ -222,6 +228,37 @@ proc neighbour_arrival {inst corner} {
     }
   }
   return [list $count [expr {$total / max($count, 1)}]]
+}
+
+# The ungated clock net ahead of a register: the clock input net of the
+# first clock gate on the way back from its clock pin to the root, or the
+# register's own clock net when no gate is on the way.
+# Returns NULL for an instance that the database does not hold.
+proc ungated_clock_net {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  set found $net
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      set found $net
+    } elseif {[$inst findITerm A] ne "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
 }
 
 # A block view's rising clock tree path, the largest in the file.

@@ -140,22 +140,50 @@ foreach iterm $tile_pins {
 }
 
 # ---------------------------------------------------------------- SRAM clocks
-# Each SRAM clock pin gets a leaf buffer beside it, fed from its own
-# domain's net (the SRAMs on the free clock from a root buffer at the clock
-# pin), and delay buffers beside the leaf until it meets the registers that
-# the SRAM reads from and writes to. Joined to the tree's nearest leaves
-# instead, the SRAMs spread from 550 to 980 ps against registers at 660 to
-# 720 ps.
+# Each SRAM clock pin gets a leaf buffer beside it and delay buffers ahead
+# of the leaf, and is set early against the registers that it reads from
+# and writes to (sram_lead at SS). The macro's hold time is 50 ps at every
+# corner, so a pin that meets its writers' arrival needs a hold buffer on
+# each input; an early pin needs none, and its read paths gain the lead,
+# while its write paths, one register deep, have setup to spare.
+# An SRAM on the free clock is fed from the ungated net nearest to it on
+# its registers' way back to the root, so that its branch is made of cells
+# with short wires, like theirs, and scales with them from SS to FF. Fed
+# from a buffer at the clock pin across the die, the wire alone took
+# 530 ps at both corners and left the pins 270 ps late at FF.
 # A gated domain's SRAMs hang on a buffer of their own beside the gate,
 # because the ICGx1 already drives the domain's tree.
-set sram_root [clock_buffer sram_clock_root $clock_root $port_x $port_y $port_net]
+set sram_lead 120.0
 set sram_feeds [dict create]
 foreach entry $sram_pins {
   lassign $entry iterm root
   set inst [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
   if {$root eq $port_net} {
-    set root [[$sram_root findITerm Y] getNet]
+    set best {}
+    foreach name [neighbour_clock_pins $inst] {
+      set cut [string last / $name]
+      set tap [ungated_clock_net [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
+      if {$tap eq "NULL"} {
+        continue
+      }
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $tap $distance]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 46 "$inst/$pin: no ungated clock net among its registers"
+    }
+    set root [lindex $best 0]
+    utl::info FLW 47 [format "%s/%s fed from %s, %.1f um away" $inst $pin [$root getName] \
+      [expr {[lindex $best 1] / double($dbu)}]]
   } elseif {[dict exists $sram_feeds [$root getName]]} {
     set root [dict get $sram_feeds [$root getName]]
   } else {
@@ -164,10 +192,10 @@ foreach entry $sram_pins {
     dict set sram_feeds [$root getName] [[$feed findITerm Y] getNet]
     set root [[$feed findITerm Y] getNet]
   }
-  lassign [$iterm getAvgXY] found x y
   set leaf [clock_buffer ${inst}_${pin}_clock $clock_root $x $y $root]
   $iterm connect [[$leaf findITerm Y] getNet]
   lassign [neighbour_arrival $inst SS] count target
+  set target [expr {$target - $sram_lead}]
   estimate_parasitics -placement
   for {set step 0} {$step < 24} {incr step} {
     if {[clock_pin_latency $inst/$pin SS] > $target - 12.0} {
@@ -178,9 +206,18 @@ foreach entry $sram_pins {
     [$leaf findITerm A] connect [[$delay findITerm Y] getNet]
     estimate_parasitics -placement
   }
-  utl::info FLW 44 [format "%s/%s: neighbours at %.1f ps, pin at %.1f ps after %d delay buffers" \
-    $inst $pin $target [clock_pin_latency $inst/$pin SS] $step]
+  lassign [neighbour_arrival $inst FF] count target_ff
+  utl::info FLW 44 [format "%s/%s: %d neighbours at %.1f ps SS, %.1f ps FF; pin at %.1f ps SS, %.1f ps FF after %d delay buffers" \
+    $inst $pin $count [expr {$target + $sram_lead}] $target_ff [clock_pin_latency $inst/$pin SS] \
+    [clock_pin_latency $inst/$pin FF] $step]
 }
+# ---------------------------------------------------------------- scan chains by clock net
+# Stitched by place alone, the chains hopped between leaf nets of the
+# gated domains at nearly every flop, and 3,504 of the 6,168 hold buffers
+# of the first tree ended at SI pins. The chains are stitched again on the
+# built tree, each slice walked one leaf net at a time.
+stitch_top_chains $scan_flop_cell $scan_chains $scan_strip_height 1
+
 estimate_parasitics -placement
 detailed_placement
 report_clock_latency -include_internal_latency > $reports/cts_latency.txt
@@ -197,7 +234,8 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+  -skip_buffer_removal
 # Hold repair stops at its buffer cap (RSZ-0060) while the top's tree is
 # this uneven. The stage goes on, says so, and the hold misses left stand
 # in the reports.

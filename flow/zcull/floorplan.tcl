@@ -135,6 +135,73 @@ for {set index 0} {$index < 7} {incr index} {
   }
 }
 
+# ---------------------------------------------------------------- pin keep-out
+# Each SRAM's pin edge gets a wider keep-out than the halo: the rows are cut
+# back from it before the taps go in. In the first detailed route of the
+# top, cells packed to the halo beside the FIFO banks' pins left the router
+# no way into nine M4 pins (DRT-0255).
+set pin_keepout [expr {round($macro_pin_keepout * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_names} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      lappend strips [list [$box xMax] [expr {[$box xMax] + $pin_keepout}] [$box yMin] [$box yMax]]
+    } else {
+      lappend strips [list [expr {[$box xMin] - $pin_keepout}] [$box xMin] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set cut_count 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set pieces [list [list [$row_box xMin] [$row_box xMax]]]
+  foreach strip $strips {
+    lassign $strip x0 x1 y0 y1
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$b <= $x0 || $a >= $x1} {
+        lappend kept $piece
+        continue
+      }
+      if {$a < $x0} {
+        lappend kept [list $a $x0]
+      }
+      if {$b > $x1} {
+        lappend kept [list $x1 $b]
+      }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$row_box xMin] [$row_box xMax]]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece a b
+    set first [expr {($a - $origin_x + $site_width - 1) / $site_width}]
+    set last [expr {($b - $origin_x) / $site_width}]
+    if {$last - $first > 0} {
+      odb::dbRow_create $block ${name}_keep_$index $site [expr {$origin_x + $first * $site_width}] \
+        $origin_y $orient $direction [expr {$last - $first}] $site_width
+      incr index
+    }
+  }
+  incr cut_count
+}
+utl::info FLW 47 "[llength $strips] SRAM pin edges kept clear by [microns $pin_keepout] um, $cut_count rows cut"
+
 # ---------------------------------------------------------------- rows and taps
 # Rows are cut around every macro and tile with the halo, and a row left
 # shorter than the minimum width is removed, which empties the channels.

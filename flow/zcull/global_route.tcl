@@ -28,8 +28,12 @@ report_worst_slack -min
 # Setup is repaired in functional mode alone. scan_en is then freed for
 # hold repair, so that the shift paths (SI pins and the hops into the
 # tiles) are repaired with functional hold, and held again for the reports.
+# Buffers are not removed here: in the first run the remover took the four
+# buffers off an update input on routed parasitics of the old nets, and
+# the bare net, routed afterwards, took 403 ps.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+  -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

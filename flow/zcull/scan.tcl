@@ -11,9 +11,17 @@
 # near tile k / 2. Each slice is walked in strips from the south band to the
 # north band, east and west in turn, and so ends near the tile's scan pins at
 # its north-west corner.
-proc stitch_top_chains {scan_master_pattern chain_count strip_height} {
+# With by_clock set, after the clock tree, the chains are first taken apart
+# and each slice is walked by clock net instead: the flops of one leaf net
+# in a row, the nets in strips by their centre. A hop inside one leaf net
+# meets hold at FF without a buffer (skew of a few ps against 25 ps from
+# clock to QN); a hop between nets may not.
+proc stitch_top_chains {scan_master_pattern chain_count strip_height {by_clock 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+  if {$by_clock} {
+    unstitch_top_chains $scan_master_pattern
+  }
 
   # ---------------------------------------------------------------- tiles by index
   set tiles [dict create]
@@ -65,14 +73,18 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height} {
       dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
     }
     set ordered [list [lindex $heads $chain]]
-    set eastward 1
-    foreach key [lsort -integer [dict keys $strips]] {
-      set row [lsort -integer -index 1 [dict get $strips $key]]
-      if {!$eastward} {
-        set row [lreverse $row]
+    if {$by_clock} {
+      lappend ordered {*}[walk_by_clock $members $strip [lindex $heads $chain]]
+    } else {
+      set eastward 1
+      foreach key [lsort -integer [dict keys $strips]] {
+        set row [lsort -integer -index 1 [dict get $strips $key]]
+        if {!$eastward} {
+          set row [lreverse $row]
+        }
+        lappend ordered {*}$row
+        set eastward [expr {!$eastward}]
       }
-      lappend ordered {*}$row
-      set eastward [expr {!$eastward}]
     }
 
     # ---------------------------------------------------------------- stitch
@@ -97,4 +109,125 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height} {
     $tile_pin connect $previous
     utl::info FLW 40 "scan chain $chain holds [llength $ordered] top flops ahead of [$tile getName]"
   }
+}
+
+# Every SI pin of the top's flops and every scan_in pin of the tiles is cut
+# from its net, and the buffers left without a load are removed.
+proc unstitch_top_chains {scan_master_pattern} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $scan_master_pattern $master]} {
+      set iterms [list [$inst findITerm SI]]
+    } elseif {$master eq "zcull_tile"} {
+      set iterms {}
+      foreach iterm [$inst getITerms] {
+        if {[string match "scan_in*" [[$iterm getMTerm] getName]]} {
+          lappend iterms $iterm
+        }
+      }
+    } else {
+      continue
+    }
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+        $iterm disconnect
+      }
+    }
+  }
+  set removed 0
+  foreach net [lsort -unique $nets] {
+    incr removed [prune_unloaded_buffers $net]
+  }
+  utl::info FLW 48 "[llength $nets] scan nets cut, $removed buffers without a load removed"
+}
+
+# Removes the buffer that drives a net without loads, and so on back
+# towards the source. Returns the count removed.
+proc prune_unloaded_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      break
+    }
+    set upstream [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}
+
+# A slice's flops in chain order by clock net: the nets in strips by their
+# centre, east and west in turn, and inside a net from each flop to the
+# nearest one left.
+proc walk_by_clock {members strip head} {
+  set groups [dict create]
+  foreach flop $members {
+    dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {name flops} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $flops]
+    lappend centres [list $name [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set strips [dict create]
+  foreach centre $centres {
+    dict lappend strips [expr {int([lindex $centre 2]) / $strip}] $centre
+  }
+  set ordered {}
+  set at_x [lindex $head 1]
+  set at_y [lindex $head 2]
+  set eastward 1
+  foreach key [lsort -integer [dict keys $strips]] {
+    set row [lsort -real -index 1 [dict get $strips $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    foreach centre $row {
+      set left [dict get $groups [lindex $centre 0]]
+      while {[llength $left]} {
+        set nearest 0
+        set best {}
+        set index 0
+        foreach flop $left {
+          set distance [expr {abs([lindex $flop 1] - $at_x) + abs([lindex $flop 2] - $at_y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $index
+          }
+          incr index
+        }
+        set flop [lindex $left $nearest]
+        lappend ordered $flop
+        set at_x [lindex $flop 1]
+        set at_y [lindex $flop 2]
+        set left [lreplace $left $nearest $nearest]
+      }
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $ordered
 }

@@ -64,9 +64,10 @@ set core_margin_y     0.540
 set control_channel   18.0
 set memory_column     18.0
 
-# Keep-out around every macro and tile, and the shortest row that keeps its
-# taps.
+# Keep-out around every macro and tile, a wider one on each SRAM's pin edge,
+# and the shortest row that keeps its taps.
 set macro_halo        1.0
+set macro_pin_keepout 3.0
 set row_min_width     14.0
 set tap_distance      25
 set macro_orientations {R0 MY}
