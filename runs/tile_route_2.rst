@@ -88,7 +88,7 @@ so the old wires stayed on the split nets, and the detailed router reported
 1,002,613 violations in its first pass. The trial was stopped and its
 script withdrawn.
 
-The ECO stage that followed (``make eco-tile``, ``flow/zcull_tile/eco.tcl``)
+The ECO stage that followed (``make eco-tile``, ``flow/zcull_tile/eco.tcl``, since moved to ``flow/common/eco.tcl``)
 moves no cell and adds none. It swaps the cells of the failing paths to
 their SLVT flavour, which shares the layout, so every pin and wire stays in
 place. The resizer's own swap move crashed on this database (signal 11), so
@@ -96,7 +96,7 @@ the script swaps by name, in rounds, until setup at SS meets with 5 ps to
 spare. Two faults were found on the way. The parasitics were first
 extracted in the ECO session, which drops the router's patches from the
 database, and the GDS then lacked one M2 wire (lvs ``gds/wires``); they
-are now extracted in a session of their own (``flow/zcull_tile/extract.tcl``).
+are now extracted in a session of their own (``flow/zcull_tile/extract.tcl``, since moved to ``flow/common/extract.tcl``).
 Swapping clock tree buffers as well moved hold on one scan hop to -0.6 ps;
 the tree's cells are now kept. The final ECO swapped 71 cells in one round.
 

@@ -40,6 +40,19 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# ---------------------------------------------------------------- setup on the new routes
+# On the placement of top-groute-6 with this tree, setup went from +0.9 ps
+# after repair to -71.6 ps once the hold buffers were in and their nets and
+# the moved cells routed again. One more setup pass, by sizing and VT
+# alone so that no net is added, runs on the new routes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_resize.rpt
 check_placement -verbose
 global_connect
 save_stage $block_dir groute

@@ -82,7 +82,7 @@ TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-top groute-top route-top finish-top
+.PHONY: cts-top groute-top route-top eco-top finish-top
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
@@ -99,11 +99,21 @@ route-top: groute-top
 	  $(TOP_DIR)/groute.odb $(TOP_BACKEND) flow/zcull/route.tcl -- \
 	  $(TOP_ROUTE_RUN) flow/zcull/route.tcl
 
+# Threshold swaps on the routed database, with every wire kept, on the
+# parasitics extracted in a session of their own
+eco-top: route-top
+	@$(STAGE) $(TOP_DIR)/route.spef $(TOP_DIR)/logs/extract.log \
+	  $(TOP_DIR)/route.odb $(TOP_BACKEND) flow/common/extract.tcl -- \
+	  $(TOP_STAGE_RUN) flow/common/extract.tcl
+	@$(STAGE) $(TOP_DIR)/eco.odb $(TOP_DIR)/logs/eco.log \
+	  $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/common/eco.tcl -- \
+	  $(TOP_STAGE_RUN) flow/common/eco.tcl
+
 # The SRAM views have no layout in the kit, so they stay empty cells of the
 # top's GDS.
-finish-top: route-top
+finish-top: eco-top
 	@$(STAGE) $(TOP_DIR)/final.odb $(TOP_DIR)/logs/finish.log \
-	  $(TOP_DIR)/route.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
+	  $(TOP_DIR)/eco.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/finish.tcl
 	@$(STAGE) $(TOP_DIR)/final.gds $(TOP_DIR)/logs/stream.log \
 	  $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_DIR)/zcull_tile.lef flow/common/stream.py -- \

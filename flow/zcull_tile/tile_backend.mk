@@ -37,11 +37,11 @@ route-tile: groute-tile
 # parasitics extracted in a session of their own
 eco-tile: route-tile
 	@$(STAGE) $(TILE_DIR)/route.spef $(TILE_DIR)/logs/extract.log \
-	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/zcull_tile/extract.tcl -- \
-	  $(TILE_STAGE_RUN) flow/zcull_tile/extract.tcl
+	  $(TILE_DIR)/route.odb $(TILE_BACKEND) flow/common/extract.tcl -- \
+	  $(TILE_STAGE_RUN) flow/common/extract.tcl
 	@$(STAGE) $(TILE_DIR)/eco.odb $(TILE_DIR)/logs/eco.log \
-	  $(TILE_DIR)/route.odb $(TILE_DIR)/route.spef $(TILE_BACKEND) flow/zcull_tile/eco.tcl -- \
-	  $(TILE_STAGE_RUN) flow/zcull_tile/eco.tcl
+	  $(TILE_DIR)/route.odb $(TILE_DIR)/route.spef $(TILE_BACKEND) flow/common/eco.tcl -- \
+	  $(TILE_STAGE_RUN) flow/common/eco.tcl
 
 finish-tile: eco-tile
 	@$(STAGE) $(TILE_DIR)/final.odb $(TILE_DIR)/logs/finish.log \

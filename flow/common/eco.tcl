@@ -1,9 +1,9 @@
 # ============================================================================
 # eco.tcl
-# Threshold swaps on the routed tile
+# Threshold swaps on a routed block
 # ============================================================================
 
-source flow/zcull_tile/backend.tcl
+source flow/$::env(FLOW_BLOCK)/backend.tcl
 set ::clock_tree_built 1
 load_stage $block_dir route $sdc_func
 set_propagated_clock [all_clocks]
@@ -43,6 +43,10 @@ for {set round 0} {$round < 8} {incr round} {
       }
       # The clock tree keeps its cells, or hold on the short scan hops moves.
       if {[regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
+        continue
+      }
+      set output [[sta::sta_to_db_inst $inst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
         continue
       }
       set target [get_lib_cells -quiet */${base}SL]
