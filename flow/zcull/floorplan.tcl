@@ -122,7 +122,11 @@ dict for {index ram} $fine_rams {
 set column_width [expr {round($memory_column * $dbu)}]
 set group_width  [expr {7 * $fifo_width + 4 * $column_width}]
 set x            [expr {(($centre_x - $group_width / 2) / $grid_x) * $grid_x}]
-set fifo_y       [expr {$tile_top + [snap_up [expr {round($north_strip * $dbu)}] $grid_y]}]
+# The FIFO banks' M4 pins lie on the M4 tracks only when the bank's origin
+# is on the track pitch; off it, the router reached all 1,456 pins off the
+# track (DRT-0419) and stopped at nine of them (DRT-0255).
+set fifo_y       [snap_up [expr {$tile_top + [snap_up [expr {round($north_strip * $dbu)}] $grid_y]}] \
+  [expr {round($pitch_m4 * $dbu)}]]
 for {set index 0} {$index < 7} {incr index} {
   set ram [dict get $fifo_rams $index]
   set x [snap_up $x $grid_x]
