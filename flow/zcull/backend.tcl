@@ -14,6 +14,7 @@ set clock_wire_layer M5
 # ---------------------------------------------------------------- clock tree
 set clock_buffers    {BUFx12_ASAP7_75t_L}
 set clock_root       BUFx12_ASAP7_75t_L
+set clock_gate_cell  ICGx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------- repair
 set hold_margin      10

@@ -36,6 +36,22 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 40 "[llength $sram_pins] SRAM and [llength $tile_pins] tile clock pins taken off the tree"
 
+# ---------------------------------------------------------------- clock gates
+# The RTL's clock gates are ICGx1, which drive each gated domain's tree at
+# 60 to 130 ps a stage at SS. The builder balances every branch to the
+# deepest domain, two gates down, so the free registers took up to 189
+# delay buffers and the tree reached 900 ps (top-cts-8). Each gate is
+# swapped to the ICGx4 of the same pins before the tree is built.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 49 "$swapped clock gates swapped to $clock_gate_cell"
+
 # ---------------------------------------------------------------- register tree
 repair_clock_inverters
 clock_tree_synthesis \
