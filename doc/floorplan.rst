@@ -178,9 +178,29 @@ then 43 register-group clock gates. 4,068 of the tile's 4,069 flops are behind
 a gate (99.97%). The one on the free clock is the local reset register, which
 must see every edge.
 
-Clock trees are built after placement. The tile's tree is built first, and the
-top's tree balances to the tile's insertion delay as read from its timing
-views. Both are still to be built.
+Clock trees are built after placement. The tile's tree is built first under
+its root gate, and the tile's views carry its insertion delay (about 350 ps
+at SS). At the top (``flow/zcull/clock.tcl``):
+
+- the 198 clock gates are swapped from ICGx1 to ICGx4 before the tree,
+  because the builder balances every branch to the deepest gated domain
+  and an ICGx1 stage took 60 to 130 ps at SS;
+- the SRAM and tile clock pins are taken off the net, and the builder
+  builds the registers' tree alone;
+- the tiles hang on a hand-drawn tree (a root buffer at the clock pin, a
+  branch buffer for each half of the row and a leaf at each tile), and the
+  top's registers are delayed as a whole, and each early tile on its own,
+  until each tile's registers meet the mean arrival of the top registers
+  that it exchanges data with;
+- each SRAM on the free clock taps the ungated net nearest to it on its
+  registers' way back to the root, and each FIFO bank its domain's gate
+  output through a buffer beside the gate, with a leaf buffer and BUFx4
+  delay cells beside the pin; each pin is set 120 ps before its registers
+  at SS, so that the macros' 50 ps hold needs no buffer;
+- the top's chain segments are stitched again on the built tree, one leaf
+  net at a time (section 10.7).
+
+The figures of each run are in the run records.
 
 7 Scan
 ======
@@ -409,19 +429,22 @@ facing pairs and a single bank, each pair sharing an 18 um column of rows
 between its pin edges. The write data arrives in a column from the input
 register above, and the read data leaves it for the feeder below. Each bank
 is snapped up to the 0.432 um grid, so the backs of two pairs stand 0.28 um
-apart, inside the halo. The group spans 351.2 to 484.3 um, about the die's
+apart, inside the halo. The banks' y is snapped up to the 48 nm M4 pitch,
+on which their pins lie; off it, every pin was reached off its track and
+the router stopped at nine of them. The group spans 351.2 to 484.3 um, about the die's
 centre at 416.5 um.
 
-The macro positions are listed below.
+The macro positions in the floorplan of run top-place-9 (commit eea43f6)
+are listed below.
 
 ==================  ==========  ===========  ===========  ======
 macro               count       x (um)       y (um)       orient
 ==================  ==========  ===========  ===========  ======
-fine, tile t        8           105.408 t    0.576        MY
-                                + 60.480
-FIFO bank 0         1           351.216      153.360      MY
-FIFO banks 1 to 6   6           378.000 to   153.360      R0, MY
-                                457.488
+fine, tile t        8           105.840 t    0.576        MY
+                                + 60.912
+FIFO bank 0         1           352.944      154.176      MY
+FIFO banks 1 to 6   6           379.728 to   154.176      R0, MY
+                                459.216
 ==================  ==========  ===========  ===========  ======
 
 Every macro is either flush with another macro or at least 14 um from a row
@@ -431,8 +454,9 @@ end, so no short row loses its taps.
 -----------------------------
 
 Every tile and macro has a keep-out halo of 1.0 um, as a hard placement
-blockage and as a cut in the rows. A row left shorter than 14 um by the cuts
-is removed. ``tapcell`` places taps at a distance of 25 um and a tap at each
+blockage and as a cut in the rows. On each SRAM's pin edge the rows are cut
+back 3 um before the taps go in, so that the router has room beside the
+M4 pins. A row left shorter than 14 um by the cuts is removed. ``tapcell`` places taps at a distance of 25 um and a tap at each
 end of every row, as in the tile.
 
 10.5 Power grid
@@ -505,6 +529,13 @@ flop-to-flop path. The remaining flops are cut into sixteen slices of equal
 count from west to east and walked in 5.4 um strips from the south band to
 the north band, so that each segment ends near its tile's scan pins. Fifteen
 segments hold 490 flops and the last one 485.
+
+After the clock tree the segments are cut and stitched again, in the same
+slices and from the same heads, one leaf net at a time: the leaf nets of a
+slice are walked in strips by their centre, and inside a net each flop is
+followed by the nearest one left. A hop inside one leaf net meets hold at
+FF without a buffer; stitched by place alone, 3,504 of the tree stage's
+6,168 hold buffers drove an SI pin, and stitched by leaf net 813 of 3,763.
 
 10.8 Placement results
 ----------------------
