@@ -75,8 +75,11 @@ ir-top: place-top
 	@grep -E '^(Net|Percentage drop|Worstcase IR drop)' $(TOP_DIR)/logs/ir.log
 
 # ---------------------------------------------------------------- top back end
-TOP_ROUTE_CPUS    ?= 8-11
-TOP_ROUTE_THREADS ?= 4
+# Every stage runs four threads but detailed routing, which runs eight. The
+# results repeat at a fixed thread count, so the counts are fixed here and
+# only the cores may be chosen.
+TOP_ROUTE_CPUS    ?= 4-11
+TOP_ROUTE_THREADS := 8
 TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl
 TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
@@ -92,7 +95,7 @@ cts-top: place-top
 groute-top: cts-top
 	@$(STAGE) $(TOP_DIR)/groute.odb $(TOP_DIR)/logs/groute.log \
 	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/global_route.tcl -- \
-	  $(TOP_ROUTE_RUN) flow/zcull/global_route.tcl
+	  $(TOP_STAGE_RUN) flow/zcull/global_route.tcl
 
 route-top: groute-top
 	@$(STAGE) $(TOP_DIR)/route.odb $(TOP_DIR)/logs/route.log \
