@@ -26,13 +26,17 @@ build() {
   done
   yosys -q -p "$commands write_verilog -noattr $out/cells.v"
 
-  cat > "$out/clock_gate.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  # The tile keeps ICGx1; the top's gates are swapped to ICGx4 before its tree.
+  : > "$out/clock_gate.v"
+  for gate in ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R; do
+    cat >> "$out/clock_gate.v" <<EOF
+module $gate (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;
   always @(CLK or ENA or SE) if (!CLK) enable_latch <= ENA | SE;
   assign GCLK = CLK & enable_latch;
 endmodule
 EOF
+  done
   sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v" > "$out/fakeram_256x64.v"
   grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x64.v"
 

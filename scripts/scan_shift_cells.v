@@ -42,6 +42,19 @@ module ICGx1_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enable;
 endmodule
 
+// The top's clock gates are swapped to ICGx4 before its tree.
+module ICGx4_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+  reg    enable;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
 // ---------------------------------------------------------------- macros
 // Macros hold no scan flops. Their outputs stay unknown, so no chain may
 // depend on them.
