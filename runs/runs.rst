@@ -198,6 +198,102 @@ means the stage was not reached or the figure was not measured.
      - 50,049
      - 5,443
      - ``tile_route_2.rst``
+   * - top-cts-7
+     - top
+     - e793772
+     - clock tree
+     - -7.2
+     - -8.3
+     - -25.6 (FF)
+     - -
+     - -
+     - 29,185
+     - -
+     - ``top_clock_2.rst``
+   * - top-groute-7
+     - top
+     - 9a3dd97
+     - global route
+     - -1.0
+     - -1.1
+     - -50.3 (FF)
+     - 0
+     - -
+     - 29,945
+     - -
+     - ``top_clock_2.rst``
+   * - top-route-7
+     - top
+     - 9a3dd97
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - DRT-0255 at FIFO bank 3 pins
+     - -
+     - -
+     - ``top_clock_2.rst``
+   * - top-cts-8
+     - top
+     - f8a71cc
+     - clock tree
+     - -95.4
+     - -1,811.4
+     - -33.8 (FF)
+     - -
+     - -
+     - 30,937
+     - -
+     - ``top_clock_2.rst``
+   * - top-groute-8
+     - top
+     - f8a71cc
+     - global route
+     - -70.1
+     - -109.1
+     - -43.3 (FF)
+     - 0
+     - -
+     - 31,473
+     - -
+     - ``top_clock_2.rst``
+   * - top-cts-9
+     - top
+     - eea43f6
+     - clock tree
+     - -2.7
+     - -2.7
+     - -50.4 (FF)
+     - -
+     - -
+     - 29,859
+     - -
+     - ``top_clock_2.rst``
+   * - top-groute-9
+     - top
+     - eea43f6
+     - global route
+     - +0.3
+     - 0.0
+     - -34.3 (FF)
+     - 0
+     - -
+     - 31,005
+     - -
+     - ``top_clock_2.rst``
+   * - top-route-9
+     - top
+     - eea43f6
+     - detailed route, ECO, GDS; extracted by ``signoff``
+     - -60.2
+     - -222.8
+     - -79.8 (SS)
+     - 0
+     - 10 router, 9 DRC
+     - 31,005
+     - -
+     - ``top_clock_2.rst``, ``top_signoff_1.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -271,3 +367,15 @@ out paths inside the tiles.
      - PASS
      - setup +6.7 ps, hold +3.8 ps, IR 0.20%, DRC and LVS clean, coverage 100% and 100%, mutants 27 of 30 and 16 of 20
      - ``tile_route_2.rst``, ``signoff.csv``
+   * - top-signoff-1
+     - eea43f6 (flow), d4821b1 (configuration)
+     - every check of the top, with ``--record``
+     - FAIL (stale pending rows and the misses listed); rewritten pending list
+     - setup -60.2 ps, hold -79.8 ps, IR 4.81%, 9 DRC, 2 LVS shorts, gatesim 24 of 24, mutants 29 of 30 and 17 of 20, levels PASS
+     - ``top_signoff_1.rst``, ``signoff.csv``
+   * - own-checks-2
+     - d4821b1
+     - the project's own checks on the routed top
+     - see the record
+     - scan shift 16 of 16 chains, idle 3.62%, one quadrant 29.21%, SLVT 12.03%, flat setup -147.3 ps
+     - ``own_checks_2.rst``

@@ -1,4 +1,21 @@
 name,figure,value
+zcull,bench_cycles,2196
+zcull,bench_latency_cycles,34
+zcull,bench_view_triangles_per_kcycle,333
+zcull,bench_workload_from_ns,937
+zcull,bench_workload_to_ns,1937
+zcull,cell_area_um2,5085.77
+zcull,core_area_um2,154743
+zcull,die_area_um2,155647
+zcull,excepted_endpoints,0
+zcull,exceptions,2
+zcull,hold_slack_ns,-0.079797
+zcull,period_ns,1
+zcull,power_mw,175.799
+zcull,setup_slack_ns,-0.060189
+zcull,synth_cells,18723
+zcull,timed_endpoints,40258
+zcull,wire_length_um,563736
 zcull_tile,bench_cycles,2196
 zcull_tile,bench_latency_cycles,34
 zcull_tile,bench_view_triangles_per_kcycle,333

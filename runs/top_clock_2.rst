@@ -107,3 +107,34 @@ from ``rst_north_n``), which are clocked at the root of their domain, a
 tree depth before their registers. Hold is limited by ``upd_data`` into the
 update port register, whose registers lie on leaves of different
 latencies, and by ``rst_north_n`` into the merger tag registers.
+
+4 Run 9 to GDS
+==============
+
+Run 9 went on from its global route (``make route-top``, eight threads,
+then ``make finish-top`` through the ECO stage) at commit eea43f6.
+
+========================  ===================================================
+figure                    run 9
+========================  ===================================================
+detailed route            5,731 s; 15,569 violations after the first pass,
+                          2,467 after the first repair, 9 at the router's
+                          last count (sign-off reads 10); no antenna
+                          violation
+setup, hold on the        -99.9 ps at SS, -79.8 ps at FF
+routed parasitics
+ECO                       294 cells swapped to SLVT in two rounds; setup
+                          -60.2 ps, TNS -222.8 ps; hold unchanged
+cells                     31,005 without fill and taps
+GDS                       ``make finish-top``: fill, final views, merged
+                          stream with the tile's GDS
+========================  ===================================================
+
+The violations that the router left are M5 port pins on the north and
+south die edges against the M5 straps, which the grid extends to the die
+boundary, and one M4 short at the west edge of ``u_tile_0``. The tile's own
+straps were stopped at its core edge for the same kind of marker (M5.S.1,
+tile-route-2); the top's were not. The whole sign-off of this database is
+recorded in ``top_signoff_1.rst``.
+
+The layout picture is ``top_route.png``.

@@ -8,15 +8,17 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after placement, run top-place-2](runs/top_place.png)
+![Top level after detailed routing, run top-route-9](runs/top_route.png)
 
 The design is **not signed off**. The tile is signed off: its whole `signoff` run
 ends in SIGNOFF PASS (run tile-signoff-3, commit 88cf915), after an ECO
 that swapped 71 cells of the failing paths to SLVT on the routed database.
-The top is placed with WNS +11.6 ps at SS (run top-place-4), its clock tree
-is built and it is globally routed without overflow (run top-groute-6), but
-it misses setup and hold at the fine SRAMs' write pins and is not yet
-routed in detail, so none of its sign-off checks after placement has run.
+The top is routed and streamed to GDS with the tiles merged (run
+top-route-9, commit eea43f6), and its first whole `signoff` run
+(top-signoff-1) fails on setup (-60.2 ps), hold (-79.8 ps), IR drop
+(4.81%), port and clock slew, and on DRC and LVS markers where the top's
+M5 straps meet the port pins at the die edge. Each miss is in
+`signoff/pending` and in `runs/top_signoff_1.rst`.
 
 ## Targets
 
@@ -26,21 +28,25 @@ are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` (-24.4 ps before it) | tile-signoff-3 (88cf915), tile-signoff-2 (5836d94) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +11.6 ps placed, ideal clocks; -17.3 ps after the tree; -287.4 ps at global route, after 1,949 hold buffers | top-place-4 (2759f42), top-cts-5 (ad36c91), top-groute-6 (ec83938) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -60.2 ps routed after the ECO, extracted, by `signoff`; +0.3 ps at global route | top-signoff-1 (eea43f6), top-groute-9 (eea43f6) |
 | hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-3 (88cf915) |
-| hold, top | >= 0 | -271.5 ps at FF after the tree (fine SRAM write data); -30.1 ps at global route | top-cts-5 (ad36c91), top-groute-6 (ec83938) |
+| hold, top | >= 0 | -79.8 ps at SS, -61.4 ps at FF, routed, by `signoff` (`rst_north_n` into a chain hop) | top-signoff-1 (eea43f6) |
+| static IR drop, top | 1.5% | 4.81% VSS, 3.49% VDD by `signoff` | top-signoff-1 (eea43f6) |
+| flat timing, both levels | WNS >= 0 | setup -147.3 ps at SS, hold -79.8 ps at SS and -61.4 ps at FF (own check, both routed netlists) | own-checks-2 (d4821b1) |
+| scan shift, all chains | pass | 16 of 16 top chains (7,827 top flops, each segment followed by a tile chain of 2,068), 2 of 2 tile chains | own-checks-2 (d4821b1) |
+| DRC and LVS, top | clean | 9 M5.AUX.3, 2 shorts (port pins at strap ends) | top-signoff-1 (eea43f6) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | ci-e41f17f (e41f17f) |
 | latency, uncontended | <= 40 clocks | 34 | ci-e41f17f (e41f17f) |
 | tile utilization | 60% | 58.4% routed, without fill | tile-route-2 (5836d94) |
-| channels between tiles | <= 12 um | 10.044 um | own-checks-1 on top-place-4 (3a09d79) |
-| SLVT share | <= 28% of cells | tile 12.63%, top 0.00%, block 11.92% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-1 on tile-route-2 and top-place-4 (3a09d79) |
+| channels between tiles | <= 12 um | 10.044 um | own-checks-2 on top-route-9 (d4821b1) |
+| SLVT share | <= 28% of cells | tile 12.77%, top 2.47%, block 12.03% | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
 | static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
-| static IR drop as the levels add | <= 2% per rail | 1.90% (own check on the first routed tile and the placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
-| idle power / full load | <= 15% | 2.85% (gate-level activity, first routed tile, placed top) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
-| one-quadrant power / full load | <= 40% | 29.64% (same) | own-checks-1 on tile-route-1 and top-place-2 (14e77e8) |
+| static IR drop as the levels add | <= 2% per rail | 2.85% VDD (19.91 mV at u_tile_4) and 2.83% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| idle power / full load | <= 15% | 3.62% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| one-quadrant power / full load | <= 40% | 29.21% (same) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
-| top cells | 14,000 planned, 28,000 ceiling | 23,831 placed; 36,732 at global route with the clock tree and hold buffers (over the ceiling) | top-place-4 (2759f42), top-groute-6 (ec83938) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 31,005 routed, with the clock tree and hold buffers | top-signoff-1 (eea43f6) |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants-3 (e41f17f) |
 | coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-3 (88cf915) |
@@ -52,6 +58,7 @@ test, protocol models, RTL of both levels at full size, the self-checking
 bench (twelve runs), coverage and mutants in CI, constraints for both modes
 at both levels, the flow to placement for both levels with WNS within 50 ps
 at SS, the tile from synthesis to GDS with a whole sign-off that passes,
+the top from synthesis to GDS with its first whole sign-off (it fails),
 and the project's own checks (scan shift, four-state reset, flat timing,
 shares, utilization, power ratios, IR by level), each shown failing once on
 a bad input.
@@ -62,13 +69,20 @@ commit.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's SRAM clocks: the fine SRAMs hang on delay chains tuned at SS,
-  which are late at FF, so their write pins miss hold after the tree
-  (-271.5 ps) and the hold buffers then push them into setup;
-- the top's setup at global route (-287.4 ps, the update input port paths
-  and the fine SRAM write data), its cell count (36,732 against 28,000),
-  and its detailed routing, GDS and every sign-off check after placement;
-- flat timing, scan shift and power on the routed top;
+- the top's timing after routing: setup -60.2 ps at a tile's root-gate
+  enable, hold -79.8 ps on reset into a chain hop, port skew 64.8 ps and
+  clock slew 167.4 ps at TT on 111 clock pins;
+- the top's straps reach the die edge where its M5 port pins are: 10
+  router violations, 9 DRC markers and 2 LVS shorts; its ports have no
+  buffers (scan_out slews 554 ps);
+- the top's static IR drop, 4.81% against its 1.5% share;
+- equivalence and RTL checks stop on the 16 tile scan_in pins that the
+  chain stitch rewires, which `[[inserted]]` cannot name (a 'tool:' row;
+  the scan shift simulation stands in);
+- flat timing across both levels fails with the top's misses, and the
+  drop as the levels add is 2.85% against 2%;
+- a whole `make signoff` from a clean checkout has been started and has not
+  finished (see runs/runs.rst).
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
@@ -101,7 +115,8 @@ early sign-off and floorplan checks, and the top's synthesis with its early
 sign-off. Other targets: `make finish-tile` (the tile to GDS, through its
 ECO stage `make eco-tile`),
 `make abstract-tile` (its LEF and Liberty, one corner a session),
-`make place-top`, `make cts-top`, `make groute-top`, `make finish-top`,
+`make place-top`, `make cts-top`, `make groute-top`, `make route-top`,
+`make finish-top` (through its ECO stage `make eco-top`),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
