@@ -138,3 +138,16 @@ tile-route-2); the top's were not. The whole sign-off of this database is
 recorded in ``top_signoff_1.rst``.
 
 The layout picture is ``top_route.png``.
+
+5 Repeatability
+===============
+
+A clean clone of commit b4f4c8d, with an empty build folder, was started on
+``make signoff`` (run make-signoff-1, section 2 of the run table). Its tile
+came out with a final netlist byte for byte equal to that of
+tile-signoff-3, and its top's placement database equal to run 9's. Its
+top's tree did not: the database after the tree differs, with setup -2.8 ps
+against -2.7 ps, and after global route +0.9 ps and 31,031 cells against
++0.3 ps and 31,005. Both ran the tree stage with four threads; the cause of
+the difference is not yet found, so the top's flow does not yet repeat
+exactly past placement.
