@@ -61,5 +61,9 @@ not finished and is not in the script.
 2 Bad inputs
 ============
 
-The checks' bad inputs are those of own-checks-1 and were not run again at
-d4821b1; the changes since touch only the cell models of two benches.
+Each bad input was run again at d4821b1 on these databases, and each check
+failed on its named item: ``scan-shift-bad`` (chain 0 cut at flop 1,034 of
+2,068: SCAN SHIFT FAIL), ``four-state-bad`` (FOUR STATE FAIL), and
+``measure-bad``: flat-timing on annotation, shares on gated_tile,
+utilization on channel_u_tile_0_u_tile_1, power-ratios on idle_ratio and
+ir-levels on ir_levels_VDD.
