@@ -379,3 +379,22 @@ out paths inside the tiles.
      - see the record
      - scan shift 16 of 16 chains, idle 3.62%, one quadrant 29.21%, SLVT 12.03%, flat setup -147.3 ps
      - ``own_checks_2.rst``
+   * - top-signoff-2
+     - eea43f6 (flow), 2472568 (configuration and pending list)
+     - every check of the top
+     - OPEN: 21 passed, open equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical (all in the pending list)
+     - as top-signoff-1; record 19 of 19 figures within 2%
+     - ``top_signoff_1.rst``
+   * - make-signoff-1
+     - b4f4c8d, fast-forwarded to d4821b1 during the run
+     - ``make signoff`` on a clean clone with an empty build folder
+     - not finished: the top's detailed route was killed by the kernel (out of memory) at 80% of its first pass, while the other sign-off and bench jobs of the machine ran
+     - tile final netlist equal to tile-signoff-3's; top placement equal to run 9's; top tree -2.8 ps against -2.7 ps
+     - ``top_clock_2.rst`` section 5
+   * - ci-2472568
+     - 2472568
+     - ``bash .ci/run`` on a clean clone (9 steps)
+     - 9 passed
+     - as ci-e41f17f
+     - this table
+

@@ -150,4 +150,7 @@ top's tree did not: the database after the tree differs, with setup -2.8 ps
 against -2.7 ps, and after global route +0.9 ps and 31,031 cells against
 +0.3 ps and 31,005. Both ran the tree stage with four threads; the cause of
 the difference is not yet found, so the top's flow does not yet repeat
-exactly past placement.
+exactly past placement. The clean run's detailed route of the top was then
+killed by the kernel, out of memory, at 80% of its first pass, while this
+machine also ran the first whole sign-off of the top and the gate-level
+power bench's compile; ``make signoff`` has not yet finished once.

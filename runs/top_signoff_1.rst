@@ -81,3 +81,14 @@ Figures of the run: clock latency 683.8 ps, clock skew 190.0 ps, die
   setup at ``bc_param_valid`` is 87 ps kinder than flat timing through to
   the tile's root gate (own-checks-2).
 - The IR drop is not yet read by its map.
+
+4 Run top-signoff-2
+===================
+
+The whole run was repeated with the rewritten pending list and the
+``[[allow]]`` entry (configuration of commit 2472568, same databases). Its
+verdict is SIGNOFF OPEN: 21 checks pass, and equiv, rtl, routing, ir, drc,
+lvs, slack, clocks and electrical are open, each under its pending row.
+structure now passes, and record finds all 19 figures within 2% of
+``runs/signoff.csv``. frozen, antenna (the kit has no antenna rules), rebuilt and faults have nothing to judge.
+

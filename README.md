@@ -14,9 +14,9 @@ The design is **not signed off**. The tile is signed off: its whole `signoff` ru
 ends in SIGNOFF PASS (run tile-signoff-3, commit 88cf915), after an ECO
 that swapped 71 cells of the failing paths to SLVT on the routed database.
 The top is routed and streamed to GDS with the tiles merged (run
-top-route-9, commit eea43f6), and its first whole `signoff` run
-(top-signoff-1) fails on setup (-60.2 ps), hold (-79.8 ps), IR drop
-(4.81%), port and clock slew, and on DRC and LVS markers where the top's
+top-route-9, commit eea43f6). Its whole `signoff` run ends in SIGNOFF
+OPEN (top-signoff-2): it misses setup (-60.2 ps), hold (-79.8 ps), IR drop
+(4.81%), port and clock slew, and has DRC and LVS markers where the top's
 M5 straps meet the port pins at the die edge. Each miss is in
 `signoff/pending` and in `runs/top_signoff_1.rst`.
 
@@ -81,8 +81,10 @@ Open, each listed in `signoff/pending` with its figure:
   the scan shift simulation stands in);
 - flat timing across both levels fails with the top's misses, and the
   drop as the levels add is 2.85% against 2%;
-- a whole `make signoff` from a clean checkout has been started and has not
-  finished (see runs/runs.rst).
+- `make signoff` from a clean checkout has not yet finished once: its run
+  rebuilt the tile exactly, and its top's detailed route was killed out of
+  memory while other jobs shared the machine (make-signoff-1 in
+  runs/runs.rst).
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
