@@ -118,19 +118,32 @@ check-flow-bad: gplace-tile
 # ---------------------------------------------------------------- whole sign-off
 # Both levels from the sources to GDS, sign-off of each, and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
-OWN_CHECKS   := scan-shift-tile scan-shift-top four-state flat-timing shares \
-                utilization power-ratios ir-levels
+# The tile's sign-off runs beside the top's flow, on cores of its own, and
+# the own checks beside the top's sign-off. SIGNOFF_LOGS keeps the output
+# of the background runs.
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_TILE_CPUS ?= 8-11
+SIGNOFF_LOGS      ?= build/logs
+OWN_CHECKS        := scan-shift-tile scan-shift-top four-state flat-timing shares \
+                     utilization power-ratios ir-levels
 
 .PHONY: signoff
-signoff: finish-tile finish-top
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory -j 2 synth-top finish-tile
 	@status=0; \
-	signoff run signoff/zcull_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) || status=1; \
+	taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/zcull_tile.toml -j 4 \
+	  > $(SIGNOFF_LOGS)/signoff_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory finish-top || status=1; \
+	wait $$tile || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_tile.log; \
+	signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_top.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
+	wait $$top || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_top.log; \
 	exit $$status
 
 # ---------------------------------------------------------------- models and tests

@@ -118,8 +118,9 @@ band        height      contents
 ==========  ==========  ====================================================
 north       36 um       ``tri_`` pins and input register at the centre, FIFO
                         macros upright at the centre, feeder, broadcast trunk
-tile row    99.36 um    tiles 0 to 3 (view 0) west of the centre, tiles 4 to
-                        7 (view 1) east, tiles 0 and 7 flush with the die
+tile row    100.17 um   tiles 0 to 3 (view 0) west of the centre, tiles 4 to
+                        7 (view 1) east, tiles 0 and 7 2.16 um from the die
+                        edges
 south       50 um       each fine macro upright under its tile, update
                         distributor from the east edge, mergers and output at
                         the centre with the ``bin_`` pins
@@ -345,8 +346,11 @@ on the current tile was::
 ------------------
 
 The top's die is built around the tile row. Eight tiles stand in index order
-on a fixed pitch, with tiles 0 and 7 flush with the west and east edges, so
-the die width follows from the tile width alone. The south band is the
+on a fixed pitch, with tiles 0 and 7 set 2.16 um in from the west and east
+edges, so the die width follows from the tile width alone. Tile 0's scan pins
+lie on its west edge. With the tile flush with the die edge they could only
+be reached over the tile, and the router left a short on M4 and one on M5
+there (top-signoff-1). The south band is the
 height of an upright fine macro plus a corridor of rows under the tiles, and
 the north band is the height of an upright FIFO macro plus a strip of rows
 above and below it. ``flow/zcull/floorplan.tcl`` reads the tile outline from
@@ -364,23 +368,23 @@ The derivation for the current tile is given below.
 ===================================  =============================  ==========
 quantity                             rule                           value
 ===================================  =============================  ==========
-tile outline, w x h                  from the tile LEF              95.202 x
-                                                                    99.360 um
-tile pitch, p                        w + 10 um, up to 0.432 um      105.408 um
-channel, c                           p - w, at most 12 um           10.206 um
-die width, W                         7 p + w                        833.058 um
+tile outline, w x h                  from the tile LEF              95.796 x
+                                                                    100.170 um
+tile pitch, p                        w + 10 um, up to 0.432 um      105.840 um
+channel, c                           p - w, at most 12 um           10.044 um
+edge margin, e                       5 steps of 0.432 um            2.160 um
+die width, W                         7 p + w + 2 e                  840.996 um
 fine macro offset                    core margin, up to 0.048 um    0.576 um
 south band, S                        offset + 42.0 + 7.0, up to     49.680 um
                                      2.16 um
 north band, N                        28.0 + 2 x 4.0, up to a row    36.180 um
-die height, H                        S + h + N                      185.220 um
-aspect                               W / H                          4.50
-core                                 the die, less two rows north   833.058 x
-                                     and south                      184.140 um
+die height, H                        S + h + N                      186.030 um
+aspect                               W / H                          4.52
+core                                 the die, less two rows north   840.996 x
+                                     and south                      184.950 um
 ===================================  =============================  ==========
 
-The core spans the die in x so that tiles 0 and 7 can be flush with its
-edges. It keeps two rows (0.54 um) from the north and south edges, because a
+The core spans the die in x. It keeps two rows (0.54 um) from the north and south edges, because a
 row on the die edge loses its outer rail and fails the grid check.
 
 The south corridor leaves 7.1 um of rows between the fine macros and the
@@ -401,11 +405,11 @@ y = 49.680 um.
 ======  ==========  ======  ==========  ======  ==========  ======  ==========
 tile    x (um)      tile    x (um)      tile    x (um)      tile    x (um)
 ======  ==========  ======  ==========  ======  ==========  ======  ==========
-0       0.000       2       210.816     4       421.632     6       632.448
-1       105.408     3       316.224     5       527.040     7       737.856
+0       2.160       2       213.840     4       425.520     6       637.200
+1       108.000     3       319.680     5       531.360     7       743.040
 ======  ==========  ======  ==========  ======  ==========  ======  ==========
 
-The seven channels are 10.206 um wide. Each lies under a hard placement
+The seven channels are 10.044 um wide. Each lies under a hard placement
 blockage over the tile row's height, and its rows are removed, so it carries
 routing only and needs no taps.
 
@@ -476,7 +480,11 @@ M8         1.600 um  0.800 um  8.000 um   2.000 um  M7, M9
 M9         1.600 um  0.800 um  8.000 um   2.000 um  bump pads
 =========  ========  ========  =========  ========  ===========================
 
-The vias between M6 and M7 have a cut pitch of 0.078 um, and those between
+The M5 straps stop at the core edge, as the tile's do, while the other
+layers reach the die edge. Taken to the die edge, the M5 straps crossed the
+M5 port pins of the north and south edges, which gave twelve shorts, nine
+M5.AUX.3 markers and two LVS shorts (top-signoff-1). The vias between M6 and
+M7 have a cut pitch of 0.078 um, and those between
 M8 and M9 of 0.114 um, because the default via arrays there break the cut
 spacing of the kit's rules. The tiles and SRAMs have macro grids of their
 own, which only join their pins to the straps that pass over them (M5 to M6
@@ -489,14 +497,16 @@ each net under every pad. ``make bump-sources`` runs
 ``flow/zcull/bump_sources.tcl`` on the floorplan, which finds the M9 straps
 of each net under each pad inside the die and writes a feed point on each at
 the pad's centre row and 6 um to either side into the generated section of
-the sign-off configuration. The current die has 68 VDD pads (408 points)
-and 48 VSS pads (288 points).
+the sign-off configuration. The current die has 408 VDD points under 68
+pads and 297 VSS points under 51 pads, three of which, on the east edge,
+cover one M9 strap each.
 
 10.6 Pins
 ---------
 
 The pins are placed by edge as listed below, on M5 on the north and south
-edges and on M4 on the east and west edges.
+edges and on M4 on the east and west edges. No M5 pin stands within 0.2 um of
+an M5 strap's x span, so that no pin lies over a strap's end.
 
 =============================================  =====  ==========================
 ports                                          edge   span
@@ -514,7 +524,11 @@ ports                                          edge   span
 
 The scan outputs are in the north band, level with the tiles' scan pins at
 their north-west corners, so that a tile chain reaches its port without
-crossing the tile row.
+crossing the tile row. Each scan output and ``bin_ready`` has a buffer 2 um
+inside the core from its pin. The scan outputs come from AND gates beside
+their tiles, up to 750 um away, and ``bin_ready`` fans out to three gates.
+The resizer does not buffer a net that reaches a port, so without these
+buffers ``scan_out[15]`` slewed 986 ps after placement (top-place-9).
 
 10.7 Scan segments
 ------------------
@@ -613,7 +627,20 @@ VSS      162 mW      8.4 mV      the same strip
 
 Both are within the top's share of 1.5% (10.5 mV at 0.70 V).
 
-10.10 Checks
+10.10 Routed repair
+-------------------
+
+Detailed routing moves the clock arrivals of the register tree by up to
+60 ps from their global-route estimate. In top-route-9 this left the chain
+hops 80 ps short of hold at SS and a tile's valid input 60 ps short of setup
+after the threshold swaps. The repair stage (``flow/zcull/repair.tcl``)
+therefore reads the routed extraction and repairs setup, then hold with
+``scan_en`` freed, then setup once more by sizing alone. New cells are
+legalized in place, every net on a new, resized or moved cell loses its
+wires, and the router routes those nets again. The stage routes, so it runs
+on the router's cores and thread count.
+
+10.11 Checks
 ------------
 
 The floorplan stops when the channel would be wider than 12 um or when an

@@ -17,5 +17,6 @@ set clock_root       BUFx12_ASAP7_75t_L
 set clock_gate_cell  ICGx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------- repair
-set hold_margin      10
-set setup_iterations 200
+set hold_margin        10
+set repair_hold_margin 5
+set setup_iterations   200

@@ -61,7 +61,7 @@ set fifo_height  [$fifo_master getHeight]
 
 # ---------------------------------------------------------------- die
 # Eight tiles on a pitch of the tile width and the channel, with tiles 0 and
-# 7 flush with the west and east edges. The south band holds the upright
+# 7 a small margin in from the west and east edges. The south band holds the upright
 # fine macros and a corridor of rows under the tiles, and the north band
 # holds the FIFO macros with a strip of rows above and below.
 set tile_pitch   [snap_up [expr {$tile_width + round($channel_target * $dbu)}] $grid_x]
@@ -69,7 +69,11 @@ set channel      [expr {$tile_pitch - $tile_width}]
 if {$channel > round($channel_limit * $dbu)} {
   utl::error FLW 42 "channel of [microns $channel] um is over [format %.1f $channel_limit] um"
 }
-set die_width    [expr {7 * $tile_pitch + $tile_width}]
+set edge_margin  [expr {round($tile_edge_margin * $dbu)}]
+if {$edge_margin % $grid_x} {
+  utl::error FLW 46 "tile edge margin of [microns $edge_margin] um is off the tile grid"
+}
+set die_width    [expr {7 * $tile_pitch + $tile_width + 2 * $edge_margin}]
 set core_margin  [expr {round($core_margin_y * $dbu)}]
 set fine_y       [snap_up $core_margin [expr {round($pitch_m4 * $dbu)}]]
 set south_height [snap_up [expr {$fine_y + $fine_height + round($south_corridor * $dbu)}] $grid_y]
@@ -99,7 +103,7 @@ proc place_fixed {inst x y orientation} {
 }
 
 dict for {index tile} $tiles {
-  place_fixed $tile [expr {$index * $tile_pitch}] $tile_y R0
+  place_fixed $tile [expr {$edge_margin + $index * $tile_pitch}] $tile_y R0
 }
 
 # ---------------------------------------------------------------- fine macros
@@ -108,7 +112,7 @@ dict for {index tile} $tiles {
 # lie at the tile's east end. The fine controller is placed in that channel.
 set control_width [expr {round($control_channel * $dbu)}]
 dict for {index ram} $fine_rams {
-  set tile_east [expr {$index * $tile_pitch + $tile_width}]
+  set tile_east [expr {$edge_margin + $index * $tile_pitch + $tile_width}]
   set x [expr {(($tile_east - $control_width - $fine_width) / $grid_x) * $grid_x}]
   place_fixed $ram $x $fine_y MY
 }
@@ -220,7 +224,7 @@ tapcell \
 # ---------------------------------------------------------------- placement blockages
 # The channels between tiles carry routing only.
 for {set index 0} {$index < 7} {incr index} {
-  set x [expr {$index * $tile_pitch + $tile_width}]
+  set x [expr {$edge_margin + $index * $tile_pitch + $tile_width}]
   odb::dbBlockage_create $block $x $tile_y [expr {$x + $channel}] $tile_top
 }
 
@@ -267,7 +271,28 @@ foreach name [port_names $pins_west] {
 set_io_pin_constraint -region "left:0-[microns $south_height]" -pin_names $west_south
 set_io_pin_constraint -region "left:[microns $tile_top]-[microns $die_height]" \
   -pin_names [port_names $pins_west_north]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# No M5 pin of the north or south edge stands over the end of an M5 strap.
+set clearance [expr {round($strap_pin_clearance * $dbu)}]
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pin_layer_vertical} {
+        continue
+      }
+      lappend strap_spans [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
+    }
+  }
+}
+set excludes {}
+foreach span [lsort -unique -integer -index 0 $strap_spans] {
+  lassign $span x0 x1
+  foreach edge {top bottom} {
+    lappend excludes -exclude "$edge:[microns [expr {max($x0, 0)}]]-[microns [expr {min($x1, $die_width)}]]"
+  }
+}
+utl::info FLW 48 "[llength $strap_spans] M5 strap spans kept free of north and south pins"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # ---------------------------------------------------------------- scan swap
 scan_swap $flop_cell $scan_flop_cell scan_en

@@ -13,9 +13,10 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 dict for {layer strap} $grid_layers {
+  set extend [expr {[dict get $strap extend] ? {-extend_to_boundary} : {}}]
   add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
-    -offset [dict get $strap offset] -extend_to_boundary
+    -offset [dict get $strap offset] {*}$extend
 }
 
 # pdngen's default via arrays on M6 to M7 and M8 to M9 break the cut

@@ -7,6 +7,7 @@ source flow/zcull/setup.tcl
 load_stage $block_dir gplace $sdc_func
 source $kit_dir/setRC.tcl
 set_dont_use $dont_use_repair
+set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- tie cells
 # Synthesis leaves one tie cell of each kind for the whole design, whose net
@@ -16,6 +17,27 @@ foreach {cell port} [list $tie_high_cell H $tie_low_cell L] {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- port buffers
+# Every other port meets one register of the RTL. The scan outputs leave an
+# AND gate beside their tile, up to 750 um from their pins, and bin_ready
+# fans out to three gates. Each of these gets a buffer beside its pin. The
+# resizer does not buffer a net that reaches a port, and without these
+# buffers scan_out[15] slewed 986 ps at placement (top-place-9) and sign-off
+# found 17 ports with no buffer (top-signoff-1).
+set core [$block getCoreArea]
+set inset [expr {round($port_buffer_inset * [$block getDefUnits])}]
+foreach name [port_names $port_buffer_ports] {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $port_buffer_cell \
+    -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+    -buffer_name port_buffer
+}
+utl::info FLW 50 "[llength [port_names $port_buffer_ports]] ports buffered beside their pins"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- scan enable tree

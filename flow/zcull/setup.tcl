@@ -52,6 +52,12 @@ set pitch_m4          0.048
 set channel_target    10.0
 set channel_limit     12.0
 
+# Tiles 0 and 7 stand this far in from the west and east die edges. Flush
+# with the edges, tile 0's scan pins on its west edge could be reached only
+# over the tile, and the router left a short on M4 and one on M5 there
+# (top-signoff-1). A multiple of the tile grid.
+set tile_edge_margin  2.160
+
 # Bands: the macro height plus the rows that the logic and pin access need
 # beside it.
 set north_strip       4.0
@@ -85,17 +91,29 @@ set south_pin_span   40.0
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
+# Ports that meet more than one gate, or a gate far from their pin, get a
+# buffer this far inside the core from the pin.
+set port_buffer_ports {scan_out* bin_ready}
+set port_buffer_cell  BUFx4_ASAP7_75t_R
+set port_buffer_inset 2.0
+
 # ---------------------------------------------------------------- power grid
 # Rails and M5 straps match the tile's. M6 crosses every tile strap, and the
 # M8 and M9 mesh puts two straps of each net under every 16 um bump pad.
+# The M5 straps stop at the core edge, as the tile's do: taken to the die
+# edge, they crossed the M5 port pins of the north and south edges (twelve
+# shorts, nine M5.AUX.3 markers and two LVS shorts, top-signoff-1). The
+# other layers reach the die edge, where the pins are on M4 and M5 only.
 set rail_width   0.018
 set grid_layers {
-  M5 {width 0.120 spacing 0.072 pitch  5.400 offset 1.500}
-  M6 {width 0.288 spacing 0.096 pitch  8.640 offset 2.000}
-  M7 {width 0.544 spacing 0.160 pitch 10.880 offset 3.000}
-  M8 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000}
-  M9 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000}
+  M5 {width 0.120 spacing 0.072 pitch  5.400 offset 1.500 extend 0}
+  M6 {width 0.288 spacing 0.096 pitch  8.640 offset 2.000 extend 1}
+  M7 {width 0.544 spacing 0.160 pitch 10.880 offset 3.000 extend 1}
+  M8 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000 extend 1}
+  M9 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000 extend 1}
 }
+# Port pins on M5 keep this far from either side of an M5 strap pair.
+set strap_pin_clearance 0.200
 
 # Bumps: one VDD and one VSS bump in every 50 um cell, on opposite corners
 # of the cell's diagonal, each over a 16 um pad.

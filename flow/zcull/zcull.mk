@@ -85,7 +85,7 @@ TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-top groute-top route-top eco-top finish-top
+.PHONY: cts-top groute-top route-top eco-top repair-top finish-top
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
@@ -112,11 +112,18 @@ eco-top: route-top
 	  $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/common/eco.tcl -- \
 	  $(TOP_STAGE_RUN) flow/common/eco.tcl
 
+# Hold and setup repair on the extracted parasitics, with the changed nets
+# routed again. It routes, so it runs on the router's cores and threads.
+repair-top: eco-top
+	@$(STAGE) $(TOP_DIR)/repair.odb $(TOP_DIR)/logs/repair.log \
+	  $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/repair.tcl -- \
+	  $(TOP_ROUTE_RUN) flow/zcull/repair.tcl
+
 # The SRAM views have no layout in the kit, so they stay empty cells of the
 # top's GDS.
-finish-top: eco-top
+finish-top: repair-top
 	@$(STAGE) $(TOP_DIR)/final.odb $(TOP_DIR)/logs/finish.log \
-	  $(TOP_DIR)/eco.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
+	  $(TOP_DIR)/repair.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/finish.tcl
 	@$(STAGE) $(TOP_DIR)/final.gds $(TOP_DIR)/logs/stream.log \
 	  $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_DIR)/zcull_tile.lef flow/common/stream.py -- \

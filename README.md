@@ -118,11 +118,15 @@ sign-off. Other targets: `make finish-tile` (the tile to GDS, through its
 ECO stage `make eco-tile`),
 `make abstract-tile` (its LEF and Liberty, one corner a session),
 `make place-top`, `make cts-top`, `make groute-top`, `make route-top`,
-`make finish-top` (through its ECO stage `make eco-top`),
+`make finish-top` (through its ECO stages `make eco-top`, threshold swaps,
+and `make repair-top`, setup and hold repair with the changed nets routed
+again),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
-levels to GDS, both sign-off runs and the own checks, outside CI),
+levels to GDS, both sign-off runs and the own checks, outside CI; the tile's
+sign-off runs beside the top's flow and the own checks beside the top's
+sign-off, with their logs in `build/logs/`),
 `make model` (protocol models, outside CI) and `make model-test`.
 
 Tools needed, all as installed on the build machine: `signoff` (the
