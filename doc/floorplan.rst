@@ -638,7 +638,11 @@ therefore reads the routed extraction and repairs setup, then hold with
 ``scan_en`` freed, then setup once more by sizing alone. New cells are
 legalized in place, every net on a new, resized or moved cell loses its
 wires, and the router routes those nets again. The stage routes, so it runs
-on the router's cores and thread count.
+on the router's cores and thread count. In make-signoff-2 the router
+stopped in its third pass on a flop's SI pin that had lost its access point
+(DRT-1231), on a net that the repair had not touched, so the stage runs
+only with ``TOP_REPAIR=1`` until such nets are routed again too; by
+default the finish takes the threshold swaps' database.
 
 10.11 Checks
 ------------

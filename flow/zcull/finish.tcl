@@ -5,7 +5,7 @@
 
 source flow/zcull/backend.tcl
 set ::clock_tree_built 1
-load_stage $block_dir repair $sdc_func
+load_stage $block_dir $::env(FINISH_STAGE) $sdc_func
 set reports $block_dir/reports
 file mkdir $reports
 

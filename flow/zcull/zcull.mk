@@ -114,6 +114,12 @@ eco-top: route-top
 
 # Hold and setup repair on the extracted parasitics, with the changed nets
 # routed again. It routes, so it runs on the router's cores and threads.
+# In make-signoff-2 its router stopped on a pin of an untouched flop that
+# had lost its access point (DRT-1231), so the finish takes the threshold
+# swaps' database unless TOP_REPAIR=1.
+TOP_REPAIR   ?= 0
+FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,eco)
+
 repair-top: eco-top
 	@$(STAGE) $(TOP_DIR)/repair.odb $(TOP_DIR)/logs/repair.log \
 	  $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/repair.tcl -- \
@@ -121,10 +127,10 @@ repair-top: eco-top
 
 # The SRAM views have no layout in the kit, so they stay empty cells of the
 # top's GDS.
-finish-top: repair-top
+finish-top: $(FINISH_STAGE)-top
 	@$(STAGE) $(TOP_DIR)/final.odb $(TOP_DIR)/logs/finish.log \
-	  $(TOP_DIR)/repair.odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
-	  $(TOP_STAGE_RUN) flow/zcull/finish.tcl
+	  $(TOP_DIR)/$(FINISH_STAGE).odb $(TOP_BACKEND) flow/zcull/finish.tcl -- \
+	  $(TOP_ENV) FINISH_STAGE=$(FINISH_STAGE) FLOW_THREADS=4 $(TOP_OPENROAD) flow/zcull/finish.tcl
 	@$(STAGE) $(TOP_DIR)/final.gds $(TOP_DIR)/logs/stream.log \
 	  $(TOP_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_DIR)/zcull_tile.lef flow/common/stream.py -- \
 	  env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/stream.py \

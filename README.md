@@ -120,7 +120,7 @@ ECO stage `make eco-tile`),
 `make place-top`, `make cts-top`, `make groute-top`, `make route-top`,
 `make finish-top` (through its ECO stages `make eco-top`, threshold swaps,
 and `make repair-top`, setup and hold repair with the changed nets routed
-again),
+again, which the finish takes only with `TOP_REPAIR=1`),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
