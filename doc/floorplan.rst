@@ -533,16 +533,18 @@ buffers ``scan_out[15]`` slewed 986 ps after placement (top-place-9).
 10.7 Scan segments
 ------------------
 
-The 7,835 top flops are swapped to SDFHx1 after the floorplan. After the
+The 7,827 top flops are swapped to SDFHx1 after the floorplan. After the
 first global placement they are stitched into sixteen top segments
 (``flow/zcull/scan.tcl``). Segment k starts at ``scan_in[k]`` and ends at
+the data input of the AND gate with ``scan_en`` that drives
 ``scan_in[k mod 2]`` of tile k / 2, whose chain then runs to
-``scan_out[k]``. Each segment begins with the free flop nearest its
+``scan_out[k]``. The stitch stops (``FLW-0053``, ``FLW-0054``) when the port
+does not feed that gate alone or when no such gate drives the tile pin. Each segment begins with the free flop nearest its
 ``scan_in`` port, so that the port path is short and the run east is a
 flop-to-flop path. The remaining flops are cut into sixteen slices of equal
 count from west to east and walked in 5.4 um strips from the south band to
 the north band, so that each segment ends near its tile's scan pins. Fifteen
-segments hold 490 flops and the last one 485.
+segments hold 490 flops and the last one 477.
 
 After the clock tree the segments are cut and stitched again, in the same
 slices and from the same heads, one leaf net at a time: the leaf nets of a

@@ -376,7 +376,10 @@ invert. The top has sixteen chains, each a top segment followed by one of the
 two chains of one tile. ``scan_en`` is not registered, because it must switch
 every SE pin and clock gate test enable in the same cycle. The top's
 ``scan_out`` pins are the tile chains' outputs ANDed with ``scan_en``, so they
-are low in functional mode. The chains of tiles 5 to 7 end 540 to 750 um from
+are low in functional mode. In the same way each tile's ``scan_in`` pin is
+driven through an AND with ``scan_en``, so the tile pins stay low in
+functional mode. The layout's stitch moves the data input of that gate from
+the top's ``scan_in`` port to the end of the chain's top segment. The chains of tiles 5 to 7 end 540 to 750 um from
 the west edge, and that hop is then timed only in shift mode, where 40% of
 the 10 ns period serves it. The unit must be reset after a shift.
 

@@ -242,6 +242,7 @@ module zcull
   logic [7:0]            res_valid;
   logic [7:0]            res_keep;
   logic [RECT_WIDTH-1:0] res_rect [8];
+  logic [SCAN_CHAINS-1:0] tile_scan_in;
   logic [SCAN_CHAINS-1:0] tile_scan_out;
 
   // ---------------------------------------------------------------- scan outputs
@@ -250,11 +251,18 @@ module zcull
   // shift mode and the pins do not toggle in functional mode.
   assign scan_out = tile_scan_out & {SCAN_CHAINS{scan_en}};
 
+  // ---------------------------------------------------------------- scan inputs
+  // The tile inputs are gated by scan_en in the same way. The layout stitch
+  // moves each gate's data input from scan_in[k] to the end of the top
+  // segment of chain k, so in functional mode the tile pin stays low on both
+  // sides of that rewire and never sees the chain hop.
+  assign tile_scan_in = scan_in & {SCAN_CHAINS{scan_en}};
+
   zcull_tile u_tile_0 (
     .clk            (clk),
     .rst_n          (rst_tile_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[1:0]),
+    .scan_in        (tile_scan_in[1:0]),
     .scan_out       (tile_scan_out[1:0]),
     .bc_tri_valid   (bc_tri_valid_0[0]),
     .bc_param_valid (bc_param_valid_0[0]),
@@ -277,7 +285,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:2]),
+    .scan_in        (tile_scan_in[3:2]),
     .scan_out       (tile_scan_out[3:2]),
     .bc_tri_valid   (bc_tri_valid_0[1]),
     .bc_param_valid (bc_param_valid_0[1]),
@@ -300,7 +308,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:4]),
+    .scan_in        (tile_scan_in[5:4]),
     .scan_out       (tile_scan_out[5:4]),
     .bc_tri_valid   (bc_tri_valid_0[2]),
     .bc_param_valid (bc_param_valid_0[2]),
@@ -323,7 +331,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:6]),
+    .scan_in        (tile_scan_in[7:6]),
     .scan_out       (tile_scan_out[7:6]),
     .bc_tri_valid   (bc_tri_valid_0[3]),
     .bc_param_valid (bc_param_valid_0[3]),
@@ -346,7 +354,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[9:8]),
+    .scan_in        (tile_scan_in[9:8]),
     .scan_out       (tile_scan_out[9:8]),
     .bc_tri_valid   (bc_tri_valid_1[0]),
     .bc_param_valid (bc_param_valid_1[0]),
@@ -369,7 +377,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:10]),
+    .scan_in        (tile_scan_in[11:10]),
     .scan_out       (tile_scan_out[11:10]),
     .bc_tri_valid   (bc_tri_valid_1[1]),
     .bc_param_valid (bc_param_valid_1[1]),
@@ -392,7 +400,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[13:12]),
+    .scan_in        (tile_scan_in[13:12]),
     .scan_out       (tile_scan_out[13:12]),
     .bc_tri_valid   (bc_tri_valid_1[2]),
     .bc_param_valid (bc_param_valid_1[2]),
@@ -415,7 +423,7 @@ module zcull
     .clk            (clk),
     .rst_n          (rst_tile_n[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:14]),
+    .scan_in        (tile_scan_in[15:14]),
     .scan_out       (tile_scan_out[15:14]),
     .bc_tri_valid   (bc_tri_valid_1[3]),
     .bc_param_valid (bc_param_valid_1[3]),

@@ -11,6 +11,10 @@
 # near tile k / 2. Each slice is walked in strips from the south band to the
 # north band, east and west in turn, and so ends near the tile's scan pins at
 # its north-west corner.
+# The tile pin is fed by an AND gate with scan_en. The stitch moves the
+# gate's data input, not the tile pin, from the port to the end of the
+# segment, so the tile pin stays low in functional mode and the netlist
+# matches the RTL there.
 # With by_clock set, after the clock tree, the chains are first taken apart
 # and each slice is walked by clock net instead: the flops of one leaf net
 # in a row, the nets in strips by their centre. A hop inside one leaf net
@@ -91,7 +95,14 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height {by_clock 0
     set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set tile [dict get $tiles [expr {$chain / 2}]]
     set tile_pin [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    $tile_pin disconnect
+    set gate_input [scan_gate_input $tile_pin]
+    if {!$by_clock} {
+      set loads [$port_net getITerms]
+      if {[llength $loads] != 1 || [lindex $loads 0] ne $gate_input} {
+        utl::error FLW 53 "scan_in\[$chain\] does not feed the data input of the scan gate of [$tile getName] alone"
+      }
+    }
+    $gate_input disconnect
 
     set previous $port_net
     foreach flop $ordered {
@@ -106,13 +117,13 @@ proc stitch_top_chains {scan_master_pattern chain_count strip_height {by_clock 0
         $qn connect $previous
       }
     }
-    $tile_pin connect $previous
+    $gate_input connect $previous
     utl::info FLW 40 "scan chain $chain holds [llength $ordered] top flops ahead of [$tile getName]"
   }
 }
 
-# Every SI pin of the top's flops and every scan_in pin of the tiles is cut
-# from its net, and the buffers left without a load are removed.
+# Every SI pin of the top's flops and the data input of every tile's scan
+# gate is cut from its net, and the buffers left without a load are removed.
 proc unstitch_top_chains {scan_master_pattern} {
   set block [ord::get_db_block]
   set nets {}
@@ -124,7 +135,7 @@ proc unstitch_top_chains {scan_master_pattern} {
       set iterms {}
       foreach iterm [$inst getITerms] {
         if {[string match "scan_in*" [[$iterm getMTerm] getName]]} {
-          lappend iterms $iterm
+          lappend iterms [scan_gate_input $iterm]
         }
       }
     } else {
@@ -143,6 +154,88 @@ proc unstitch_top_chains {scan_master_pattern} {
     incr removed [prune_unloaded_buffers $net]
   }
   utl::info FLW 48 "[llength $nets] scan nets cut, $removed buffers without a load removed"
+}
+
+# ---------------------------------------------------------------- scan gates
+# The signal inputs of a cell
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# Walks back from a net through cells of one input and returns the first
+# cell of more inputs, or NULL at a port, an undriven net or a loop.
+proc driving_gate {net} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      return $inst
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# True when the net is scan_en or a buffered copy of it. Placement repair
+# builds the scan_en tree as buffer chains over 100 deep, so the walk has no
+# depth limit.
+proc on_scan_enable {net} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inputs [signal_inputs [$driver getInst]]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# The data input of the AND gate with scan_en that feeds a tile's scan_in
+# pin. Repair may have put buffers on either side of the gate, and the data
+# input may already be cut.
+proc scan_gate_input {tile_pin} {
+  set pin_name "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName]"
+  set gate [driving_gate [$tile_pin getNet]]
+  if {$gate eq "NULL"} {
+    utl::error FLW 54 "no scan gate found ahead of $pin_name"
+  }
+  set inputs [signal_inputs $gate]
+  set data {}
+  set enables 0
+  foreach iterm $inputs {
+    if {[on_scan_enable [$iterm getNet]]} {
+      incr enables
+    } else {
+      lappend data $iterm
+    }
+  }
+  if {[llength $inputs] != 2 || $enables != 1} {
+    utl::error FLW 54 "[$gate getName] ahead of $pin_name is not a two-input gate with scan_en"
+  }
+  return [lindex $data 0]
 }
 
 # Removes the buffer that drives a net without loads, and so on back

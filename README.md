@@ -63,9 +63,12 @@ and the project's own checks (scan shift, four-state reset, flat timing,
 shares, utilization, power ratios, IR by level), each shown failing once on
 a bad input.
 
-The RTL is frozen at commit 2759f42, its last change. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL was frozen at commit 2759f42. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. One has been
+made since: each tile's `scan_in` is now driven through an AND with
+`scan_en`, because the sign-off equivalence and RTL checks found the 16 tile
+`scan_in` pins, which the layout's chain stitch rewires, different from the
+RTL in functional mode (top-signoff-1).
 
 Open, each listed in `signoff/pending` with its figure:
 
