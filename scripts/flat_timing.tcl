@@ -110,6 +110,29 @@ set status [catch {
   read_sdc constraints/zcull.$mode.sdc
   set_propagated_clock [all_clocks]
 
+  # An ICG whose SE is held at 1 passes no clock edge in OpenSTA, which left
+  # every gated register untimed in shift mode. Here the scan flops' SE pins
+  # are held at 1 instead of scan_en. scan_en stays a constant of the mode
+  # (specification, section 9.3), so its own arcs are disabled rather than
+  # timed.
+  set held_enables 0
+  if {$mode eq "shift" && ![info exists shift_enable_at_port]} {
+    unset_case_analysis [get_ports scan_en]
+    set_disable_timing [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+    set enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $enables
+    set held_enables [llength $enables]
+  }
+  # A register clock pin that no clock edge reaches has no finite arrival.
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      incr unclocked
+    }
+  }
+
   # ---------------------------------------------------------------- whole design
   set setup_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
@@ -148,6 +171,8 @@ set status [catch {
   puts [format "%-24s %s" top_spef $top_spef]
   puts [format "%-24s %s" tile_spef "$tile_spef on [llength $tile_copies] copies"]
   puts [format "%-24s %10d" unannotated_drivers $unannotated]
+  puts [format "%-24s %10d" held_scan_enables $held_enables]
+  puts [format "%-24s %10d" unclocked_registers $unclocked]
   puts [format "%-24s %10.1f" setup_wns_ps $setup_wns]
   puts [format "%-24s %10.1f" setup_tns_ps $setup_tns]
   puts [format "%-24s %10.1f" hold_wns_ps $hold_wns]
@@ -160,6 +185,7 @@ set status [catch {
   }
 
   check annotation $unannotated 0 [expr {$unannotated == 0 && [llength $found] == 8}]
+  check clocked_$mode\_$corner $unclocked 0 [expr {$unclocked == 0}]
   check setup_$mode\_$corner $setup_wns $min_slack_ps [expr {$setup_wns >= $min_slack_ps}]
   check hold_$mode\_$corner $hold_wns $min_slack_ps [expr {$hold_wns >= $min_slack_ps}]
   foreach side {max min} name {boundary_setup boundary_hold} {

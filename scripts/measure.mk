@@ -120,8 +120,10 @@ ir-levels: $(MEASURE_DIR)/ir_tile.txt
 	  status=$$?; grep -E '^(MEASURE|u_tile|worst|tile |top database|ir_levels:|V[DS]+ fed)' $(MEASURE_DIR)/ir_top.log; exit $$status
 
 # ---------------------------------------------------------------- bad inputs
-# Each case must make its check fail with the named item.
+# Each case must make its check fail with the named item, flat timing in
+# the mode given last (func by default).
 MEASURE_BAD := flat-timing:measure_flat_missing_spef.tcl:annotation \
+               flat-timing:measure_flat_shift_enable.tcl:clocked_shift_SS:shift \
                shares:measure_shares_gated.tcl:gated_tile \
                utilization:measure_utilization_channel.tcl:channel_u_tile_0_u_tile_1 \
                power-ratios:measure_power_idle.sh:idle_ratio \
@@ -130,10 +132,11 @@ MEASURE_BAD := flat-timing:measure_flat_missing_spef.tcl:annotation \
 measure-bad:
 	@mkdir -p $(MEASURE_DIR)/bad
 	@for bad in $(MEASURE_BAD); do \
-	  target=$${bad%%:*}; rest=$${bad#*:}; case=$${rest%%:*}; item=$${rest##*:}; \
+	  target=$${bad%%:*}; rest=$${bad#*:}; case=$${rest%%:*}; rest=$${rest#*:}; \
+	  item=$${rest%%:*}; mode=func; [ "$$rest" = "$$item" ] || mode=$${rest#*:}; \
 	  log=$(MEASURE_DIR)/bad/$${case%.*}.log; \
 	  if $(MAKE) --no-print-directory $$target MEASURE_CASE=tests/cases/$$case \
-	       FLAT_RUNS=func:SS > $$log 2>&1; then \
+	       FLAT_RUNS=$$mode:SS > $$log 2>&1; then \
 	    echo "$$case: $$target passed"; exit 1; \
 	  elif grep -q "^MEASURE FAIL  $$item " $$log; then \
 	    echo "$$case: $$target failed on $$item"; \
