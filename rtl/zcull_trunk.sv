@@ -28,6 +28,7 @@ module zcull_trunk
   logic                first_clk;
   logic                second_clk;
   logic                first_load;
+  logic                bc_any_valid;
   logic [3:0]          first_tri_valid;
   logic [3:0]          first_param_valid;
   logic                first_nonfinite;
@@ -35,9 +36,12 @@ module zcull_trunk
   logic [BC_WIDTH-1:0] first_data;
 
   // ---------------------------------------------------------------- band gate
+  // bc_any_valid is the OR of the broadcast valids, kept in a register of its
+  // own. Taken from the valids themselves, the gate's enable held each tile's
+  // valid register at the centre, 400 um from tile 7 (top-signoff-1).
   zcull_clock_gate u_band_gate (
     .clk         (clk),
-    .enable      (in_load | first_load | (|bc_tri_valid) | (|bc_param_valid) | ~rst_n),
+    .enable      (in_load | first_load | bc_any_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (band_clk)
   );
@@ -50,6 +54,7 @@ module zcull_trunk
       first_param_valid <= '0;
       bc_tri_valid      <= '0;
       bc_param_valid    <= '0;
+      bc_any_valid      <= 1'b0;
     end
     else begin
       first_load        <= in_load;
@@ -57,6 +62,7 @@ module zcull_trunk
       first_param_valid <= in_param_valid;
       bc_tri_valid      <= first_tri_valid;
       bc_param_valid    <= first_param_valid;
+      bc_any_valid      <= (|first_tri_valid) | (|first_param_valid);
     end
   end
 

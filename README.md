@@ -64,11 +64,17 @@ shares, utilization, power ratios, IR by level), each shown failing once on
 a bad input.
 
 The RTL was frozen at commit 2759f42. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. One has been
-made since: each tile's `scan_in` is now driven through an AND with
-`scan_en`, because the sign-off equivalence and RTL checks found the 16 tile
-`scan_in` pins, which the layout's chain stitch rewires, different from the
-RTL in functional mode (top-signoff-1).
+from a report, a review or a failing test, named in its commit. Two have been
+made since, both called for by top-signoff-1:
+
+- each tile's `scan_in` is driven through an AND with `scan_en`, because the
+  sign-off equivalence and RTL checks found the 16 tile `scan_in` pins,
+  which the layout's chain stitch rewires, different from the RTL in
+  functional mode;
+- each broadcast trunk keeps the OR of its valids in a register of its own
+  for its clock gate's enable, because that enable held every tile's valid
+  register at the centre, and tile 7's valid input missed setup by 60.2 ps
+  about 400 um away.
 
 Open, each listed in `signoff/pending` with its figure:
 
