@@ -294,6 +294,66 @@ means the stage was not reached or the figure was not measured.
      - 31,005
      - -
      - ``top_clock_2.rst``, ``top_signoff_1.rst``
+   * - top-place-10
+     - top
+     - 5f6c05b
+     - placement (make-signoff-2)
+     - +18.5
+     - 0
+     - -
+     - -
+     - -
+     - 23,938
+     - -
+     - ``make_signoff_2.rst``
+   * - top-cts-10
+     - top
+     - 5f6c05b
+     - clock tree
+     - -26.4
+     - -33.1
+     - -19.3
+     - -
+     - -
+     - 29,509
+     - -
+     - ``make_signoff_2.rst``
+   * - top-groute-10
+     - top
+     - 5f6c05b
+     - global route
+     - -27.5
+     - -45.7
+     - -18.1 (FF)
+     - 0
+     - -
+     - 30,163
+     - -
+     - ``make_signoff_2.rst``
+   * - top-route-10
+     - top
+     - d3ab6ac
+     - detailed route, 94 SLVT swaps, GDS; extracted by ``signoff``
+     - +7.1
+     - 0
+     - -30.8 (SS)
+     - 0
+     - 0 router; DRC clean; 1 open net
+     - 30,163
+     - -
+     - ``make_signoff_2.rst``
+   * - top-groute-11
+     - top
+     - 14c915e
+     - global route
+     - +0.8
+     - 0
+     - -26.5
+     - 0
+     - -
+     - 30,234
+     - -
+     - ``make_signoff_2.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -398,3 +458,27 @@ out paths inside the tiles.
      - as ci-e41f17f
      - this table
 
+   * - tile-signoff-4
+     - 4f7c7fa (tile stages), d3ab6ac (run)
+     - every check of the tile, in make-signoff-2 (both passes)
+     - PASS: 27 passed
+     - setup +6.7 ps, hold +3.8 ps, 11.58 mW, as tile-signoff-3
+     - ``make_signoff_2.rst``
+   * - top-signoff-3
+     - d3ab6ac
+     - every check of the top, in make-signoff-2
+     - FAIL: 19 passed; failed drc (a stale pending row), parasitics (one open net), record; open equiv, rtl, routing, ir, lvs, slack, clocks, electrical
+     - setup +7.1 ps, hold -30.8 ps, IR 5.17%, DRC clean, 1 open net, mutants 29 of 30 and 17 of 20
+     - ``make_signoff_2.rst``
+   * - own-checks-3
+     - d3ab6ac; flat timing in shift again at 52dcbb9
+     - the project's own checks on the routed top, in make-signoff-2
+     - see the record
+     - scan shift 16 of 16 chains, flat setup -81.4 ps, SLVT 11.99%
+     - ``make_signoff_2.rst``
+   * - make-signoff-2
+     - 4f7c7fa (tile stages), 5f6c05b (top to the swaps), d3ab6ac (finish on)
+     - ``make signoff`` on a clean clone with an empty build folder
+     - finished in two passes: the first stopped at the top's repair stage (DRT-1231) and ran the sign-off on missing files; the second, with the repair stage switched off, ran the finish, both sign-offs and the own checks
+     - tile byte for byte as tile-signoff-3; top route 5,219 s with 0 violations
+     - ``make_signoff_2.rst``

@@ -8,45 +8,44 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after detailed routing, run top-route-9](runs/top_route.png)
+![Top level after detailed routing, run top-route-10](runs/top_route_10.png)
 
 The design is **not signed off**. The tile is signed off: its whole `signoff` run
 ends in SIGNOFF PASS (run tile-signoff-3, commit 88cf915), after an ECO
 that swapped 71 cells of the failing paths to SLVT on the routed database.
-The top is routed and streamed to GDS with the tiles merged (run
-top-route-9, commit eea43f6). Its whole `signoff` run ends in SIGNOFF
-OPEN (top-signoff-2): it misses setup (-60.2 ps), hold (-79.8 ps), IR drop
-(4.81%), port and clock slew, and has DRC and LVS markers where the top's
-M5 straps meet the port pins at the die edge. Each miss is in
-`signoff/pending` and in `runs/top_signoff_1.rst`.
-
-## Targets
-
-Each figure names the run that produced it and that run's commit. The runs
-are in `runs/runs.rst`. SS is 0.63 V and 100 C, with OCV.
+`make signoff` rebuilt it from a clean clone to the same netlist and views,
+byte for byte, and its sign-off passed again (tile-signoff-4,
+make-signoff-2). The top was routed from the same clean clone with no
+router violation and streamed to GDS with the tiles merged (run
+top-route-10, commit d3ab6ac). Its whole `signoff` run ends in SIGNOFF FAIL
+(top-signoff-3): setup meets (+7.1 ps), DRC is clean and there are no
+shorts, but hold misses by 30.8 ps, one net is open at a FIFO bank's pin
+(which also fails parasitics), IR drop is 5.17%, clock slew, port skew and
+data slew miss, and the record's figures moved. Each miss is in
+`signoff/pending` and in `runs/make_signoff_2.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` (-24.4 ps before it) | tile-signoff-3 (88cf915), tile-signoff-2 (5836d94) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -60.2 ps routed after the ECO, extracted, by `signoff`; +0.3 ps at global route | top-signoff-1 (eea43f6), top-groute-9 (eea43f6) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +7.1 ps routed after the threshold swaps, extracted, by `signoff`; -27.5 ps at global route | top-signoff-3 (d3ab6ac), top-groute-10 (5f6c05b) |
 | hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-3 (88cf915) |
-| hold, top | >= 0 | -79.8 ps at SS, -61.4 ps at FF, routed, by `signoff` (`rst_north_n` into a chain hop) | top-signoff-1 (eea43f6) |
-| static IR drop, top | 1.5% | 4.81% VSS, 3.49% VDD by `signoff` | top-signoff-1 (eea43f6) |
-| flat timing, both levels | WNS >= 0 | setup -147.3 ps at SS, hold -79.8 ps at SS and -61.4 ps at FF (own check, both routed netlists) | own-checks-2 (d4821b1) |
-| scan shift, all chains | pass | 16 of 16 top chains (7,827 top flops, each segment followed by a tile chain of 2,068), 2 of 2 tile chains | own-checks-2 (d4821b1) |
-| DRC and LVS, top | clean | 9 M5.AUX.3, 2 shorts (port pins at strap ends) | top-signoff-1 (eea43f6) |
+| hold, top | >= 0 | -30.8 ps at SS, -19.6 ps at FF, routed, by `signoff` (a tile's fine request into its fine controller); +5.1 ps after the repair stage, whose routing stopped | top-signoff-3 (d3ab6ac), make-signoff-2 |
+| static IR drop, top | 1.5% | 5.17% VSS, 3.32% VDD by `signoff`, at the FIFO banks | top-signoff-3 (d3ab6ac) |
+| flat timing, both levels | WNS >= 0 | func setup -81.4 ps at SS (tile 7's root gate, through `bc_param_valid_1[3]`), hold -10.4 ps at SS and -8.8 ps at FF; shift hold -10.4 ps and -8.8 ps with every register clocked (own check, both routed netlists) | own-checks-3 (d3ab6ac; shift at 52dcbb9) |
+| scan shift, all chains | pass | 16 of 16 top chains, 2 of 2 tile chains, on the final netlists | own-checks-3 (d3ab6ac) |
+| DRC and LVS, top | clean | DRC clean (323 of 1,615 windows drawn); LVS no shorts, 1 open net at FIFO bank 0's `raddr_in[5]` | top-signoff-3 (d3ab6ac) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | ci-e41f17f (e41f17f) |
 | latency, uncontended | <= 40 clocks | 34 | ci-e41f17f (e41f17f) |
 | tile utilization | 60% | 58.4% routed, without fill | tile-route-2 (5836d94) |
-| channels between tiles | <= 12 um | 10.044 um | own-checks-2 on top-route-9 (d4821b1) |
-| SLVT share | <= 28% of cells | tile 12.77%, top 2.47%, block 12.03% | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| channels between tiles | <= 12 um | 10.044 um | own-checks-3 (d3ab6ac) |
+| SLVT share | <= 28% of cells | tile 12.77%, top 1.74%, block 11.99% | own-checks-3 (d3ab6ac) |
+| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-3 (d3ab6ac) |
 | static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
 | static IR drop as the levels add | <= 2% per rail | 2.85% VDD (19.91 mV at u_tile_4) and 2.83% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
 | idle power / full load | <= 15% | 3.62% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
 | one-quadrant power / full load | <= 40% | 29.21% (same) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 31,005 routed, with the clock tree and hold buffers | top-signoff-1 (eea43f6) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 30,163 routed, with the clock tree and hold buffers | top-signoff-3 (d3ab6ac) |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants-3 (e41f17f) |
 | coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-3 (88cf915) |
@@ -58,8 +57,10 @@ test, protocol models, RTL of both levels at full size, the self-checking
 bench (twelve runs), coverage and mutants in CI, constraints for both modes
 at both levels, the flow to placement for both levels with WNS within 50 ps
 at SS, the tile from synthesis to GDS with a whole sign-off that passes,
-the top from synthesis to GDS with its first whole sign-off (it fails),
-and the project's own checks (scan shift, four-state reset, flat timing,
+the top from synthesis to GDS with whole sign-offs (they fail), `make
+signoff` from a clean clone to both levels' GDS, both sign-offs and the own
+checks (make-signoff-2, in two passes, see below), and the project's own
+checks (scan shift, four-state reset, flat timing,
 shares, utilization, power ratios, IR by level), each shown failing once on
 a bad input.
 
@@ -76,24 +77,32 @@ made since, both called for by top-signoff-1:
   register at the centre, and tile 7's valid input missed setup by 60.2 ps
   about 400 um away.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (top-signoff-3 and
+own-checks-3, from make-signoff-2 at d3ab6ac):
 
-- the top's timing after routing: setup -60.2 ps at a tile's root-gate
-  enable, hold -79.8 ps on reset into a chain hop, port skew 64.8 ps and
-  clock slew 167.4 ps at TT on 111 clock pins;
-- the top's straps reach the die edge where its M5 port pins are: 10
-  router violations, 9 DRC markers and 2 LVS shorts; its ports have no
-  buffers (scan_out slews 554 ps);
-- the top's static IR drop, 4.81% against its 1.5% share;
-- equivalence and RTL checks stop on the 16 tile scan_in pins that the
-  chain stitch rewires, which `[[inserted]]` cannot name (a 'tool:' row;
-  the scan shift simulation stands in);
-- flat timing across both levels fails with the top's misses, and the
-  drop as the levels add is 2.85% against 2%;
-- `make signoff` from a clean checkout has not yet finished once: its run
-  rebuilt the tile exactly, and its top's detailed route was killed out of
-  memory while other jobs shared the machine (make-signoff-1 in
-  runs/runs.rst).
+- the top's hold after routing, -30.8 ps at SS on a tile's fine request.
+  The repair stage took it to +5.1 ps with nine buffers, but its router
+  stopped on a pin that had lost its access point (DRT-1231), so the
+  finish takes the threshold swaps' database unless `TOP_REPAIR=1`;
+- one open net, from a buffer to FIFO bank 0's `raddr_in[5]`, though the
+  router ended with no violation. It fails routing, LVS and parasitics;
+- the top's static IR drop, 5.17% against its 1.5% share, at the FIFO
+  banks, whose causes are read in `runs/make_signoff_2.rst`;
+- port skew 109.4 ps, clock slew 190.1 ps at TT on 60 clock pins, and 107
+  data pins over the 200 ps slew limit at SS;
+- equivalence and RTL checks on the 16 tile `scan_in` pins that the chain
+  stitch rewires, now gated in the RTL (4ec793f) but not yet run on a
+  layout;
+- the sign-off record, whose setup and hold figures moved since
+  top-signoff-1;
+- flat timing across both levels: setup -81.4 ps at SS into tile 7's root
+  gate, which the tile's view hides; the trunk's new enable register
+  (14c915e) is meant for it but is not yet run on a layout. The drop as the
+  levels add is over 2%.
+
+Main after d3ab6ac holds two RTL changes and the own check's shift mode,
+which make-signoff-2 did not run. Their top was taken to global route
+(run 11): setup +0.8 ps, TNS 0, hold -26.5 ps.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
