@@ -150,7 +150,10 @@ flat-timing           FAIL: 2 unannotated drivers (the open net); func setup
 shares                PASS: SLVT 12.77% tile, 1.74% top, 11.99% block; gated
                       flops 99.98%, 99.32%, 99.85%
 utilization           PASS: tile 58.40%, channels 10.044 um
-power-ratios          (running at the time of this record)
+power-ratios          PASS: idle 3.40%, one quadrant 28.99% of full load
+ir-levels             FAIL, did not run: the workload's activity file was
+                      gone (``cannot read build/measure/power_workload.saif``)
+IRL_FILL
 ====================  =========================================================
 
 The shift runs of that pass used d3ab6ac's script, which leaves the gated

@@ -482,3 +482,9 @@ out paths inside the tiles.
      - finished in two passes: the first stopped at the top's repair stage (DRT-1231) and ran the sign-off on missing files; the second, with the repair stage switched off, ran the finish, both sign-offs and the own checks
      - tile byte for byte as tile-signoff-3; top route 5,219 s with 0 violations
      - ``make_signoff_2.rst``
+   * - ci-5ef6940
+     - 5ef6940
+     - ``bash .ci/run`` on a clean clone (9 steps)
+     - 9 passed
+     - mutants 29 of 30 and 17 of 20, coverage 100% lines
+     - this table

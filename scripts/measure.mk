@@ -94,6 +94,11 @@ $(POWER_BENCH): $(MEASURE_TOP_NETLIST) $(MEASURE_TILE_NETLIST) scripts/power_rat
 	env MEASURE_DIR=$(MEASURE_DIR) TOP_NETLIST=$(MEASURE_TOP_NETLIST) TILE_NETLIST=$(MEASURE_TILE_NETLIST) \
 	  taskset -c $(MEASURE_CPUS) bash scripts/power_ratio.sh build
 
+# The activity files are kept for the IR check. As intermediates of the
+# ratios, make deleted them at the end of power-ratios, and ir-levels, run
+# by make signoff in a make of its own, then had no activity to read.
+.SECONDARY: $(foreach test,$(POWER_TESTS),$(MEASURE_DIR)/power_$(test).saif)
+
 $(MEASURE_DIR)/power_%.saif: $(POWER_BENCH)
 	env MEASURE_DIR=$(MEASURE_DIR) taskset -c $(MEASURE_CPUS) bash scripts/power_ratio.sh run $*
 
@@ -112,7 +117,8 @@ IR_ENV := $(MEASURE_ENV) TILE_DB=$(MEASURE_TILE_DB) TILE_SPEF=$(subst CORNER,TT,
           POWER_ACTIVITY=$(MEASURE_DIR)/power_workload.saif POWER_SCOPE=$(POWER_SCOPE) \
           TILE_POWERS=$(MEASURE_DIR)/power_workload_tiles.txt
 
-$(MEASURE_DIR)/ir_tile.txt: $(MEASURE_DIR)/power_workload.txt $(MEASURE_TILE_DB) scripts/ir_levels.tcl
+$(MEASURE_DIR)/ir_tile.txt: $(MEASURE_DIR)/power_workload.txt $(MEASURE_DIR)/power_workload.saif \
+                            $(MEASURE_TILE_DB) scripts/ir_levels.tcl
 	$(IR_ENV) IR_LEVEL=tile $(MEASURE_OR) scripts/ir_levels.tcl > $(MEASURE_DIR)/ir_tile.log 2>&1
 
 ir-levels: $(MEASURE_DIR)/ir_tile.txt

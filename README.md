@@ -42,8 +42,8 @@ data slew miss, and the record's figures moved. Each miss is in
 | flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-3 (d3ab6ac) |
 | static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
 | static IR drop as the levels add | <= 2% per rail | 2.85% VDD (19.91 mV at u_tile_4) and 2.83% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
-| idle power / full load | <= 15% | 3.62% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
-| one-quadrant power / full load | <= 40% | 29.21% (same) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| idle power / full load | <= 15% | 3.40% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-3 (d3ab6ac) |
+| one-quadrant power / full load | <= 40% | 28.99% (same) | own-checks-3 (d3ab6ac) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 30,163 routed, with the clock tree and hold buffers | top-signoff-3 (d3ab6ac) |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
