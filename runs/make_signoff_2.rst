@@ -153,7 +153,13 @@ utilization           PASS: tile 58.40%, channels 10.044 um
 power-ratios          PASS: idle 3.40%, one quadrant 28.99% of full load
 ir-levels             FAIL, did not run: the workload's activity file was
                       gone (``cannot read build/measure/power_workload.saif``)
-IRL_FILL
+ir-levels, again      FAIL: 2.91% VDD (20.36 mV at u_tile_3) and 2.87% VSS
+                      (20.06 mV at u_tile_7) against 2% (14 mV); the tile's
+                      2.34 and 2.59 mV plus 16 to 18 mV of the top at the
+                      tile pins. Run at 9f06615, where the activity file is
+                      kept, on the same netlists and a new gate-level
+                      activity (the bench passed again, 333 triangles per
+                      kcycle)
 ====================  =========================================================
 
 The shift runs of that pass used d3ab6ac's script, which leaves the gated

@@ -41,7 +41,7 @@ data slew miss, and the record's figures moved. Each miss is in
 | SLVT share | <= 28% of cells | tile 12.77%, top 1.74%, block 11.99% | own-checks-3 (d3ab6ac) |
 | flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-3 (d3ab6ac) |
 | static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
-| static IR drop as the levels add | <= 2% per rail | 2.85% VDD (19.91 mV at u_tile_4) and 2.83% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-2 on tile-signoff-3 and top-route-9 (d4821b1) |
+| static IR drop as the levels add | <= 2% per rail | 2.91% VDD (20.36 mV at u_tile_3) and 2.87% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-3 (d3ab6ac netlists, run at 9f06615) |
 | idle power / full load | <= 15% | 3.40% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-3 (d3ab6ac) |
 | one-quadrant power / full load | <= 40% | 28.99% (same) | own-checks-3 (d3ab6ac) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
