@@ -3,9 +3,9 @@
 .. Whole rebuild and sign-off from a clean clone, run 10
 .. ============================================================================
 
-=========================================
+==========================================
 Clean rebuild and sign-off, make-signoff-2
-=========================================
+==========================================
 
 ``make signoff TOP_CPUS=0-3 TOP_ROUTE_CPUS=0-7 SIGNOFF_TILE_CPUS=12-14`` ran
 on a clean clone with an empty build folder. The tile's stages and views
