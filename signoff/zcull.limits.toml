@@ -59,3 +59,10 @@ min = 320
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# the die that eight tiles at 60% utilization, channels of at most 12 um and
+# the two bands give at about 4.5:1, set at RTL freeze (156,450 um2 then);
+# room for the north band to grow by about 4 um, no more
+[[goal]]
+figure = "die_area_um2"
+max = 160000

@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# the tile's outline at the specification's 60% utilization, set at RTL freeze
+# (9,596 um2 then); no more than 1% of growth from it
+[[goal]]
+figure = "die_area_um2"
+max = 9700
