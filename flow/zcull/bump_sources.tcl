@@ -3,10 +3,11 @@
 # Bump feed points for the sign-off IR check
 # ============================================================================
 
-# The bump array is registered to the die's south-west corner. Every bump
-# pad inside the die feeds its net at points on each M9 strap of that net
-# under the pad, at the pad's centre row and 6 um to either side. The points
-# replace the generated section of the sign-off configuration.
+# The bump array is registered to the die's origin with the offsets of the
+# setup. Every bump pad whose centre lies inside the die feeds its net at
+# points on each M9 strap of that net under the pad, at the pad's centre row
+# and 6 um to either side, where the strap reaches. The points replace the
+# generated section of the sign-off configuration.
 source flow/zcull/setup.tcl
 
 set config signoff/zcull.toml

@@ -160,6 +160,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The first row above each tile is cut too. pdngen cuts back every strap that
+# would pass within spacing of the tile's M5 pins on its north edge, so that
+# row's lower rail had no via over 32 um above tile 4 (top-signoff-3), and
+# the router gains room at the pins.
+set tile_keepout [expr {$halo + $row}]
+dict for {index tile} $tiles {
+  set box [$tile getBBox]
+  lappend strips [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+    [$box yMax] [expr {[$box yMax] + $tile_keepout}]]
+}
 set cut_count 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -208,7 +219,7 @@ foreach row [$block getRows] {
   }
   incr cut_count
 }
-utl::info FLW 47 "[llength $strips] SRAM pin edges kept clear by [microns $pin_keepout] um, $cut_count rows cut"
+utl::info FLW 47 "[llength $strips] SRAM pin edges and tile north edges kept clear, $cut_count rows cut"
 
 # ---------------------------------------------------------------- rows and taps
 # Rows are cut around every macro and tile with the halo, and a row left
@@ -240,6 +251,49 @@ foreach inst [$block getInsts] {
 
 # ---------------------------------------------------------------- power grid
 source flow/zcull/grid.tcl
+
+# No M5 supply shape may stand over or beside an SRAM's pin column. In run
+# 10 a VDD strap covered FIFO bank 0's pins, and the router left
+# raddr_in[5] open without a violation (top-signoff-3).
+set clearance [expr {round($strap_pin_clearance * $dbu)}]
+set supply_m5 {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend supply_m5 [list $net_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set column_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  set x0 {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$x0 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach shape $supply_m5 {
+    lassign $shape net_name a b c d
+    if {$a < $x1 + $clearance && $c > $x0 - $clearance && $b < $y1 && $d > $y0} {
+      utl::error FLW 55 "$net_name M5 strap at x = [microns $a] um stands within [format %.3f $strap_pin_clearance] um of the pins of [$inst getName]"
+    }
+  }
+  incr column_count
+}
+utl::info FLW 56 "$column_count SRAM pin columns clear of M5 supply straps"
 
 # ---------------------------------------------------------------- pins
 # clk and rst_n at the north centre, triangles across the north centre,

@@ -98,29 +98,51 @@ set port_buffer_cell  BUFx4_ASAP7_75t_R
 set port_buffer_inset 2.0
 
 # ---------------------------------------------------------------- power grid
-# Rails and M5 straps match the tile's. M6 crosses every tile strap, and the
-# M8 and M9 mesh puts two straps of each net under every 16 um bump pad.
-# The M5 straps stop at the core edge, as the tile's do: taken to the die
-# edge, they crossed the M5 port pins of the north and south edges (twelve
-# shorts, nine M5.AUX.3 markers and two LVS shorts, top-signoff-1). The
-# other layers reach the die edge, where the pins are on M4 and M5 only.
+# M5 pairs stand every 2.7 um in the bands, so that a row that ends at a
+# macro's halo reaches a strap within about 4 um of rail. The M5 straps stop at the core
+# edge, as the tile's do: taken to the die edge, they crossed the M5 port
+# pins of the north and south edges (twelve shorts, nine M5.AUX.3 markers
+# and two LVS shorts, top-signoff-1). The other layers reach the die edge,
+# where the pins are on M4 and M5 only. M7 is dense because the top routes
+# almost nothing on it (under 1% of its tracks in run 10), while M6 keeps
+# its pitch for the north band's trunk. M8 and M9 are at the deck's widest
+# strap and its spacing for that width.
 set rail_width   0.018
 set grid_layers {
-  M5 {width 0.120 spacing 0.072 pitch  5.400 offset 1.500 extend 0}
+  M5 {width 0.120 spacing 0.072 pitch  2.700 offset 1.500 extend 0}
   M6 {width 0.288 spacing 0.096 pitch  8.640 offset 2.000 extend 1}
-  M7 {width 0.544 spacing 0.160 pitch 10.880 offset 3.000 extend 1}
-  M8 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000 extend 1}
-  M9 {width 1.600 spacing 0.800 pitch  8.000 offset 2.000 extend 1}
+  M7 {width 0.544 spacing 0.160 pitch  4.080 offset 1.000 extend 1}
+  M8 {width 2.000 spacing 1.000 pitch  6.000 offset 2.000 extend 1}
+  M9 {width 2.000 spacing 1.000 pitch  6.000 offset 2.000 extend 1}
 }
-# Port pins on M5 keep this far from either side of an M5 strap pair.
+
+# Over the tiles, which the top does not route over, M6 and M7 are wide and
+# dense for the tiles' 16.5 mA each.
+set tile_grid_layers {
+  M6 {width 0.544 spacing 0.160 pitch 4.320 offset 1.000}
+  M7 {width 0.544 spacing 0.160 pitch 5.440 offset 1.000}
+}
+
+# Over each SRAM, M5 pairs on a 1.08 um pitch meet every M4 supply strip of
+# a net seven or more times. The offset of each kind keeps its last strap
+# 0.2 um clear of its pin column in either orientation.
+set memory_grid_layers {
+  fakeregfile_64x64 {M5 {width 0.216 spacing 0.312 pitch 1.080 offset 0.400}}
+  fakeram_256x64    {M5 {width 0.216 spacing 0.312 pitch 1.080 offset 0.700}}
+}
+
+# Port pins on M5, and SRAM pin columns, keep this far from an M5 strap.
 set strap_pin_clearance 0.200
 
-# Bumps: one VDD and one VSS bump in every 50 um cell, on opposite corners
-# of the cell's diagonal, each over a 16 um pad.
+# ---------------------------------------------------------------- bumps
+# One VDD and one VSS bump in every 50 um cell, on opposite corners of the
+# cell's diagonal, each over a 16 um pad. The array is registered so that a
+# VDD row (y = 155.5 um) and a VSS row (y = 180.5 um) both cross the FIFO
+# banks in the north band.
 set bump_pitch    50.0
 set bump_pad      16.0
-set bump_vdd      {12.5 12.5}
-set bump_vss      {37.5 37.5}
+set bump_vdd      {12.5 5.5}
+set bump_vss      {37.5 30.5}
 
 # ---------------------------------------------------------------- scan
 # Sixteen chains, each a top segment that ends in one of the two chains of
