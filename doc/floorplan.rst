@@ -162,11 +162,156 @@ The drop is measured by the sign-off run once the tile is routed.
 5.2 Top
 -------
 
-The top continues the M1 and M2 rails in its bands, adds M5 over its macros,
-M6 and M7 straps that cross the tiles' M5 straps, and an M8 and M9 mesh. The
-chip's bump array has one VDD and one VSS bump in every 50 um by 50 um cell,
-given to the sign-off run as points on the M9 straps under each 16 um pad. The
-top grid's share of the drop is 1.5%.
+The top's static drop is at most 1.5% of 0.70 V (10.5 mV) on each rail, so
+that with the tile's 0.5% the levels stay within the specification's 2%. The
+grid is fed only at the chip's bumps: one VDD and one VSS bump in every
+50 um by 50 um cell, each over a 16 um pad. The sign-off ir check adds the
+specification's figure to each SRAM's own Liberty power, so a FIFO bank
+draws 5.47 mW in the check (4.47 mW of Liberty power and the specification's
+1.0 mW) and a fine macro 4.34 mW (2.84 and 1.5 mW).
+
+The current of each region on each rail is listed below, from the powers of
+top-signoff-3.
+
+================  =====  ============  ==================  ==============
+region            count  power each    current, whole      area
+================  =====  ============  ==================  ==============
+FIFO banks        7      5.47 mW       54.7 mA             115 x 28 um
+fine macros       8      4.34 mW       49.6 mA             one under each
+                                                           tile
+tiles             8      11.58 mW      132.3 mA (16.5 mA   the tile row
+                                       each)
+band logic        \-     9.6 mW        13.7 mA             both bands
+whole top         \-     175.3 mW      250.4 mA            840 x 186 um
+================  =====  ============  ==================  ==============
+
+The FIFO banks hold 22% of the current in under 3% of the die, so they set
+the grid. The path from a bump to a bank's M4 supply strip, and the share of
+the 10.5 mV that each stage is given, are listed below. The shares of M4 to
+M6 are worked from the strap sizes and the sign-off's sheet and via
+resistances; the mesh above them is judged by the whole estimate.
+
+===============================  ===========  ===============================
+stage                            budget       what carries it
+===============================  ===========  ===============================
+bumps to M8, M9 straps and V8    4.0 mV       two 2.0 um M9 straps of a net
+                                              under each pad, M8 and M9 every
+                                              6 um a net
+V7 and M7                        1.0 mV       0.544 um M7 pairs every 4.08 um
+V6 and M6                        1.5 mV       0.288 um M6 pairs every 8.64 um
+V5 and M5 over the bank          1.5 mV       0.216 um M5 pairs every 1.08 um
+V4 and the M4 supply strips      0.5 mV       each strip met every 1.08 um
+                                              by its net
+reserve                          2.0 mV
+total                            10.5 mV
+===============================  ===========  ===============================
+
+In run 10 the drop at the banks was 36.2 mV. Its causes were the bump array,
+whose VSS rows missed the north band, each bank's M4 strips meeting one or
+two M5 straps of a net (about 8 mV in the strips and 7 mV in the strap), and
+an M6 to M9 mesh too sparse for 55 mA (about 12 mV).
+
+A tile draws its 16.5 mA through its M5 straps, which are its supply pins.
+The top's drop at the tile pins plus the tile's own (2.3 to 2.6 mV) must stay
+within 2%, so the top is held well under 11.4 mV there. The tiles' path
+shares the bump and M8 stage (4.0 mV) and then has a tile grid of its own,
+0.544 um M6 pairs every 4.32 um and 0.544 um M7 pairs every 5.44 um over
+each tile (1.5 mV), and the V5 cuts onto the tile straps (0.5 mV). The top
+routes almost nothing over the tiles (under 1% of the M6 and M7 tracks in
+run 10), so this grid costs no routing.
+
+The grid that carries this plan is listed below
+(``flow/zcull/grid.tcl``, settings in ``flow/zcull/setup.tcl``). M5 to M9
+carry straps in VDD and VSS pairs, and M8 and M9 carry power only. The
+track share is the part of a layer's routing tracks that a strap covers or
+comes within spacing of.
+
+==========  ========  ========  ========  =========================  ===========
+layer       width     pitch     offset    where                      track share
+==========  ========  ========  ========  =========================  ===========
+M1, M2      0.018 um  row       \-        cell rails in the bands    \-
+M5          0.120 um  2.700 um  1.500 um  bands, to the core edge    21%
+M5          0.216 um  1.080 um  0.400 um  over each FIFO bank        71% over
+                                          (0.700 um, fine macro)     the macro
+M6          0.288 um  8.640 um  2.000 um  whole die                  11%
+M6          0.544 um  4.320 um  1.000 um  over each tile             33%
+M7          0.544 um  4.080 um  1.000 um  whole die                  35%
+M7          0.544 um  5.440 um  1.000 um  over each tile             26%
+M8          2.000 um  6.000 um  2.000 um  whole die                  power only
+M9          2.000 um  6.000 um  2.000 um  whole die                  power only
+==========  ========  ========  ========  =========================  ===========
+
+The grid takes no M4 track in the bands. In run 10 the top's signals used
+0.7% of the south band's M5 tracks and 3.4% of the north band's, 4.1% and
+12.3% of M6, under 1% of M7, and 4.3% of the M5 tracks over the FIFO banks,
+so every layer keeps several times the tracks that it used. M6 keeps its
+pitch in the bands, because the north band's trunk runs on it. M8 and M9 are
+at the deck's widest strap (2.0 um) and its spacing for that width (1.0 um).
+The vias between M6 and M7 have a cut pitch of 0.078 um, and those between
+M8 and M9 of 0.114 um, because the default via arrays there break the cut
+spacing of the kit's rules. The M5 straps of the bands stop at the core
+edge, while the other layers reach the die edge.
+
+Each tile and each kind of SRAM has a macro grid of its own, and the core
+grid's straps stop at their 1.0 um halo. The SRAM grids join the M4 supply
+strips to their M5 straps and those to the core's M6. Their offsets keep
+every M5 strap at least 0.2 um from the SRAM's pin column in either
+orientation, and the floorplan stops (``FLW-0055``) when any M5 supply shape
+stands within 0.2 um of a pin column. In run 10 a core VDD strap covered
+FIFO bank 0's pin column, and bank 0's ``raddr_in[5]`` was left open without
+a router violation. The check was seen to fail on the first trial of these
+offsets, which set both kinds at 0.5 um::
+
+    [ERROR FLW-0055] VSS M5 strap at x = 363.056 um stands within 0.200 um of the pins of u_fifo.u_bank_0.u_ram
+
+pdngen cuts back every band strap that would pass within spacing of a
+tile's M5 pins on its north edge. In run 10 this left the lower VDD rail of
+the first row above tile 4 (y = 150.93 um) without a via over 32 um. The
+floorplan therefore cuts the first row above every tile, so the first rails
+there are at y = 151.20 and 151.47 um, which every strap reaches.
+
+The bump array is registered so that each 50 um cell, counted from the
+die's origin, holds its VDD bump at (12.5, 5.5) um and its VSS bump at
+(37.5, 30.5) um. The VDD rows are then at y = 5.5, 55.5, 105.5 and 155.5 um
+and the VSS rows at 30.5, 80.5, 130.5 and 180.5 um, so a row of each net
+crosses the FIFO banks (y = 154.2 to 182.2 um). Registered at (12.5, 12.5)
+and (37.5, 37.5) um, as before, the north band had no VSS row and the banks
+were fed from 25 to 38 um away. ``make bump-sources`` runs
+``flow/zcull/bump_sources.tcl`` on the floorplan, which writes a feed point
+on each M9 strap of a net under each pad whose centre lies inside the die,
+at the pad's centre row and 6 um to either side, into the generated section
+of the sign-off configuration. The current die has 495 VDD and 495 VSS
+points.
+
+``make ir-top`` (``flow/zcull/ir_estimate.tcl``) judges the grid on the
+placed top, counted as the sign-off check counts: the sign-off's sheet and
+via resistances, the feed points of the configuration as the nets' only
+pins, each tile and SRAM at its top-signoff-3 power and the band logic at a
+10% input activity. Counted so with the sign-off's own instance powers, run
+10's placement read 35.6 mV VSS and 22.9 mV VDD, against 36.2 and 23.3 mV
+by sign-off on the final database. The figures below are estimates, because
+the SRAM views are abstract and typical only, and the logic's power is not
+the testbench's.
+
+==================================  ===========  ===========  ===========
+figure                              run 10       new grid,    new grid,
+                                                 run 10       grid-1
+                                                 placement
+==================================  ===========  ===========  ===========
+worst drop, VDD                     23.3 mV      7.2 mV       8.7 mV
+                                    (sign-off)                (1.24%)
+worst drop, VSS                     36.2 mV      7.3 mV       8.8 mV
+                                    (sign-off)                (1.25%)
+top at the tile pins, VDD           16 to 18 mV  4.4 mV       4.4 mV
+top at the tile pins, VSS           (own check)  5.7 mV       5.7 mV
+==================================  ===========  ===========  ===========
+
+Run grid-1 is the top placed with this grid in ``build/zcull_grid`` (commit
+c0e07e8, placed WNS +4.9 ps), its worst point FIFO bank 1. With the tile's
+2.34 mV and 2.59 mV, the levels add to about 6.7 mV on VDD and 8.3 mV on VSS
+at the tile pins, within the 14 mV of the specification's 2%. Neither
+sign-off's ir check, its drc on the 2.0 um M8 and M9 straps and the dense
+M7, nor the own check of the levels has run on this grid yet.
 
 6 Clock plan
 ============
@@ -460,46 +605,15 @@ end, so no short row loses its taps.
 Every tile and macro has a keep-out halo of 1.0 um, as a hard placement
 blockage and as a cut in the rows. On each SRAM's pin edge the rows are cut
 back 3 um before the taps go in, so that the router has room beside the
-M4 pins. A row left shorter than 14 um by the cuts is removed. ``tapcell`` places taps at a distance of 25 um and a tap at each
-end of every row, as in the tile.
+M4 pins. The first row above each tile is cut as well (section 5.2), so the
+north band's rows start 1.35 um above the tile row. A row left shorter than
+14 um by the cuts is removed. ``tapcell`` places taps at a distance of 25 um
+and a tap at each end of every row, as in the tile.
 
 10.5 Power grid
 ---------------
 
-The top grid is listed below. Layers M5 to M9 carry straps in VDD and VSS
-pairs, and M8 and M9 carry power only.
-
-=========  ========  ========  =========  ========  ===========================
-layer      width     spacing   pitch      offset    joins
-=========  ========  ========  =========  ========  ===========================
-M1, M2     0.018 um  \-        row        \-        cell rails in the bands
-M5         0.120 um  0.072 um  5.400 um   1.500 um  rails, SRAM M4 supply strips
-M6         0.288 um  0.096 um  8.640 um   2.000 um  tile M5 strap pins, M5
-M7         0.544 um  0.160 um  10.880 um  3.000 um  M6, M8
-M8         1.600 um  0.800 um  8.000 um   2.000 um  M7, M9
-M9         1.600 um  0.800 um  8.000 um   2.000 um  bump pads
-=========  ========  ========  =========  ========  ===========================
-
-The M5 straps stop at the core edge, as the tile's do, while the other
-layers reach the die edge. Taken to the die edge, the M5 straps crossed the
-M5 port pins of the north and south edges, which gave twelve shorts, nine
-M5.AUX.3 markers and two LVS shorts (top-signoff-1). The vias between M6 and
-M7 have a cut pitch of 0.078 um, and those between
-M8 and M9 of 0.114 um, because the default via arrays there break the cut
-spacing of the kit's rules. The tiles and SRAMs have macro grids of their
-own, which only join their pins to the straps that pass over them (M5 to M6
-for a tile, M4 to M5 for an SRAM).
-
-The bump array is registered to the die's south-west corner. Each 50 um cell
-holds a VDD bump at (12.5 um, 12.5 um) and a VSS bump at (37.5 um, 37.5 um)
-within it, each over a 16 um pad. The M9 pitch of 8 um puts two straps of
-each net under every pad. ``make bump-sources`` runs
-``flow/zcull/bump_sources.tcl`` on the floorplan, which finds the M9 straps
-of each net under each pad inside the die and writes a feed point on each at
-the pad's centre row and 6 um to either side into the generated section of
-the sign-off configuration. The current die has 408 VDD points under 68
-pads and 297 VSS points under 51 pads, three of which, on the east edge,
-cover one M9 strap each.
+The top's grid, its bump array and feed points are given in section 5.2.
 
 10.6 Pins
 ---------
@@ -609,25 +723,9 @@ placed view gives 4.9 pF, their drivers, and three scan outputs at up to
 10.9 Static drop estimate
 -------------------------
 
-``make ir-top`` runs ``flow/zcull/ir_estimate.tcl`` on the placed top. Cell
-power comes from a 10% activity on the inputs at TT, with ``scan_en`` held,
-each tile draws 16.6 mW (its placed netlist at the same activity), and the
-SRAMs draw 1.5 mW and 1.0 mW. The bumps are modelled as a 50 um array for
-each net, and M8 and M9 take the extraction rules' resistance, which the
-kit's setup leaves out. The result is an estimate, and the sign-off ir check
-on the testbench's activity and the bump points of section 10.5 is the
-measure.
-
-=======  ==========  ==========  =========================================
-net      power       worst drop  place
-=======  ==========  ==========  =========================================
-VDD      162 mW      8.5 mV      strip under FIFO bank 1, x = 388 um
-         (1.21%)
-VSS      162 mW      8.4 mV      the same strip
-         (1.20%)
-=======  ==========  ==========  =========================================
-
-Both are within the top's share of 1.5% (10.5 mV at 0.70 V).
+``make ir-top`` estimates the static drop of the placed top as the sign-off
+ir check counts it. The method and the figures of the current grid are given
+in section 5.2.
 
 10.10 Routed repair
 -------------------
