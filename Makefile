@@ -114,6 +114,7 @@ check-flow-bad: gplace-tile
 # ---------------------------------------------------------------- own checks
 -include scripts/verify.mk
 -include scripts/measure.mk
+-include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------- whole sign-off
 # Both levels from the sources to GDS, sign-off of each, and the project's
