@@ -10,9 +10,8 @@ Johor-ZCULL plan review
 1 Result
 ========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each fault below was shown with a worked case and
-the plan was fixed. The table gives the failing case, its severity, the fix and
+The plan was reviewed by reading it against the requirements before design
+work. Each fault below was shown with a worked case and the plan was fixed. The table gives the failing case, its severity, the fix and
 the test or run that covers it. Runs are named as the bench names them
 (``test=NAME``).
 

@@ -6,17 +6,37 @@
 source flow/common/corners.tcl
 set top_corners {SS FF}
 source flow/zcull/setup.tcl
+source flow/zcull/clock_procs.tcl
 
 # ---------------------------------------------------------------- layers
+# Clock nets route on M4 to M7, whose RC is close to the M5 figure that
+# the tree is estimated with. From M2 up, the router took clock wires on
+# M2 and M3 at twice the resistance.
 set route_layers     M2-M7
+set clock_layers     M4-M7
 set clock_wire_layer M5
 
 # ---------------------------------------------------------------- clock tree
 set clock_buffers    {BUFx12_ASAP7_75t_L}
 set clock_root       BUFx12_ASAP7_75t_L
 set clock_gate_cell  ICGx4_ASAP7_75t_R
+set clock_cluster_size     16
+set clock_cluster_diameter 30
+set clock_gate_cluster_size 4
+# At SS, so that clock pins stay within the 60 ps limit at TT
+set clock_slew_limit       60
 
 # ---------------------------------------------------------------- repair
-set hold_margin        10
+# Margins in ps, and in percent for slew, from run 10's figures at each
+# stage against its routed extraction: setup fell 11 ps from global route
+# to routing and 45 ps from the tree, hold 13 ps at SS from global route,
+# and 107 pins that met slew at global route missed it once extracted.
+# The tree stage takes 20 ps of its 45 and global route the rest.
+set cts_setup_margin   20
+set cts_hold_margin    25
+set groute_setup_margin 15
+set groute_hold_margin  20
+set groute_slew_margin  25
+set hold_margin        $groute_hold_margin
 set repair_hold_margin 5
 set setup_iterations   200

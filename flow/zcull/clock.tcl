@@ -7,7 +7,7 @@ source flow/zcull/backend.tcl
 load_stage $block_dir place $sdc_func
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 set_dont_use $dont_use_repair
 set reports $block_dir/reports
 file mkdir $reports
@@ -52,24 +52,160 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 49 "$swapped clock gates swapped to $clock_gate_cell"
 
+# ---------------------------------------------------------------- clock gates by band
+# A gate whose registers lie in both bands drove one leaf net across the
+# tile row, 100 um from band to band (run 10). Each such gate gets a twin
+# in the other band, on the same clock, enable and test inputs, and the
+# other band's sinks move to the twin. Gates are split from the leaves up,
+# so a twin's own clock pin is then split with its parent's sinks.
+find_band_limits
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list [gate_depth $inst] $inst]
+  }
+}
+set split 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set gate [lindex $entry 1]
+  set sinks [dict create north {} south {}]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getInst] ne $gate} {
+        dict lappend sinks [clock_band $iterm] $iterm
+      }
+    }
+  }
+  set north [dict get $sinks north]
+  set south [dict get $sinks south]
+  if {![llength $north] || ![llength $south]} {
+    continue
+  }
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set move [expr {$gate_y > [lindex $::band_limits 1] ? $south : $north}]
+  set band [expr {$gate_y > [lindex $::band_limits 1] ? "south" : "north"}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $move {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set twin [odb::dbInst_create $block $gate_master [$gate getName]_$band]
+  set twin_net [odb::dbNet_create $block [$gate getName]_${band}_clk]
+  $twin_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$twin findITerm GCLK] connect $twin_net
+  foreach iterm $move {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {int($x / [llength $move])}] [expr {int($y / [llength $move])}]
+  $twin setPlacementStatus PLACED
+  incr split
+  utl::info FLW 61 "[$gate getName]: [llength $move] $band sinks moved to a twin gate"
+}
+utl::info FLW 62 "$split clock gates split by band"
+detailed_placement
+
+# ---------------------------------------------------------------- band roots
+# The builder's H-tree over the whole die put its branch buffers on the
+# tile row's centre line, which legalization moved to the first row of the
+# north band, and south registers were then driven from there across the
+# tile row (107 um, 260 ps of slew at SS). Each band gets a root of its
+# own instead: the north one under the clock pin, and the south one at the
+# south end of the centre channel, fed down the channel by a buffer at its
+# north end. The builder then builds each band's tree, and each gated
+# net's, from its own root.
+set dbu [$block getDefUnits]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 2 * $dbu}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zcull_tile"} {
+    lappend tiles [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set tiles [lsort -integer -index 0 $tiles]
+set middle [expr {[llength $tiles] / 2}]
+set channel_x [expr {([lindex $tiles [expr {$middle - 1}] 1] + [lindex $tiles $middle 0]) / 2}]
+set band_loads [dict create north {} south {}]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend band_loads [clock_band $iterm] $iterm
+  }
+}
+set north_root [clock_buffer clock_north $clock_root $port_x $port_y $port_net]
+set south_feed [clock_buffer clock_south_feed $clock_root $channel_x \
+  [expr {[lindex $::band_limits 1] + $dbu}] $port_net]
+set south_root [clock_buffer clock_south $clock_root $channel_x \
+  [expr {[lindex $::band_limits 0] - 2 * $dbu}] [[$south_feed findITerm Y] getNet]]
+foreach {band root} [list north $north_root south $south_root] {
+  foreach iterm [dict get $band_loads $band] {
+    $iterm disconnect
+    $iterm connect [[$root findITerm Y] getNet]
+  }
+  utl::info FLW 63 "[llength [dict get $band_loads $band]] $band clock pins on [$root getName]"
+}
+detailed_placement
+
 # ---------------------------------------------------------------- register tree
+# Leaf clusters, of registers and of clock gates alike, are bounded so
+# that no leaf buffer drives sinks more than a cluster's diameter apart.
+# Unbounded, one leaf net reached 164 um and its pins slewed 205 ps at SS
+# (run 11), and a net of clock gates 197 um. Branch buffers are kept off the
+# tiles, where legalization had moved them up to 110 um from their sinks.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $clock_root \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -obstruction_aware \
   -repair_clock_nets
+
+# ---------------------------------------------------------------- wide leaves and band balance
+# The builder leaves a net of fewer sinks than a cluster unclustered, so
+# a level buffer of the south band drove 19 registers over 108 um, and they
+# slewed 205 ps at SS (run 12 trial). Such sinks are split into groups no
+# wider than a cluster, each behind a buffer of its own.
+set split_buffers [split_wide_leaves $clock_cluster_diameter $clock_root]
+utl::info FLW 64 "$split_buffers leaf buffers added to wide clock nets"
+detailed_placement
+
+# The two bands' roots are balanced by the builder on their deepest sinks,
+# so the band whose registers arrive earlier on average is delayed at its
+# root until the two means are within one delay buffer.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set balance_buffer BUFx4_ASAP7_75t_L
+for {set step 0} {$step < 8} {incr step} {
+  estimate_parasitics -placement
+  set means [band_means]
+  set late [expr {[dict get $means north] - [dict get $means south]}]
+  utl::info FLW 65 [format "north registers %.1f ps after the south's" $late]
+  if {abs($late) < 12.0} {
+    break
+  }
+  set root [expr {$late > 0 ? $south_feed : $north_root}]
+  insert_clock_delay [[$root findITerm A] getNet] [list [$root findITerm A]] $balance_buffer \
+    [$root getName]_delay_$step
+}
 
 # ---------------------------------------------------------------- tile tree
 # The tiles form a row, so their tree is drawn by hand: a root buffer at the
 # clock pin, one branch buffer at the middle of each half of the row, and a
 # leaf buffer at each tile's clock pin. The builder stopped on this net
 # (CTS-0065), whose sinks carry 350 ps of insertion each.
-set dbu [$block getDefUnits]
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMin] - 2 * $dbu}]
 set tile_root [clock_buffer tile_clock_root $clock_root $port_x $port_y $port_net]
 set branches {}
 foreach side {west east} {
@@ -107,7 +243,6 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tile_tree [liberty_tree_path $tile_dir/zcull_tile_SS.lib]
-set balance_buffer BUFx4_ASAP7_75t_L
 
 # The top's registers are delayed as a whole while the tiles are late on
 # average, and each early tile is delayed on its own after that.
@@ -167,8 +302,11 @@ foreach iterm $tile_pins {
 # with short wires, like theirs, and scales with them from SS to FF. Fed
 # from a buffer at the clock pin across the die, the wire alone took
 # 530 ps at both corners and left the pins 270 ps late at FF.
-# A gated domain's SRAMs hang on a buffer of their own beside the gate,
-# because the ICGx1 already drives the domain's tree.
+# A gated domain's SRAMs get a gate of their own beside them, a twin of
+# the domain's gate on the same enable, clocked from the band's root. Hung
+# on the domain's gate, the FIFO banks' pins arrived 45 ps after their
+# registers, and hold repair at the tree then ran out of buffers (RSZ-0060
+# after 3,452, run 12 trial).
 set sram_lead 120.0
 set sram_feeds [dict create]
 foreach entry $sram_pins {
@@ -176,6 +314,13 @@ foreach entry $sram_pins {
   set inst [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
+  # A gate split by band feeds the SRAM from its twin in the SRAM's band.
+  if {$root ne $port_net} {
+    set twin [$block findInst [[[$root getFirstOutput] getInst] getName]_[clock_band $iterm]]
+    if {$twin ne "NULL"} {
+      set root [[$twin findITerm GCLK] getNet]
+    }
+  }
   if {$root eq $port_net} {
     set best {}
     foreach name [neighbour_clock_pins $inst] {
@@ -203,10 +348,20 @@ foreach entry $sram_pins {
   } elseif {[dict exists $sram_feeds [$root getName]]} {
     set root [dict get $sram_feeds [$root getName]]
   } else {
-    lassign [[$root getFirstOutput] getAvgXY] found gate_x gate_y
-    set feed [clock_buffer [$root getName]_sram_clock $clock_root $gate_x $gate_y $root]
-    dict set sram_feeds [$root getName] [[$feed findITerm Y] getNet]
-    set root [[$feed findITerm Y] getNet]
+    set gate [[$root getFirstOutput] getInst]
+    set band_root [expr {[clock_band $iterm] eq "south" ? $south_root : $north_root}]
+    set sram_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_sram]
+    set sram_net [odb::dbNet_create $block [$gate getName]_sram_clk]
+    $sram_net setSigType CLOCK
+    [$sram_gate findITerm CLK] connect [[$band_root findITerm Y] getNet]
+    foreach gate_pin {ENA SE} {
+      [$sram_gate findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+    }
+    [$sram_gate findITerm GCLK] connect $sram_net
+    $sram_gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $sram_gate setPlacementStatus PLACED
+    dict set sram_feeds [$root getName] $sram_net
+    set root $sram_net
   }
   set leaf [clock_buffer ${inst}_${pin}_clock $clock_root $x $y $root]
   $iterm connect [[$leaf findITerm Y] getNet]
@@ -245,19 +400,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew_before_repair.txt
 report_clock_latency -include_internal_latency > $reports/cts_latency.txt
+report_clock_bands $reports/cts_bands_before_repair.txt $clock_slew_limit
 report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+repair_design -slew_margin $groute_slew_margin
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 # Hold repair stops at its buffer cap (RSZ-0060) while the top's tree is
 # this uneven. The stage goes on, says so, and the hold misses left stand
 # in the reports.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 43 "hold repair stopped: $message"
 }
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -268,6 +426,8 @@ save_stage $block_dir cts
 # ---------------------------------------------------------------- reports
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
+report_clock_bands $reports/cts_bands.txt $clock_slew_limit
+report_port_registers $reports/cts_port_registers.txt
 foreach corner {SS FF} {
   report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/cts_setup_$corner.txt
   report_checks -corner $corner -path_delay min -format full_clock_expanded > $reports/cts_hold_$corner.txt

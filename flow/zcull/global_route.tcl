@@ -4,18 +4,29 @@
 # ============================================================================
 
 source flow/zcull/backend.tcl
+source flow/zcull/port_registers.tcl
 set ::clock_tree_built 1
 load_stage $block_dir cts $sdc_func
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 # The hold buffers at the SRAMs' M4 pins overflowed the incremental route
 # at 0.25, and the router asked for 0.22.
 set_global_routing_layer_adjustment $route_layers 0.22
 set_dont_use $dont_use_repair
 set reports $block_dir/reports
 file mkdir $reports
+
+# ---------------------------------------------------------------- port registers
+# A few ungated port registers came out of the tree 130 ps after the port
+# registers' mean (run 12), against a 50 ps bound at sign-off. Each is
+# hung higher on its own clock path, at the mean.
+estimate_parasitics -placement
+find_band_limits
+balance_port_registers 30
+estimate_parasitics -placement
+report_port_registers $reports/groute_port_registers.txt
 
 # ---------------------------------------------------------------- global route
 pin_access
@@ -31,11 +42,11 @@ report_worst_slack -min
 # Buffers are not removed here: in the first run the remover took the four
 # buffers off an update input on routed parasitics of the old nets, and
 # the bare net, routed afterwards, took 403 ps.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -48,7 +59,7 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # alone so that no net is added, runs on the new routes.
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 global_route -start_incremental
 detailed_placement

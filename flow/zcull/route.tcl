@@ -6,7 +6,7 @@
 source flow/zcull/backend.tcl
 set ::clock_tree_built 1
 load_stage $block_dir groute $sdc_func
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 set reports $block_dir/reports
 file mkdir $reports
 

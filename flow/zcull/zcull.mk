@@ -80,7 +80,7 @@ ir-top: place-top
 # only the cores may be chosen.
 TOP_ROUTE_CPUS    ?= 4-11
 TOP_ROUTE_THREADS := 8
-TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl
+TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl flow/zcull/clock_procs.tcl
 TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
@@ -94,7 +94,7 @@ cts-top: place-top
 
 groute-top: cts-top
 	@$(STAGE) $(TOP_DIR)/groute.odb $(TOP_DIR)/logs/groute.log \
-	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/global_route.tcl -- \
+	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/port_registers.tcl flow/zcull/global_route.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/global_route.tcl
 
 route-top: groute-top
@@ -112,11 +112,14 @@ eco-top: route-top
 	  $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/common/eco.tcl -- \
 	  $(TOP_STAGE_RUN) flow/common/eco.tcl
 
-# Hold and setup repair on the extracted parasitics, with the changed nets
-# routed again. It routes, so it runs on the router's cores and threads.
-# In make-signoff-2 its router stopped on a pin of an untouched flop that
-# had lost its access point (DRT-1231), so the finish takes the threshold
-# swaps' database unless TOP_REPAIR=1.
+# Slew, setup and hold repair on the extracted parasitics at SS, TT and FF,
+# with the nets of every changed cell and of the cells beside it routed
+# again. It routes, so it runs on the router's cores and threads, and it
+# writes the extraction of its own result. Its router stopped in the third
+# pass on a pin of an untouched flop that had lost its access point
+# (DRT-1231), in make-signoff-2 and again with the neighbours' nets routed
+# again, so the finish takes the threshold swaps' database unless
+# TOP_REPAIR=1.
 TOP_REPAIR   ?= 0
 FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,eco)
 

@@ -1,0 +1,254 @@
+# ============================================================================
+# clock_procs.tcl
+# Top clock tree helpers by band
+# ============================================================================
+
+# ---------------------------------------------------------------- clock bands
+# The tile row's lower and upper edge, in DBU, into ::band_limits.
+proc find_band_limits {} {
+  set bottom {}
+  set top {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "zcull_tile"} {
+      set box [$inst getBBox]
+      lappend bottom [$box yMin]
+      lappend top [$box yMax]
+    }
+  }
+  set ::band_limits [list [tcl::mathfunc::min {*}$bottom] [tcl::mathfunc::max {*}$top]]
+}
+
+# The band of a clock pin: north above the tile row, south below it.
+# ::band_limits holds the row's lower and upper edge in DBU.
+proc clock_band {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$y > [lindex $::band_limits 1]} {
+    return north
+  } elseif {$y < [lindex $::band_limits 0]} {
+    return south
+  }
+  return row
+}
+
+# The number of clock gates between a gate and the clock root.
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && $depth < 16} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $depth
+}
+
+# ---------------------------------------------------------------- tree report by band
+# Register clock arrival and clock pin slew by band at the loaded corners'
+# worst, and the clock nets whose sinks lie in both bands or far from
+# their driver.
+proc report_clock_bands {file slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set stats [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set band [clock_band $iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    dict lappend stats $band [list $arrival $slew $name]
+  }
+  set handle [open $file w]
+  puts $handle [format "%-6s %6s %9s %9s %9s %9s %9s %6s  %s" band pins "min ps" "mean ps" "max ps" "sigma ps" "slew ps" over "worst slew pin"]
+  dict for {band entries} $stats {
+    set arrivals [lmap entry $entries {lindex $entry 0}]
+    set count [llength $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+    set square 0.0
+    foreach arrival $arrivals {
+      set square [expr {$square + ($arrival - $mean) ** 2}]
+    }
+    set worst [lindex [lsort -real -decreasing -index 1 $entries] 0]
+    set over 0
+    foreach entry $entries {
+      if {[lindex $entry 1] > $slew_limit} {
+        incr over
+      }
+    }
+    puts $handle [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %6d  %s" $band $count \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+      [expr {sqrt($square / $count)}] [lindex $worst 1] $over [lindex $worst 2]]
+  }
+
+  set straddling 0
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set bands {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lappend bands [clock_band $iterm]
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {"north" in $bands && "south" in $bands} {
+      incr straddling
+    }
+    lappend far [list [expr {$reach / double($dbu)}] [$net getName]]
+  }
+  puts $handle "clock nets with sinks in both bands: $straddling"
+  puts $handle "farthest sinks from their driver:"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 9] {
+    puts $handle [format "  %7.1f um  %s" {*}$entry]
+  }
+  close $handle
+}
+
+# ---------------------------------------------------------------- port registers
+# The registers that take an input port or drive an output port, with
+# their clock pins' arrival at the worst loaded corner.
+proc port_register_arrivals {} {
+  set pins {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] in {clk scan_en}} {
+      continue
+    }
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      if {![$end is_top_level_port]} {
+        lappend pins {*}[get_pins -quiet -of_objects [$end instance] -filter "is_clock == 1"]
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {![$start is_top_level_port] && [get_property $start is_clock]} {
+        lappend pins $start
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin [lsort -unique $pins] {
+    set name [get_full_name $pin]
+    if {[string match u_tile_* $name]} {
+      continue
+    }
+    lappend arrivals [list $name [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+
+proc report_port_registers {file} {
+  set arrivals [port_register_arrivals]
+  set values [lmap entry $arrivals {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+  set handle [open $file w]
+  puts $handle [format "%d port registers, mean %.1f ps, min %.1f ps, max %.1f ps" [llength $values] \
+    $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+    if {abs([lindex $entry 1] - $mean) > 30.0} {
+      puts $handle [format "  %+7.1f ps  %s" [expr {[lindex $entry 1] - $mean}] [lindex $entry 0]]
+    }
+  }
+  close $handle
+}
+
+# ---------------------------------------------------------------- wide leaves
+# Splits the sinks of each clock net that spread wider than the diameter
+# into groups no wider than it, ordered along x, each behind a buffer of
+# its own at the group's centre. Buffers of the tree stay where they are.
+# Returns the number of buffers added.
+proc split_wide_leaves {diameter master} {
+  set block [ord::get_db_block]
+  set limit [expr {int($diameter * [$block getDefUnits])}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $limit &&
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
+      continue
+    }
+    set groups {}
+    set group {}
+    set start 0
+    foreach sink [lsort -integer -index 1 $sinks] {
+      if {[llength $group] && [lindex $sink 1] - $start > $limit} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start [lindex $sink 1]
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      set buffer [clock_buffer [$net getName]_split_$index $master $x $y $net]
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      incr index
+      incr added
+    }
+  }
+  return $added
+}
+
+# The mean clock arrival of each band's registers, in ps.
+proc band_means {} {
+  set sums [dict create north 0.0 south 0.0 row 0.0]
+  set counts [dict create north 0 south 0 row 0]
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set band [clock_band $iterm]
+    dict set sums $band [expr {[dict get $sums $band] + [get_property $pin arrival_max_rise]}]
+    dict incr counts $band
+  }
+  set means [dict create]
+  foreach band {north south} {
+    dict set means $band [expr {[dict get $sums $band] / max(1, [dict get $counts $band])}]
+  }
+  return $means
+}
