@@ -4,7 +4,6 @@
 # ============================================================================
 
 source flow/zcull/backend.tcl
-source flow/zcull/port_registers.tcl
 set ::clock_tree_built 1
 load_stage $block_dir cts $sdc_func
 set_propagated_clock [all_clocks]
@@ -19,13 +18,8 @@ set reports $block_dir/reports
 file mkdir $reports
 
 # ---------------------------------------------------------------- port registers
-# A few ungated port registers came out of the tree 130 ps after the port
-# registers' mean (run 12), against a 50 ps bound at sign-off. Each is
-# hung higher on its own clock path, at the mean.
 estimate_parasitics -placement
 find_band_limits
-balance_port_registers 30
-estimate_parasitics -placement
 report_port_registers $reports/groute_port_registers.txt
 
 # ---------------------------------------------------------------- global route

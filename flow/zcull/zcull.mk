@@ -94,7 +94,7 @@ cts-top: place-top
 
 groute-top: cts-top
 	@$(STAGE) $(TOP_DIR)/groute.odb $(TOP_DIR)/logs/groute.log \
-	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/port_registers.tcl flow/zcull/global_route.tcl -- \
+	  $(TOP_DIR)/cts.odb $(TOP_BACKEND) flow/zcull/global_route.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/global_route.tcl
 
 route-top: groute-top
