@@ -316,6 +316,9 @@ M7, nor the own check of the levels has run on this grid yet.
 6 Clock plan
 ============
 
+6.1 Structure
+-------------
+
 There is one clock, ``clk``. At the top it enters at the north centre and its
 tree reaches the band registers, the macros and the eight tiles' ``clk`` pins,
 which sit at the centre of each tile's north edge. Inside a tile the clock
@@ -324,29 +327,74 @@ then 43 register-group clock gates. 4,068 of the tile's 4,069 flops are behind
 a gate (99.97%). The one on the free clock is the local reset register, which
 must see every edge.
 
-Clock trees are built after placement. The tile's tree is built first under
-its root gate, and the tile's views carry its insertion delay (about 350 ps
-at SS). At the top (``flow/zcull/clock.tcl``):
+The tile's tree is built first under its root gate, and the tile's views carry
+its insertion delay (about 350 ps at SS). The top's tree is built in these
+steps (``flow/zcull/clock.tcl``).
 
-- the 198 clock gates are swapped from ICGx1 to ICGx4 before the tree,
+- The 198 clock gates are swapped from ICGx1 to ICGx4 of the same pins,
   because the builder balances every branch to the deepest gated domain
-  and an ICGx1 stage took 60 to 130 ps at SS;
-- the SRAM and tile clock pins are taken off the net, and the builder
-  builds the registers' tree alone;
-- the tiles hang on a hand-drawn tree (a root buffer at the clock pin, a
-  branch buffer for each half of the row and a leaf at each tile), and the
-  top's registers are delayed as a whole, and each early tile on its own,
-  until each tile's registers meet the mean arrival of the top registers
-  that it exchanges data with;
-- each SRAM on the free clock taps the ungated net nearest to it on its
-  registers' way back to the root, and each FIFO bank its domain's gate
-  output through a buffer beside the gate, with a leaf buffer and BUFx4
-  delay cells beside the pin; each pin is set 120 ps before its registers
-  at SS, so that the macros' 50 ps hold needs no buffer;
-- the top's chain segments are stitched again on the built tree, one leaf
+  and an ICGx1 stage took 60 to 130 ps at SS.
+- The SRAM and tile clock pins are taken off the net.
+- Each gate whose sinks lie in both bands gets a twin gate in the other
+  band, on the same clock, enable and test inputs, and the other band's
+  sinks move to it. Two gates are split so (``u_feeder`` and ``u_fifo``
+  band gates).
+- Each band gets a root buffer of its own. The north root stands under the
+  clock pin. The south root stands at the south end of the centre channel,
+  fed by a buffer at its north end. The registers and gates of each band
+  are moved to their band's root, so no clock net joins the two bands.
+- The builder then builds the tree below both roots in one run, with leaf
+  clusters of at most 16 registers, gate clusters of at most 4 gates, and
+  30 um at most across either.
+- The builder leaves a net of fewer sinks than a cluster unclustered. Each
+  clock net whose register or gate sinks spread wider than 30 um is split
+  into groups no wider, each behind a BUFx12 of its own.
+- The band whose registers arrive earlier on average is delayed at its root
+  until the two means are within one BUFx4.
+- The tiles hang on a hand-drawn tree (a root buffer at the clock pin, a
+  branch buffer for each half of the row and a leaf at each tile). The top's
+  registers are delayed as a whole, and each early tile on its own, until
+  each tile's registers meet the mean arrival of the top registers that it
+  exchanges data with.
+- Each SRAM on the free clock taps the ungated net nearest to it on its
+  registers' way back to the root. Each gated SRAM gets a twin of its
+  domain's gate beside it, clocked from its band's root. Each pin then has a
+  leaf buffer and BUFx4 delay cells beside it, and is set 120 ps before its
+  registers at SS, so that the macros' 50 ps hold needs no buffer.
+- The top's chain segments are stitched again on the built tree, one leaf
   net at a time (section 10.7).
 
-The figures of each run are in the run records.
+Clock nets route on M4 to M7. Their wires are estimated at the M5 figure,
+which M4 to M7 match within 40% in resistance, where M2 and M3 have twice
+it.
+
+6.2 Repair margins
+------------------
+
+Each stage repairs with a margin read off run 10, the difference between that
+stage's estimate and the routed extraction of the same database. They are
+listed below.
+
+================  ============  ====================================================
+stage             margin        source (run 10, SS unless named)
+================  ============  ====================================================
+clock tree        setup 20 ps   setup fell 11.6 ps from the tree (-26.4 ps) to the
+                                routed extraction before the swaps (-38.0 ps), and
+                                the tree's estimate leaves out the hold buffers
+                                added after it
+clock tree        hold 25 ps    hold at routing (-30.8 ps at SS) was 11.5 ps worse
+                                than at the tree (-19.3 ps), and the tree's SRAM
+                                and tile balance moves by up to 12 ps after it
+global route      setup 15 ps   setup fell 10.5 ps from global route (-27.5 ps) to
+                                routing (-38.0 ps)
+global route      hold 20 ps    hold at routing (-30.8 ps at SS) was 12.7 ps worse
+                                than at global route (-18.1 ps)
+global route      slew 25%      107 pins were over 200 ps once extracted, the
+                                worst at 257.8 ps (29% over)
+================  ============  ====================================================
+
+Hold is repaired with ``scan_en`` freed at both stages, so that the shift
+paths are repaired too, and held at 0 again for the reports.
 
 7 Scan
 ======
