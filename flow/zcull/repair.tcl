@@ -14,7 +14,15 @@ set clock_layers     M4-M7
 set clock_wire_layer M5
 
 set ::clock_tree_built 1
-load_stage $block_dir eco $sdc_func
+
+# Each attempt of the detailed route runs in a session of its own from the
+# unrouted database (see detailed route below).
+set route_attempt [expr {[info exists ::env(REPAIR_ROUTE_ATTEMPT)] ? $::env(REPAIR_ROUTE_ATTEMPT) : 0}]
+if {$route_attempt > 0} {
+  load_stage $block_dir repair_unrouted $sdc_func
+} else {
+  load_stage $block_dir eco $sdc_func
+}
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -23,6 +31,7 @@ set_global_routing_layer_adjustment $route_layers 0.22
 set_dont_use $dont_use_repair
 set reports $block_dir/reports
 file mkdir $reports
+set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- figures
 # Worst setup and hold, hold TNS and slew violators at each corner
@@ -43,137 +52,244 @@ proc write_timing_figures {file} {
   close $handle
 }
 
-# ---------------------------------------------------------------- extracted parasitics
-# The threshold swaps of the previous stage kept every wire, so the routed
-# extraction still holds.
-foreach corner $top_corners {
-  read_spef -corner $corner $block_dir/route.spef
-}
-write_timing_figures $reports/repair_before.txt
-
-# ---------------------------------------------------------------- cells before repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# ---------------------------------------------------------------- repair
-# Margins: slew to 10% under the 200 ps limit and hold to 10 ps, because
-# the new buffers' nets are timed on estimates until they are routed, and
-# the closing notes of the sign-off command (asap7) saw an ECO's reroute
-# move slack by up to 7 ps. Setup has no margin: the flow's extraction gave
-# the sign-off's +7.1 ps exactly (top-signoff-3).
-# Setup goes ahead of hold, because hold first took setup from -60 to
-# -92 ps in the trial on run 9; scan_en is freed for hold, as at global
-# route, so that the shift paths are repaired too.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
-  -skip_buffer_removal -skip_gate_cloning
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
-  -skip_buffer_removal -skip_buffering -skip_gate_cloning
-
-# ---------------------------------------------------------------- placement of new cells
-# Every cell that kept its master is locked, so that only new and resized
-# cells move, and gets its own status back afterwards.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+if {$route_attempt == 0} {
+  # ---------------------------------------------------------------- extracted parasitics
+  # The threshold swaps of the previous stage kept every wire, so the routed
+  # extraction still holds.
+  foreach corner $top_corners {
+    read_spef -corner $corner $block_dir/route.spef
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-check_placement -verbose
-write_timing_figures $reports/repair_after.txt
+  write_timing_figures $reports/repair_before.txt
 
-# ---------------------------------------------------------------- nets to route again
-# Every net on a new, resized or moved cell loses its wires, and so does
-# every signal net on the cells within a micron of one, whose pin access a
-# new cell may block. This did not keep the router from stopping in its
-# third pass on a pin of an untouched flop (DRT-1231): in the trial on run
-# 10, no cell within 3 um of that flop had changed.
-set neighbour_halo [expr {int(1.0 * [$block getDefUnits])}]
-set changed {}
-set new_cells 0
-set resized_cells 0
-set moved_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr new_cells
-  } else {
-    lassign [dict get $before $name] location master
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized_cells
-    } elseif {$location ne [$inst getLocation]} {
-      incr moved_cells
+  # ---------------------------------------------------------------- cells before repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+
+  # ---------------------------------------------------------------- repair
+  # Margins: slew to 10% under the 200 ps limit and hold to 10 ps, because
+  # the new buffers' nets are timed on estimates until they are routed, and
+  # the closing notes of the sign-off command (asap7) saw an ECO's reroute
+  # move slack by up to 7 ps. Setup has no margin: the flow's extraction gave
+  # the sign-off's +7.1 ps exactly (top-signoff-3).
+  # Setup goes ahead of hold, because hold first took setup from -60 to
+  # -92 ps in the trial on run 9; scan_en is freed for hold, as at global
+  # route, so that the shift paths are repaired too.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
+    -skip_buffer_removal -skip_gate_cloning
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+  # ---------------------------------------------------------------- placement of new cells
+  # Every cell that kept its master is locked, so that only new and resized
+  # cells move, and gets its own status back afterwards.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement -verbose
+  write_timing_figures $reports/repair_after.txt
+
+  # ---------------------------------------------------------------- nets to route again
+  # Every net on a new, resized or moved cell loses its wires. Clearing the
+  # nets of the cells within a micron of one as well took 378 changed cells
+  # to 5,207 nets, and the router's first pass to 13,421 violations, without
+  # avoiding DRT-1231 (trial on run 10).
+  set changed {}
+  set new_cells 0
+  set resized_cells 0
+  set moved_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr new_cells
     } else {
+      lassign [dict get $before $name] location master
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized_cells
+      } elseif {$location ne [$inst getLocation]} {
+        incr moved_cells
+      } else {
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+
+  set reroute [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+
+  # ---------------------------------------------------------------- pins on worker edges
+  # The router stopped twice in its third pass (DRT-1231) on a pin of an
+  # untouched flop whose shapes reached across the left edge of one of that
+  # pass's worker windows by 2 and 26 nm, while its access point lay on the
+  # other side (fine_rsp_data[288]/SI in make-signoff-2, fine_rsp_data[384]/SE
+  # in the trial on run 10). That pass's windows are 7 gcells wide and offset
+  # by -5 gcells. A routed net with a pin that crosses such an edge by less
+  # than the sliver below, with its access point on the other side, loses
+  # its wires too.
+  set window_gcells 7
+  set window_offset -5
+  set sliver        [expr {int(0.030 * [$block getDefUnits])}]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set edges {}
+  for {set index [expr {$window_gcells + $window_offset}]} {$index < [llength $grid_x]} {incr index $window_gcells} {
+    lappend edges [lindex $grid_x $index]
+  }
+
+  proc sliver_edge {low high point edges sliver} {
+    foreach edge $edges {
+      if {$edge <= $low} {
+        continue
+      }
+      if {$edge >= $high} {
+        return 0
+      }
+      if {($edge - $low < $sliver && $point >= $edge) || ($high - $edge < $sliver && $point < $edge)} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set edge_pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
-  }
-  lappend changed $inst
-}
-
-set near_cells [dict create]
-set boxes {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $neighbour_halo}]
-  set x1 [expr {[$box xMax] + $neighbour_halo}]
-  set y0 [$box yMin]
-  set y1 [$box yMax]
-  foreach entry $boxes {
-    lassign $entry other xmin ymin xmax ymax
-    if {$xmin <= $x1 && $xmax >= $x0 && $ymin <= $y1 && $ymax >= $y0 && ![[$other getMaster] isBlock]} {
-      dict set near_cells [$other getName] $other
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} {
+        continue
+      }
+      set points [$iterm getPrefAccessPoints]
+      if {[llength $points] != 1} {
+        continue
+      }
+      set point_x [lindex [[lindex $points 0] getPoint] 0]
+      set cell [$inst getBBox]
+      if {[$inst getOrient] in {MY R180}} {
+        set point_x [expr {[$cell xMax] - $point_x}]
+      } else {
+        set point_x [expr {[$cell xMin] + $point_x}]
+      }
+      set box [$iterm getBBox]
+      if {[sliver_edge [$box xMin] [$box xMax] $point_x $edges $sliver]} {
+        dict set reroute [$net getName] $net
+        incr edge_pins
+      }
     }
   }
-}
 
-set reroute [dict create]
-set changed_nets 0
-foreach inst [concat $changed [dict values $near_cells]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+  foreach name [lsort [dict keys $reroute]] {
+    set wire [[dict get $reroute $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    dict set reroute [$net getName] $net
   }
-}
-foreach name [lsort [dict keys $reroute]] {
-  set wire [[dict get $reroute $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set touched [open $reports/repair_touched.txt w]
-puts $touched [format "%-24s %10d" new_cells $new_cells]
-puts $touched [format "%-24s %10d" resized_cells $resized_cells]
-puts $touched [format "%-24s %10d" moved_cells $moved_cells]
-puts $touched [format "%-24s %10d" neighbour_cells [dict size $near_cells]]
-puts $touched [format "%-24s %10d" nets_routed_again [dict size $reroute]]
-close $touched
-utl::info FLW 60 "$new_cells cells added, $resized_cells resized, $moved_cells moved, [dict size $near_cells] beside them, [dict size $reroute] nets to route again"
+  set touched [open $reports/repair_touched.txt w]
+  puts $touched [format "%-24s %10d" new_cells $new_cells]
+  puts $touched [format "%-24s %10d" resized_cells $resized_cells]
+  puts $touched [format "%-24s %10d" moved_cells $moved_cells]
+  puts $touched [format "%-24s %10d" edge_pins $edge_pins]
+  puts $touched [format "%-24s %10d" nets_routed_again [dict size $reroute]]
+  close $touched
+  utl::info FLW 60 "$new_cells cells added, $resized_cells resized, $moved_cells moved, $edge_pins pins on worker edges, [dict size $reroute] nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
-global_connect
+  global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+  global_connect
+  save_stage $block_dir repair_unrouted
+}
 
 # ---------------------------------------------------------------- detailed route
+# The router can stop on a pin without access point (DRT-1231) and keeps its
+# own copy of the design after that error, so each attempt routes in a
+# session of its own from the unrouted database, and this session only
+# repeats them. After a stop, every net on the failing cell and on the cells
+# within two microns of it loses its wires too, as the closing notes of the
+# sign-off command (asap7) advise, and the route starts again, at most four
+# times. The cells found so far are passed on in a file.
+set clear_file $block_dir/repair_clear.txt
+set route_attempts 4
+if {$route_attempt == 0} {
+  set handle [open $clear_file w]
+  close $handle
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    set attempt_log $block_dir/logs/repair_route_$attempt.log
+    utl::info FLW 61 "route attempt $attempt, logged in $attempt_log"
+    set failed [catch {
+      exec env REPAIR_ROUTE_ATTEMPT=$attempt openroad -no_init -exit [info script] >& $attempt_log
+    }]
+    set handle [open $attempt_log]
+    set text [read $handle]
+    close $handle
+    puts $text
+    if {!$failed} {
+      exit
+    }
+    if {![regexp {Pin (\S+)/\S+ does not have access point} $text -> failed_cell]} {
+      utl::error FLW 62 "route attempt $attempt failed, see $attempt_log"
+    }
+    set handle [open $clear_file a]
+    puts $handle $failed_cell
+    close $handle
+  }
+  utl::error FLW 63 "detailed route stopped on a pin without access point $route_attempts times"
+}
+
+set handle [open $clear_file]
+set clear_cells [split [string trim [read $handle]] "\n"]
+close $handle
+set halo [expr {int(2.0 * [$block getDefUnits])}]
+set reroute [dict create]
+foreach name $clear_cells {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMin] > $x1 || [$other xMax] < $x0 || [$other yMin] > $y1 || [$other yMax] < $y0 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $reroute] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 64 "[llength $clear_cells] cells without pin access, [dict size $reroute] more nets to route again"
+
 detailed_route \
   -output_drc $reports/repair_drc.rpt \
   -drc_report_iter_step 5 \

@@ -113,13 +113,14 @@ eco-top: route-top
 	  $(TOP_STAGE_RUN) flow/common/eco.tcl
 
 # Slew, setup and hold repair on the extracted parasitics at SS, TT and FF,
-# with the nets of every changed cell and of the cells beside it routed
-# again. It routes, so it runs on the router's cores and threads, and it
-# writes the extraction of its own result. Its router stopped in the third
-# pass on a pin of an untouched flop that had lost its access point
-# (DRT-1231), in make-signoff-2 and again with the neighbours' nets routed
-# again, so the finish takes the threshold swaps' database unless
-# TOP_REPAIR=1.
+# with the nets of every changed cell routed again, and those of untouched
+# pins that reach across the edges of the router's third-pass windows. Each
+# route attempt runs in a session of its own (logs/repair_route_N.log), and
+# a stop on a pin without access point (DRT-1231) clears the nets around
+# that cell for the next. It routes, so it runs on the router's cores and
+# threads, and it writes the extraction of its own result. No attempt has
+# routed to the end yet, so the finish takes the threshold swaps' database
+# unless TOP_REPAIR=1.
 TOP_REPAIR   ?= 0
 FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,eco)
 
