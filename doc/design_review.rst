@@ -122,3 +122,110 @@ the test or run that covers it. Runs are named as the bench names them
        ramp's operands onward.
      - The model's property test from the original FP32 values, with this
        case by name; ``test=special``.
+
+2 Layout review
+===============
+
+The routed top of run 10, its sign-off and the project's own checks were read
+against the requirements and the floorplan document. Each finding below is a
+fault shown by a report or a picture of that run, with the run that closes it
+or the figure that keeps it open. The run records hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 28 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - closed by
+   * - L1
+     - The register tree was drawn as one H-tree over the die. Its branch
+       buffers were legalized onto the first north row, and leaf nets drove
+       south registers across the tile row (107 um, 260 ps of slew at SS),
+       registers spread from 586 to 848 ps, port skew was 109.4 ps and 60
+       clock pins slewed over 60 ps at TT.
+     - high
+     - A root for each band, gates split by band, bounded leaf and gate
+       clusters, wide leaves split, band means balanced, clocks on M4 to M7
+       (floorplan document, section 6.1).
+     - Run 12: no clock net joins the bands, the tree repeats, and clock
+       slew misses on 7 pins instead of 60. Port skew (120.8 ps) and the
+       slew of a few sparse south registers stay open.
+   * - L2
+     - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
+       routed repair stage stopped with DRT-1231.
+     - high
+     - Hold repaired at the tree and at global route in both modes, with
+       margins read off run 10.
+     - Open: -29.4 ps at FF in top-signoff-4, read through tile views that
+       lack wire delay. The routed repair stage stays off while its router
+       has not routed to the end.
+   * - L3
+     - 107 data pins were over the 200 ps slew limit at SS after routing,
+       because nothing repaired slew after global route.
+     - medium
+     - Slew repaired at global route with a 25% margin (608 violations, 629
+       buffers in run 12).
+     - Open: 18 pins at SS in top-signoff-4, worst 255.5 ps.
+   * - L4
+     - Repair margins were zero at every stage, below the known change from
+       each stage's estimate to the routed extraction.
+     - medium
+     - Each margin read off run 10 (floorplan document, section 6.2).
+     - Run 12.
+   * - L5
+     - The tile's valid inputs drive its root clock gate's enable, so that
+       path has the period less the tile's insertion delay; flat setup missed
+       by 81.4 ps while the tile's view gave +7.1 ps. The mergers' gates take
+       the tiles' ``res_valid`` alike.
+     - high
+     - An early wake registered on the tile's free clock, and the tiles'
+       valids captured ahead of the mergers' gates. Not made.
+     - Open. The tile's views were also written without the tile's
+       parasitics, which hides wire delay at every boundary arc.
+   * - L6
+     - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
+       2.91% as the levels add against 2%.
+     - high
+     - Grid plan of the floorplan document's section 5.2, and the bump array
+       registered with a VSS row over the FIFO banks.
+     - Top-signoff-4: 1.04% on each rail. The levels added are read by the
+       own check of run 12.
+   * - L7
+     - One net was open at FIFO bank 0's ``raddr_in[5]`` though the router
+       reported no violation; a VDD M5 strap covered the bank's pin column.
+     - high
+     - No M5 supply shape within 0.2 um of any SRAM pin column, checked by
+       the floorplan (FLW-0055).
+     - Top-signoff-4: routing, LVS and parasitics with no open net.
+   * - L8
+     - The tile ``scan_in`` gates and the trunk's enable register had not been
+       through layout.
+     - medium
+     - Run 12 is the first layout that holds both.
+     - Top-signoff-4: equivalence and RTL checks pass.
+   * - L9
+     - About a sixth of the tile's core, in its lower west, was empty while
+       the rest packed denser than 58%.
+     - low
+     - To be read from the placer's density when the tile is laid out again.
+     - Open; the tile was not laid out again.
+   * - L10
+     - Pending rows were keyed wider than their misses, so a new miss under
+       such a row would leave the verdict open unseen.
+     - medium
+     - Each row keyed to its own check items.
+     - The pending list after run 12.
+   * - L11
+     - The README's die size and the records' figures came from different
+       runs.
+     - low
+     - Every figure names the run that made it.
+     - README after run 12.
+   * - L12
+     - This document said that the plan was reviewed by reviewers.
+     - low
+     - It says what was done.
+     - Section 1.

@@ -178,19 +178,24 @@ and M7. The chip feeds the block from its bump array.
 .. The paragraph below states the registration that the last sign-off assumed.
 .. Update it, with the sign-off run that used it, whenever the array moves.
 
-**Bump registration assumed by the static drop (top-signoff-3).** The bump
+**Bump registration assumed by the static drop (top-signoff-4).** The bump
 array has one VDD and one VSS bump in every 50 um by 50 um cell, each over a
-16 um pad. It is registered to the die's south-west corner: within each cell
-the VDD bump is at (12.5 um, 12.5 um) and the VSS bump at (37.5 um, 37.5 um).
-The drop was computed with the supply fed at the M9 straps under every pad
-that lies inside the die, 68 VDD and 51 VSS pads. A chip whose array lands
-elsewhere on the block must have the drop computed again.
+16 um pad. It must be registered to the block so that, counted from the
+block's origin, each cell holds its VDD bump at (12.5 um, 5.5 um) and its VSS
+bump at (37.5 um, 30.5 um). VDD rows then lie at y = 5.5, 55.5, 105.5 and
+155.5 um and VSS rows at y = 30.5, 80.5, 130.5 and 180.5 um, with VDD
+columns at x = 12.5 + 50k um and VSS columns at x = 37.5 + 50k um, so that a
+VDD and a VSS row cross the FIFO banks of the north band. The block is fed
+on the M9 straps under each pad (2.0 um wide, one of each net every 6 um).
+The VSS row at 180.5 um reaches 2.5 um beyond the block's north edge and
+feeds it at the points inside. A chip whose array lands elsewhere on the
+block must have the drop computed again.
 
 The static drop budget of 2% a rail is shared as 1.5% for the top's grid
 down to the tile pins and 0.5% inside a tile. The tile drops 0.20%
-(tile-signoff-4). The top drops 5.17% on VSS and 3.32% on VDD at the FIFO
-banks (top-signoff-3), and the two levels together 2.91% on VDD and 2.87% on
-VSS (own-checks-3). Both are over their limits (section 11).
+(tile-signoff-5). The top drops 1.04% on each rail, 7.29 mV on VDD and 7.25
+mV on VSS (top-signoff-4, run 12), within its 1.5%. The two levels together
+are given in section 11.
 
 8 Power
 =======
@@ -275,24 +280,19 @@ right views.
 11 Open items
 =============
 
-The items below are open at the hand-off of run 10. Each stands in the
-sign-off's pending list with its figure, apart from the views' comparison,
-which is new.
+The items below are open at run 12, the last layout of the top, signed off
+as top-signoff-4. Each stands in the sign-off's pending list with its figure.
 
-- Hold at the top, -30.8 ps at SS and -19.6 ps at FF on a tile's fine
-  request (top-signoff-3).
-- One open net at FIFO bank 0's ``raddr_in[5]``, which fails routing, LVS and
-  parasitics (top-signoff-3).
-- Static drop: 5.17% against the top's 1.5%, and 2.91% against 2% with the
-  levels added (top-signoff-3, own-checks-3).
-- Port skew 109.4 ps, clock slew 190.1 ps at TT, and 107 data pins over the
-  200 ps slew limit at SS (top-signoff-3).
-- The tile ``scan_in`` pins, which the chain stitch of run 10 drives from the
-  top segments in functional mode too. The RTL now gates them with
-  ``scan_en``, which no layout has yet.
-- Flat timing across both levels: setup -81.4 ps into tile 7's root gate
-  (own-checks-3).
+- Setup -1.6 ps on one trunk endpoint into tile 0, and hold -28.4 ps at SS
+  and -29.4 ps at FF at tile 3's outputs (top-signoff-4).
+- Port skew 120.8 ps at SS, at four sparse ungated registers of the south
+  band, and clock slew 105.8 ps at TT on seven clock pins (top-signoff-4).
+- Eighteen data pins over the 200 ps slew limit at SS (top-signoff-4).
+- Flat timing across both levels: setup -111.4 ps at SS into tile 0's
+  free-clock reset register and -88.2 ps into tile 6's root gate, hold
+  -16.5 ps at SS and -36.3 ps at FF (own-checks-4).
 - The Liberty views against flat timing (section 10). The tile's views must
   be written again with their SPEF read, and every class but the top's
   register-to-output setup differs by more than 10 ps, by up to 150.1 ps in
-  the tile and 59.4 ps in the top (handoff-1).
+  the tile and 59.4 ps in the top (handoff-1). The views of this hand-off
+  are therefore not committed.

@@ -354,6 +354,42 @@ means the stage was not reached or the figure was not measured.
      - 30,234
      - -
      - ``make_signoff_2.rst``
+   * - top-place-12
+     - top
+     - c0e07e8
+     - placement, grid of floorplan section 5.2
+     - +4.9
+     - 0
+     - -
+     - -
+     - -
+     - 24,157
+     - -
+     - ``top_run_12.rst``
+   * - top-cts-12
+     - top
+     - e532ead
+     - clock tree by band
+     - -60.7
+     - -129.7
+     - -98.1 (FF)
+     - -
+     - -
+     - 29,781
+     - -
+     - ``top_run_12.rst``
+   * - top-groute-12
+     - top
+     - fc2f819
+     - global route
+     - +15.1
+     - 0
+     - -19.1 (FF)
+     - 0
+     - -
+     - 34,926
+     - -
+     - ``top_run_12.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -488,3 +524,9 @@ out paths inside the tiles.
      - 9 passed
      - mutants 29 of 30 and 17 of 20, coverage 100% lines
      - this table
+   * - tile-signoff-5
+     - 0ca4579
+     - every check of the tile, with the lock's die area goal
+     - PASS: 28 passed
+     - setup +6.7 ps, hold +3.8 ps, IR 0.20%, die 9,595.9 um2 (goal 9,700), clock slew 36.4 ps
+     - ``top_run_12.rst``
