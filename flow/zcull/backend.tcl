@@ -28,10 +28,10 @@ set clock_slew_limit       60
 
 # ---------------------------------------------------------------- repair
 # Margins in ps, and in percent for slew, from run 10's figures at each
-# stage against its routed extraction: setup fell 11 ps from global route
-# to routing and 45 ps from the tree, hold 13 ps at SS from global route,
-# and 107 pins that met slew at global route missed it once extracted.
-# The tree stage takes 20 ps of its 45 and global route the rest.
+# stage against its routed extraction (floorplan document, section 6.2):
+# setup fell 11.6 ps from the tree and 10.5 ps from global route to
+# routing, hold at routing was 12.7 ps worse than at global route, and 107
+# pins were over the slew limit once extracted, the worst by 29%.
 set cts_setup_margin   20
 set cts_hold_margin    25
 set groute_setup_margin 15
