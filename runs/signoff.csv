@@ -4,18 +4,18 @@ zcull,bench_latency_cycles,34
 zcull,bench_view_triangles_per_kcycle,333
 zcull,bench_workload_from_ns,937
 zcull,bench_workload_to_ns,1937
-zcull,cell_area_um2,5085.77
-zcull,core_area_um2,154743
-zcull,die_area_um2,155647
+zcull,cell_area_um2,5519.61
+zcull,core_area_um2,155542
+zcull,die_area_um2,156450
 zcull,excepted_endpoints,0
 zcull,exceptions,2
-zcull,hold_slack_ns,-0.079797
+zcull,hold_slack_ns,-0.029446
 zcull,period_ns,1
-zcull,power_mw,175.799
-zcull,setup_slack_ns,-0.060189
-zcull,synth_cells,18723
-zcull,timed_endpoints,40258
-zcull,wire_length_um,563736
+zcull,power_mw,175.857
+zcull,setup_slack_ns,-0.00156
+zcull,synth_cells,18790
+zcull,timed_endpoints,40256
+zcull,wire_length_um,562747
 zcull_tile,bench_cycles,2196
 zcull_tile,bench_latency_cycles,34
 zcull_tile,bench_view_triangles_per_kcycle,333
