@@ -390,6 +390,18 @@ means the stage was not reached or the figure was not measured.
      - 34,926
      - -
      - ``top_run_12.rst``
+   * - top-route-12
+     - top
+     - cf814c1 (route from fc2f819)
+     - detailed route, 266 SLVT swaps, GDS; extracted by ``signoff``
+     - -1.6
+     - -1.6
+     - -29.4 (FF)
+     - 0
+     - 0 router; DRC clean; no open net
+     - -
+     - 156,450 (die)
+     - ``top_run_12.rst``
 
 The top's area counts the tiles and macros as placed instances. Its timing
 uses the tile's placed Liberty view (typical view derated 10%), so it leaves
@@ -529,4 +541,16 @@ out paths inside the tiles.
      - every check of the tile, with the lock's die area goal
      - PASS: 28 passed
      - setup +6.7 ps, hold +3.8 ps, IR 0.20%, die 9,595.9 um2 (goal 9,700), clock slew 36.4 ps
+     - ``top_run_12.rst``
+   * - top-signoff-4
+     - cf814c1 (run 12)
+     - every check of the top, with ``--record``
+     - FAIL: 20 passed; seven failed on stale pending rows only (removed); open slack, clocks, electrical
+     - setup -1.6 ps, hold -29.4 ps, IR 1.04%, DRC clean, no open net, port skew 120.8 ps, clock slew 105.8 ps on 7 pins, mutants 29 of 30 and 17 of 20
+     - ``top_run_12.rst``, ``signoff.csv``
+   * - own-checks-4
+     - cf814c1 (run 12)
+     - the project's own checks on the routed top
+     - see the record
+     - scan shift 16 of 16, four-state, flat setup -111.4 ps, shift hold -0.7 ps at FF, SLVT 11.91%, gated 99.85%
      - ``top_run_12.rst``

@@ -8,105 +8,100 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after detailed routing, run top-route-10](runs/top_route_10.png)
+![Top level after detailed routing, run top-route-12](runs/top_route_12.png)
 
-The design is **not signed off**. The tile is signed off: its whole `signoff` run
-ends in SIGNOFF PASS (run tile-signoff-3, commit 88cf915), after an ECO
-that swapped 71 cells of the failing paths to SLVT on the routed database.
-`make signoff` rebuilt it from a clean clone to the same netlist and views,
-byte for byte, and its sign-off passed again (tile-signoff-4,
-make-signoff-2). The top was routed from the same clean clone with no
-router violation and streamed to GDS with the tiles merged (run
-top-route-10, commit d3ab6ac). Its whole `signoff` run ends in SIGNOFF FAIL
-(top-signoff-3): setup meets (+7.1 ps), DRC is clean and there are no
-shorts, but hold misses by 30.8 ps, one net is open at a FIFO bank's pin
-(which also fails parasitics), IR drop is 5.17%, clock slew, port skew and
-data slew miss, and the record's figures moved. Each miss is in
-`signoff/pending` and in `runs/make_signoff_2.rst`.
+The design is **not signed off**. The tile is signed off: its whole `signoff`
+run ends in SIGNOFF PASS at commit 0ca4579 with the specification's current
+limits, die area goal included (tile-signoff-5). The top was routed again in
+run 12 (commits c0e07e8 to cf814c1), with a clock tree planned by band, a new
+power grid and repair margins read off run 10, to 0 router violations and
+GDS. Its whole `signoff` run (top-signoff-4) ends in SIGNOFF FAIL. Seven
+checks failed only on pending rows that no longer matched a miss: static IR
+drop, routing, LVS, parasitics, equivalence and RTL now pass, where they
+failed in top-signoff-3, and the record was written again. The misses left
+are setup by 1.6 ps, hold by 29.4 ps at tile outputs, port skew, the slew of
+seven clock pins and of eighteen data pins. Flat timing across the levels
+fails too, and the tile's Liberty views were found to lack the tile's wire
+delays. Each miss is in `signoff/pending` and in `runs/top_run_12.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` (-24.4 ps before it) | tile-signoff-3 (88cf915), tile-signoff-2 (5836d94) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +7.1 ps routed after the threshold swaps, extracted, by `signoff`; -27.5 ps at global route | top-signoff-3 (d3ab6ac), top-groute-10 (5f6c05b) |
-| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-3 (88cf915) |
-| hold, top | >= 0 | -30.8 ps at SS, -19.6 ps at FF, routed, by `signoff` (a tile's fine request into its fine controller); +5.1 ps after the repair stage, whose routing stopped | top-signoff-3 (d3ab6ac), make-signoff-2 |
-| static IR drop, top | 1.5% | 5.17% VSS, 3.32% VDD by `signoff`, at the FIFO banks | top-signoff-3 (d3ab6ac) |
-| flat timing, both levels | WNS >= 0 | func setup -81.4 ps at SS (tile 7's root gate, through `bc_param_valid_1[3]`), hold -10.4 ps at SS and -8.8 ps at FF; shift hold -10.4 ps and -8.8 ps with every register clocked (own check, both routed netlists) | own-checks-3 (d3ab6ac; shift at 52dcbb9) |
-| scan shift, all chains | pass | 16 of 16 top chains, 2 of 2 tile chains, on the final netlists | own-checks-3 (d3ab6ac) |
-| DRC and LVS, top | clean | DRC clean (323 of 1,615 windows drawn); LVS no shorts, 1 open net at FIFO bank 0's `raddr_in[5]` | top-signoff-3 (d3ab6ac) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | ci-e41f17f (e41f17f) |
-| latency, uncontended | <= 40 clocks | 34 | ci-e41f17f (e41f17f) |
-| tile utilization | 60% | 58.4% routed, without fill | tile-route-2 (5836d94) |
-| channels between tiles | <= 12 um | 10.044 um | own-checks-3 (d3ab6ac) |
-| SLVT share | <= 28% of cells | tile 12.77%, top 1.74%, block 11.99% | own-checks-3 (d3ab6ac) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-3 (d3ab6ac) |
-| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-3 (88cf915) |
-| static IR drop as the levels add | <= 2% per rail | 2.91% VDD (20.36 mV at u_tile_3) and 2.87% VSS, tile's own drop plus the top's at its pins (own check, routed, fails) | own-checks-3 (d3ab6ac netlists, run at 9f06615) |
-| idle power / full load | <= 15% | 3.40% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-3 (d3ab6ac) |
-| one-quadrant power / full load | <= 40% | 28.99% (same) | own-checks-3 (d3ab6ac) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` | tile-signoff-5 (0ca4579) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -1.6 ps on one endpoint, routed after 266 SLVT swaps, by `signoff`; +15.1 ps at global route | top-signoff-4 (run 12), top-groute-12 (fc2f819) |
+| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-5 (0ca4579) |
+| hold, top | >= 0 | -28.4 ps at SS, -29.4 ps at FF, routed, by `signoff` (tile 3's outputs into the merger and fine controller) | top-signoff-4 (run 12) |
+| static IR drop, top | 1.5% | 1.04% VDD (7.29 mV), 1.04% VSS (7.25 mV) by `signoff`, against 5.17% and 3.32% in top-signoff-3 | top-signoff-4 (run 12) |
+| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-5 (0ca4579) |
+| static IR drop as the levels add | <= 2% per rail | not yet read on run 12 (its own check runs after the power ratios); 2.91% VDD on run 10; the top adds 7.3 mV at worst and the tile 2.3 to 2.6 mV, about 1.4% | own-checks-3 (d3ab6ac); top-signoff-4, tile-signoff-5 |
+| port skew, top | 50 ps | 120.8 ps at SS (4 sparse south registers) | top-signoff-4 (run 12) |
+| clock slew, top, at TT | 60 ps | 105.8 ps on 7 of 7,829 pins | top-signoff-4 (run 12) |
+| data slew, top, at SS | 200 ps | 255.5 ps on 18 pins | top-signoff-4 (run 12) |
+| flat timing, both levels | WNS >= 0 | func setup -111.4 ps at SS (tile 0's free-clock reset register, root gates at -88.2 ps), hold -16.5 ps at SS and -36.3 ps at FF; shift hold +8.9 ps at SS and -0.7 ps at FF (own check, both routed netlists) | own-checks-4 (run 12) |
+| scan shift, all chains | pass | 16 of 16 top chains on the final netlists | own-checks-4 (run 12) |
+| DRC and LVS, top | clean | DRC clean (323 of 1,615 windows drawn); LVS clean, no open net | top-signoff-4 (run 12) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-4 (run 12) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-4 (run 12) |
+| tile utilization | 60% | 58.40% routed, without fill | own-checks-4 (run 12) |
+| channels between tiles | <= 12 um | 10.044 um | own-checks-4 (run 12) |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,595.9 um2 (95.796 x 100.170 um), top 156,450 um2 (840.996 x 186.030 um) | tile-signoff-5, top-signoff-4 |
+| SLVT share | <= 28% of cells | tile 12.77%, top 2.02%, block 11.91% | own-checks-4 (run 12) |
+| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-4 (run 12) |
+| idle power / full load | <= 15% | 3.40% on run 10 (gate-level activity on both routed netlists with their SPEF, TT); not yet read on run 12 | own-checks-3 (d3ab6ac) |
+| one-quadrant power / full load | <= 40% | 28.99% on run 10 (same); not yet read on run 12 | own-checks-3 (d3ab6ac) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 30,163 routed, with the clock tree and hold buffers | top-signoff-3 (d3ab6ac) |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | ci-e41f17f (e41f17f) |
-| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | mutants-3 (e41f17f) |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | ci-e41f17f (e41f17f); tile-signoff-3 (88cf915) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 34,926 at global route, of them 7,966 hold buffers | top-signoff-4, top-groute-12 |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | top-signoff-4 (run 12) |
+| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | tile-signoff-5 (0ca4579) |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-4; tile-signoff-5 |
 
 ## Status
 
 Closed: specification and interface, reference model with its property
 test, protocol models, RTL of both levels at full size, the self-checking
 bench (twelve runs), coverage and mutants in CI, constraints for both modes
-at both levels, the flow to placement for both levels with WNS within 50 ps
-at SS, the tile from synthesis to GDS with a whole sign-off that passes,
-the top from synthesis to GDS with whole sign-offs (they fail), `make
-signoff` from a clean clone to both levels' GDS, both sign-offs and the own
-checks (make-signoff-2, in two passes, see below), and the project's own
-checks (scan shift, four-state reset, flat timing,
-shares, utilization, power ratios, IR by level), each shown failing once on
-a bad input.
+at both levels, the tile from synthesis to GDS with a whole sign-off that
+passes, the top from synthesis to GDS with whole sign-offs (they fail),
+`make signoff` from a clean clone (make-signoff-2, run 10), the project's own
+checks, each shown failing once on a bad input, and the hand-off scripts
+(`make handoff`, run handoff-1 on run 10's databases).
+
+Run 12 closed these misses of top-signoff-3: the static drop at the top
+(grid of the floorplan document's section 5.2, bump array registered with a
+VSS row over the FIFO banks), the open net at a FIFO bank's pin (no M5
+supply shape over an SRAM pin column, checked in the floorplan), the sixteen
+tile `scan_in` pins in equivalence and RTL checks (the RTL changes of
+4ec793f and 14c915e through layout), and the clock nets that joined the two
+bands (a root for each band, gates split by band, bounded clusters).
 
 The RTL was frozen at commit 2759f42. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. Two have been
-made since, both called for by top-signoff-1:
+made since, both called for by top-signoff-1 (4ec793f, 14c915e).
 
-- each tile's `scan_in` is driven through an AND with `scan_en`, because the
-  sign-off equivalence and RTL checks found the 16 tile `scan_in` pins,
-  which the layout's chain stitch rewires, different from the RTL in
-  functional mode;
-- each broadcast trunk keeps the OR of its valids in a register of its own
-  for its clock gate's enable, because that enable held every tile's valid
-  register at the centre, and tile 7's valid input missed setup by 60.2 ps
-  about 400 um away.
+Open, each listed in `signoff/pending` with its figure:
 
-Open, each listed in `signoff/pending` with its figure (top-signoff-3 and
-own-checks-3, from make-signoff-2 at d3ab6ac):
-
-- the top's hold after routing, -30.8 ps at SS on a tile's fine request.
-  The repair stage took it to +5.1 ps with nine buffers, but its router
-  stopped on a pin that had lost its access point (DRT-1231), so the
-  finish takes the threshold swaps' database unless `TOP_REPAIR=1`;
-- one open net, from a buffer to FIFO bank 0's `raddr_in[5]`, though the
-  router ended with no violation. It fails routing, LVS and parasitics;
-- the top's static IR drop, 5.17% against its 1.5% share, at the FIFO
-  banks, whose causes are read in `runs/make_signoff_2.rst`;
-- port skew 109.4 ps, clock slew 190.1 ps at TT on 60 clock pins, and 107
-  data pins over the 200 ps slew limit at SS;
-- equivalence and RTL checks on the 16 tile `scan_in` pins that the chain
-  stitch rewires, now gated in the RTL (4ec793f) but not yet run on a
-  layout;
-- the sign-off record, whose setup and hold figures moved since
-  top-signoff-1;
-- flat timing across both levels: setup -81.4 ps at SS into tile 7's root
-  gate, which the tile's view hides; the trunk's new enable register
-  (14c915e) is meant for it but is not yet run on a layout. The drop as the
-  levels add is over 2%.
-
-Main after d3ab6ac holds two RTL changes and the own check's shift mode,
-which make-signoff-2 did not run. Their top was taken to global route
-(run 11): setup +0.8 ps, TNS 0, hold -26.5 ps.
+- hold at the tile outputs (-29.4 ps) and setup on one trunk endpoint
+  (-1.6 ps). Setup fell 68 ps from global route to routing, and 6,266 of the
+  7,966 hold buffers drive scan inputs, both read as the next run's causes.
+  The routed repair stage (`make repair-top TOP_REPAIR=1`) has not yet
+  routed to the end: its router stopped with DRT-1231 twice, and it now
+  routes each attempt in a session of its own and retries;
+- port skew and clock slew at four sparse ungated south registers, which the
+  south band's tree reaches through wire buffers;
+- eighteen data pins over the slew limit, which nothing repairs after
+  global route;
+- flat timing: the tile's inputs reach its root clock gate and its
+  free-clock reset register through logic, which the tile's views hide.
+  The fix at the cause, an early wake registered on the tile's free clock,
+  is not made;
+- the tile's views lack its wire delays: its abstract script extracts
+  parasitics in the session, which leaves the timer's nets unannotated.
+  Reading the final SPEF fixes it; the top must then be built again;
+- the hand-off views are scripted (`make handoff`) but not committed, since
+  they are to come from the closure's final databases.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
-from it (about 832 x 185 um against the planned 720 x 160 um).
+from it (840.996 x 186.030 um against the planned 720 x 160 um).
 
 ## Layout of the repository
 
@@ -145,6 +140,9 @@ four-state-bad measure-bad` for their bad inputs), `make signoff` (both
 levels to GDS, both sign-off runs and the own checks, outside CI; the tile's
 sign-off runs beside the top's flow and the own checks beside the top's
 sign-off, with their logs in `build/logs/`),
+`make handoff` (the views of both levels from their final databases, their
+comparison with flat timing, the power figures and a manifest; `make
+handoff-copy` puts the text views under `handoff/`),
 `make model` (protocol models, outside CI) and `make model-test`.
 
 Tools needed, all as installed on the build machine: `signoff` (the
