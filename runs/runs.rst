@@ -554,3 +554,9 @@ out paths inside the tiles.
      - see the record
      - scan shift 16 of 16, four-state, flat setup -111.4 ps, shift hold -0.7 ps at FF, SLVT 11.91%, gated 99.85%
      - ``top_run_12.rst``
+   * - top-signoff-4b
+     - 926a481 (pending list), run 12
+     - equiv, rtl, routing, ir, lvs, parasitics, record, slack, clocks, electrical, levels, goals (``--only``)
+     - partial: 8 passed; open slack, clocks, electrical; goals not judged (no bench or area figure in a partial run)
+     - as top-signoff-4
+     - ``top_run_12.rst``

@@ -94,7 +94,7 @@ They stand in the south centre, but the south band's tree is centred about
 220 um east of them, and the builder reaches them through three wire
 buffers, at 128 to 133 ps of slew. A trial that moved late port registers up
 their own clock paths hung them on far branch nets (``rst_pin_n`` to +257
-ps) and was withdrawn before the stage ran.
+ps) and was stopped in the global route stage and withdrawn (fc2f819).
 
 2 Stages
 ========
@@ -156,7 +156,11 @@ database (top-signoff-4), with the pending list of top-signoff-3. Its
 verdict is SIGNOFF FAIL: 20 checks passed, seven failed only because their
 pending rows no longer matched a miss (equiv, rtl, routing, ir, lvs,
 parasitics, record), and slack, clocks and electrical are open. The rows
-were removed and the record was written again from this run.
+were removed and the record was written again from this run. Those checks,
+with slack, clocks, electrical and levels, were run again with the new
+pending list (top-signoff-4b, ``--only``): all pass but slack, clocks and
+electrical, which are open. Goals could not be judged in that partial run,
+which measures no bench or area figure; the whole run passed them.
 
 =============  ==============================================================
 check          result
@@ -200,7 +204,7 @@ flat-timing           FAIL: func setup -111.4 ps at SS into
 shares                PASS: SLVT 12.77% tile, 2.02% top, 11.91% block; gated
                       flops 99.98%, 99.32%, 99.85%
 utilization           PASS: tile 58.40%, channels 10.044 um
-power-ratios          not finished when this record was written
+power-ratios          PASS: idle 3.53%, one quadrant 29.20% of full load
 ir-levels             not run when this record was written (it follows the
                       power ratios, whose activity it reads)
 ====================  =========================================================

@@ -23,6 +23,9 @@ are setup by 1.6 ps, hold by 29.4 ps at tile outputs, port skew, the slew of
 seven clock pins and of eighteen data pins. Flat timing across the levels
 fails too, and the tile's Liberty views were found to lack the tile's wire
 delays. Each miss is in `signoff/pending` and in `runs/top_run_12.rst`.
+Those checks were run again with the rewritten pending list
+(top-signoff-4b, `--only`): equiv, rtl, routing, ir, lvs, parasitics,
+levels and record pass, and slack, clocks and electrical are open.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -46,8 +49,8 @@ delays. Each miss is in `signoff/pending` and in `runs/top_run_12.rst`.
 | die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,595.9 um2 (95.796 x 100.170 um), top 156,450 um2 (840.996 x 186.030 um) | tile-signoff-5, top-signoff-4 |
 | SLVT share | <= 28% of cells | tile 12.77%, top 2.02%, block 11.91% | own-checks-4 (run 12) |
 | flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-4 (run 12) |
-| idle power / full load | <= 15% | 3.40% on run 10 (gate-level activity on both routed netlists with their SPEF, TT); not yet read on run 12 | own-checks-3 (d3ab6ac) |
-| one-quadrant power / full load | <= 40% | 28.99% on run 10 (same); not yet read on run 12 | own-checks-3 (d3ab6ac) |
+| idle power / full load | <= 15% | 3.53% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-4 (run 12) |
+| one-quadrant power / full load | <= 40% | 29.20% (same) | own-checks-4 (run 12) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 34,926 at global route, of them 7,966 hold buffers | top-signoff-4, top-groute-12 |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | top-signoff-4 (run 12) |
