@@ -201,21 +201,21 @@ are given in section 11.
 =======
 
 The standard-cell power at TT from the testbench's activity on the final
-netlists with their SPEF is listed below by mode (own-checks-3, printed by
-``make handoff``). Full load sends every triangle to all four quadrants, one
+netlists with their SPEF is listed below by mode (own-checks-4, run 12).
+Full load sends every triangle to all four quadrants, one
 quadrant sends each to one quadrant of its view at the same rate, and idle
 runs the configuration alone. Each bench run passed.
 
-=============  ==================  =============  ========  ======  =========  =========
-mode           bench run           window         tiles     top     block      of full
-=============  ==================  =============  ========  ======  =========  =========
-full load      ``+test=workload``  937-1,937 ns   149.1 mW  9.4 mW  158.5 mW   100%
-one quadrant   ``+test=onequad``   937-1,937 ns   37.8 mW   8.2 mW  46.0 mW    29.0%
-idle           ``+test=idle``      923-1,923 ns   3.4 mW    2.0 mW  5.4 mW     3.4%
-=============  ==================  =============  ========  ======  =========  =========
+=============  ==================  =============  ========  =======  =========  =========
+mode           bench run           window         tiles     top      block      of full
+=============  ==================  =============  ========  =======  =========  =========
+full load      ``+test=workload``  937-1,937 ns   149.1 mW  10.0 mW  159.1 mW   100%
+one quadrant   ``+test=onequad``   937-1,937 ns   37.7 mW   8.7 mW   46.5 mW    29.2%
+idle           ``+test=idle``      923-1,923 ns   3.4 mW    2.3 mW   5.6 mW     3.5%
+=============  ==================  =============  ========  =======  =========  =========
 
 Both ratios meet the specification, 15% for idle and 40% for one quadrant.
-The busiest tile draws 19.6 mW at full load. The SRAMs are not counted here.
+The busiest tile draws 19.6 mW at full load (tile 3). The SRAMs are not counted here.
 For the static drop they are taken at 1.5 mW for each 256x64 macro and
 1.0 mW for each 64x64 macro, and with them the sign-off power at full load is
 175.3 mW (top-signoff-3).
