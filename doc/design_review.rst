@@ -191,8 +191,8 @@ or the figure that keeps it open. The run records hold the figures.
      - high
      - Grid plan of the floorplan document's section 5.2, and the bump array
        registered with a VSS row over the FIFO banks.
-     - Top-signoff-4: 1.04% on each rail. The levels added are read by the
-       own check of run 12.
+     - Top-signoff-4: 1.04% on each rail; own-checks-4: 1.37% VDD and
+       1.73% VSS as the levels add.
    * - L7
      - One net was open at FIFO bank 0's ``raddr_in[5]`` though the router
        reported no violation; a VDD M5 strap covered the bank's pin column.

@@ -195,7 +195,8 @@ The static drop budget of 2% a rail is shared as 1.5% for the top's grid
 down to the tile pins and 0.5% inside a tile. The tile drops 0.20%
 (tile-signoff-5). The top drops 1.04% on each rail, 7.29 mV on VDD and 7.25
 mV on VSS (top-signoff-4, run 12), within its 1.5%. The two levels together
-are given in section 11.
+drop 9.61 mV on VDD (1.37%) and 12.10 mV on VSS (1.73%), within 2%
+(own-checks-4).
 
 8 Power
 =======

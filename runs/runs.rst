@@ -560,3 +560,9 @@ out paths inside the tiles.
      - partial: 8 passed; open slack, clocks, electrical; goals not judged (no bench or area figure in a partial run)
      - as top-signoff-4
      - ``top_run_12.rst``
+   * - ci-0e93270
+     - 0e93270
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps)
+     - 9 passed
+     - mutants, coverage, tile to global placement, both early sign-offs
+     - this table

@@ -205,8 +205,9 @@ shares                PASS: SLVT 12.77% tile, 2.02% top, 11.91% block; gated
                       flops 99.98%, 99.32%, 99.85%
 utilization           PASS: tile 58.40%, channels 10.044 um
 power-ratios          PASS: idle 3.53%, one quadrant 29.20% of full load
-ir-levels             not run when this record was written (it follows the
-                      power ratios, whose activity it reads)
+ir-levels             PASS: 9.61 mV VDD and 12.10 mV VSS against 14 mV (2%),
+                      the tile's 2.34 and 2.59 mV plus the top's 8.41 and 9.51
+                      mV at the tile pins, against 2.91% VDD in own-checks-3
 ====================  =========================================================
 
 

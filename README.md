@@ -25,7 +25,8 @@ fails too, and the tile's Liberty views were found to lack the tile's wire
 delays. Each miss is in `signoff/pending` and in `runs/top_run_12.rst`.
 Those checks were run again with the rewritten pending list
 (top-signoff-4b, `--only`): equiv, rtl, routing, ir, lvs, parasitics,
-levels and record pass, and slack, clocks and electrical are open.
+levels and record pass, and slack, clocks and electrical are open. A
+clean-clone CI run of 0e93270 passed 9 of 9 steps (ci-0e93270).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -35,7 +36,7 @@ levels and record pass, and slack, clocks and electrical are open.
 | hold, top | >= 0 | -28.4 ps at SS, -29.4 ps at FF, routed, by `signoff` (tile 3's outputs into the merger and fine controller) | top-signoff-4 (run 12) |
 | static IR drop, top | 1.5% | 1.04% VDD (7.29 mV), 1.04% VSS (7.25 mV) by `signoff`, against 5.17% and 3.32% in top-signoff-3 | top-signoff-4 (run 12) |
 | static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-5 (0ca4579) |
-| static IR drop as the levels add | <= 2% per rail | not yet read on run 12 (its own check runs after the power ratios); 2.91% VDD on run 10; the top adds 7.3 mV at worst and the tile 2.3 to 2.6 mV, about 1.4% | own-checks-3 (d3ab6ac); top-signoff-4, tile-signoff-5 |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 12.10 mV VSS (1.73%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-4 (run 12) |
 | port skew, top | 50 ps | 120.8 ps at SS (4 sparse south registers) | top-signoff-4 (run 12) |
 | clock slew, top, at TT | 60 ps | 105.8 ps on 7 of 7,829 pins | top-signoff-4 (run 12) |
 | data slew, top, at SS | 200 ps | 255.5 ps on 18 pins | top-signoff-4 (run 12) |
