@@ -69,9 +69,9 @@ passes, the top from synthesis to GDS with whole sign-offs (they fail),
 checks, each shown failing once on a bad input, and the hand-off scripts
 (`make handoff`, run handoff-1 on run 10's databases).
 
-Run 12 closed these misses of top-signoff-3: the static drop at the top
-(grid of the floorplan document's section 5.2, bump array registered with a
-VSS row over the FIFO banks), the open net at a FIFO bank's pin (no M5
+Run 12 closed these misses of top-signoff-3 and own-checks-3: the static
+drop at the top and as the levels add (grid of the floorplan document's
+section 5.2, bump array registered with a VSS row over the FIFO banks), the open net at a FIFO bank's pin (no M5
 supply shape over an SRAM pin column, checked in the floorplan), the sixteen
 tile `scan_in` pins in equivalence and RTL checks (the RTL changes of
 4ec793f and 14c915e through layout), and the clock nets that joined the two
