@@ -33,14 +33,11 @@ if {![info exists ::tile_timing_view]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# broadcast, coarse writes and fine responses
-set_input_delay  {*}$outside -max 500 [get_ports {bc_nonfinite bc_cull_enable bc_data* cu_all cu_index* cu_value* fine_rsp_data*}]
-set_input_delay  {*}$outside -min 0   [get_ports {bc_nonfinite bc_cull_enable bc_data* cu_all cu_index* cu_value* fine_rsp_data*}]
-
-# The valid inputs also open the root clock gate, which is clocked about
-# 300 ps ahead of the registers, so they get 350 ps outside and 650 inside.
-set_input_delay  {*}$outside -max 350 [get_ports {bc_tri_valid bc_param_valid cu_valid}]
-set_input_delay  {*}$outside -min 0   [get_ports {bc_tri_valid bc_param_valid cu_valid}]
+# broadcast, wakes, coarse writes and fine responses. Each input goes
+# straight to a register; the wakes are registered on the free clock before
+# they open a clock gate, so the valids take the same budget as the data.
+set_input_delay  {*}$outside -max 500 [get_ports {bc_* cu_* fine_rsp_data*}]
+set_input_delay  {*}$outside -min 0   [get_ports {bc_* cu_* fine_rsp_data*}]
 
 # pipelined reset and unused scan inputs
 set_input_delay  {*}$outside -max 500 [get_ports {rst_n scan_in*}]

@@ -445,22 +445,17 @@ buffers, so each takes half of the period.
 ==============================================  ============  ============
 ports                                           func          shift
 ==============================================  ============  ============
-``bc_data``, ``bc_nonfinite``,                  input 500 ps  40% of the
-``bc_cull_enable``, ``cu_all``, ``cu_index``,                 period
-``cu_value``, ``fine_rsp_data``, ``rst_n``,
-``scan_in``
-``bc_tri_valid``, ``bc_param_valid``,           input 350 ps  40%
-``cu_valid``
+``bc_*``, ``cu_*``, ``fine_rsp_data``,          input 500 ps  40% of the
+``rst_n``, ``scan_in``                                        period
 ``fine_req_*``, ``res_*``, ``scan_out``         output 500    40%
                                                 ps
 ==============================================  ============  ============
 
-The three valid inputs also drive the enable of the tile's root clock gate.
-That gate sits at the head of the tile's tree and is clocked about 300 ps
-before the registers that set the mean arrival, so a 500 ps budget left the
-enable 27 ps short of the gate's setup in the first routed tile. Their top
-side is a trunk flop and a short wire (under 200 ps), so they are given
-350 ps outside the tile and 650 ps inside.
+Until run 13 the three valid inputs drove the enable of the tile's root
+clock gate, which is clocked about 300 ps before the registers, and took
+350 ps outside and 650 ps inside; flat timing still missed that enable by
+88 ps (own-checks-4). Since run 13 the enables come from the wake inputs,
+registered on the tile's free clock, and every input takes 500 ps.
 
 The two budgets of a boundary path add up to the period, and each carries the
 full 30 ps setup uncertainty, so the joined path keeps 30 ps in hand. The

@@ -193,6 +193,8 @@ port                 width  dir  edge   function
 ``scan_out``         2      out  west   scan chain outputs
 ``bc_tri_valid``     1      in   north  a triangle for this tile
 ``bc_param_valid``   1      in   north  load this quadrant's parameters
+``bc_wake``          1      in   north  a clock ahead of ``bc_tri_valid`` or
+                                        ``bc_param_valid``; opens the clock
 ``bc_nonfinite``     1      in   north  non-finite flag of the triangle or the
                                         parameters
 ``bc_cull_enable``   1      in   north  cull enable of the view
@@ -200,10 +202,12 @@ port                 width  dir  edge   function
 ``fine_req_valid``   1      out  south  fine test read
 ``fine_req_addr``    8      out  south  word address {y[4:1], x[4:1]}
 ``fine_rsp_data``    64     in   south  word, three clocks after the request
+``cu_wake``          1      in   south  a clock ahead of ``cu_valid``
 ``cu_valid``         1      in   south  coarse write
 ``cu_all``           1      in   south  write every coarse entry
 ``cu_index``         4      in   south  coarse entry {y[4:3], x[4:3]}
 ``cu_value``         16     in   south  value written
+``res_wake``         1      out  south  a clock ahead of ``res_valid``
 ``res_valid``        1      out  south  result of a triangle
 ``res_keep``         1      out  south  the quadrant is kept
 ``res_rect``         20     out  south  clamped rectangle, zero when not kept
@@ -215,3 +219,14 @@ Oy in 24-bit slots from bit 0. ``res_valid`` is high exactly 24 cycles after
 ``bc_tri_valid``. When ``fine_req_valid`` is high in cycle n at the tile's
 output, ``fine_rsp_data`` holds the word at the tile's input in cycle n + 3.
 Two triangles reach a tile at least three cycles apart (two at two lanes).
+
+Each wake is high exactly one cycle before its valid: ``bc_wake`` before a
+cycle in which ``bc_tri_valid`` or ``bc_param_valid`` is high, ``cu_wake``
+before ``cu_valid``, and ``res_wake`` before ``res_valid``. The receiving
+side registers a wake on its free clock and opens its clock gates from that
+register, so that no port reaches a clock gate's enable through logic. A
+wake comes from the register stage ahead of the valid's own register (the
+trunk's first stage, the distributor's command register, the result's last
+padding stage), so the two agree in every cycle after reset by
+construction; the bench's results check that no triangle, parameter load,
+coarse write or result is lost.

@@ -23,7 +23,8 @@ module zcull_fine_ctl (
   input  logic [15:0] cmd_coarse_value,
   output logic        cmd_done,
 
-  // coarse write to the tile
+  // coarse write to the tile, with its wake a clock ahead
+  output logic        cu_wake,
   output logic        cu_valid,
   output logic        cu_all,
   output logic [3:0]  cu_index,
@@ -66,6 +67,10 @@ module zcull_fine_ctl (
   logic [63:0] write_word;
   logic [63:0] merged_word;
   logic        sweep_advance;
+
+  // cu_valid is registered from the same commands, so the tile's register
+  // of cu_wake equals cu_valid.
+  assign cu_wake = cmd_update | cmd_sweep;
 
   // ---------------------------------------------------------------- clock gates
   logic root_enable;

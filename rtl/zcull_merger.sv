@@ -16,7 +16,9 @@ module zcull_merger
   input  logic                    tag_valid,
   input  logic [29:0]             tag_data,
 
-  // tile results, quadrant q on bit q and at rect bits 20 q + 19 to 20 q
+  // tile results, quadrant q on bit q and at rect bits 20 q + 19 to 20 q,
+  // each valid with its wake a clock ahead
+  input  logic [3:0]              res_wake,
   input  logic [3:0]              res_valid,
   input  logic [3:0]              res_keep,
   input  logic [4*RECT_WIDTH-1:0] res_rect,
@@ -50,6 +52,17 @@ module zcull_merger
   logic                    join_fire;
   logic [BIN_WIDTH-1:0]    record;
 
+  // ---------------------------------------------------------------- wake registers
+  // Each tile sends res_wake a clock ahead of res_valid, so that this register
+  // on the free clock equals res_valid in every clock after reset. The clock
+  // gates open from it: taken from res_valid itself, which comes from tiles up
+  // to 384 um away, the root gate's enable missed by 26 ps in flat timing.
+  logic [3:0] wake_res;
+
+  always_ff @(posedge clk) begin
+    wake_res <= res_wake;
+  end
+
   // ---------------------------------------------------------------- clock gates
   logic root_enable;
   logic root_clk;
@@ -57,7 +70,7 @@ module zcull_merger
   logic [DEPTH-1:0] tag_clk;
 
   assign root_enable = tag_valid
-                     | (|res_valid)
+                     | (|wake_res)
                      | (|gathered)
                      | (|tag_occupied)
                      | (|result_busy)
@@ -132,7 +145,7 @@ module zcull_merger
     // gather register
     zcull_clock_gate u_gate_gather (
       .clk         (root_clk),
-      .enable      (res_valid[q] | ~rst_n),
+      .enable      (wake_res[q] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (gather_clk)
     );

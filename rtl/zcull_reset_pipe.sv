@@ -15,13 +15,30 @@ module zcull_reset_pipe (
   logic rst_stage_n;
 
   // Each copy is its own flop, placed near the logic it resets. Synthesis
-  // must keep them apart, because merging them would rebuild one long net.
+  // must keep them apart, because merging them would rebuild one long net:
+  // without the keep attribute every copy was merged into rst_north_n, one
+  // flop drove the reset of all eight tiles, and flat timing missed by
+  // 111 ps into tile 0 (run 12).
   always_ff @(posedge clk) begin
     rst_pin_n   <= rst_n;
     rst_stage_n <= rst_pin_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     rst_north_n <= rst_stage_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     rst_south_n <= rst_stage_n;
-    rst_tile_n  <= {8{rst_stage_n}};
+  end
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_tile_n[tile] <= rst_stage_n;
+    end
   end
 
 endmodule

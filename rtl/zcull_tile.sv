@@ -16,6 +16,7 @@ module zcull_tile
 
   input  logic                    bc_tri_valid,
   input  logic                    bc_param_valid,
+  input  logic                    bc_wake,
   input  logic                    bc_nonfinite,
   input  logic                    bc_cull_enable,
   input  logic [BC_WIDTH-1:0]     bc_data,
@@ -24,11 +25,13 @@ module zcull_tile
   output logic [7:0]              fine_req_addr,
   input  logic [63:0]             fine_rsp_data,
 
+  input  logic                    cu_wake,
   input  logic                    cu_valid,
   input  logic                    cu_all,
   input  logic [3:0]              cu_index,
   input  logic [15:0]             cu_value,
 
+  output logic                    res_wake,
   output logic                    res_valid,
   output logic                    res_keep,
   output logic [RECT_WIDTH-1:0]   res_rect
@@ -63,6 +66,22 @@ module zcull_tile
 
   assign reset = ~rst_n_local;
 
+  // ---------------------------------------------------------------- wake registers
+  // bc_wake and cu_wake come a clock ahead of the valids that they stand for
+  // (the trunk's first stage and the fine controller's command), so that
+  // wake_bc equals bc_tri_valid | bc_param_valid, and wake_cu equals
+  // cu_valid, in every clock after reset. Registered on the free clock, they
+  // open the clock gates, and no input reaches a gate's enable through logic:
+  // taken from the valid inputs, the enables had the period less the tile's
+  // insertion delay, which flat timing missed by up to 88 ps.
+  logic wake_bc;
+  logic wake_cu;
+
+  always_ff @(posedge clk) begin
+    wake_bc <= bc_wake;
+    wake_cu <= cu_wake;
+  end
+
   // ---------------------------------------------------------------- root gate
   // The tree stops when no input is offered and nothing is in flight.
   logic busy;
@@ -70,7 +89,7 @@ module zcull_tile
 
   zcull_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (bc_tri_valid | bc_param_valid | cu_valid | busy | reset),
+    .enable      (wake_bc | wake_cu | busy | reset),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
@@ -106,7 +125,7 @@ module zcull_tile
 
   zcull_clock_gate u_broadcast_gate (
     .clk         (root_clk),
-    .enable      (bc_tri_valid | bc_param_valid | reset),
+    .enable      (wake_bc | reset),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
   );
@@ -128,7 +147,7 @@ module zcull_tile
 
   zcull_clock_gate u_update_gate (
     .clk         (root_clk),
-    .enable      (cu_valid | reset),
+    .enable      (wake_cu | reset),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
   );
@@ -404,6 +423,7 @@ module zcull_tile
     .coarse_cull       (coarse_cull),
     .fine_due          (fine_due),
     .fine_word         (fine_word_edge),
+    .res_wake          (res_wake),
     .res_valid         (res_valid),
     .res_keep          (res_keep),
     .res_rect          (res_rect),

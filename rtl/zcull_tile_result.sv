@@ -28,6 +28,7 @@ module zcull_tile_result #(
   output logic        fine_due,
   input  logic [63:0] fine_word,
 
+  output logic        res_wake,
   output logic        res_valid,
   output logic        res_keep,
   output logic [19:0] res_rect,
@@ -211,6 +212,16 @@ module zcull_tile_result #(
     assign out_valid[stage] = stage_valid;
     assign out_keep[stage]  = stage_keep;
     assign out_rect[stage]  = stage_rect;
+  end
+
+  // res_wake is the last stage's input, a register a clock ahead of
+  // res_valid, so that the merger can open its clock gates from a register
+  // of its own on the free clock.
+  if (PAD == 0) begin : g_wake_first
+    assign res_wake = wait_valid[WAIT];
+  end
+  else begin : g_wake_next
+    assign res_wake = out_valid[PAD - 1];
   end
 
   assign res_valid = out_valid[PAD];

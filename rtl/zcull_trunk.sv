@@ -19,6 +19,7 @@ module zcull_trunk
 
   output logic [3:0]          bc_tri_valid,
   output logic [3:0]          bc_param_valid,
+  output logic [3:0]          bc_wake,
   output logic                bc_nonfinite,
   output logic                bc_cull_enable,
   output logic [BC_WIDTH-1:0] bc_data
@@ -65,6 +66,10 @@ module zcull_trunk
       bc_any_valid      <= (|first_tri_valid) | (|first_param_valid);
     end
   end
+
+  // Each tile registers its wake on its free clock, a clock ahead of its
+  // valids, to open its clock gates.
+  assign bc_wake = first_tri_valid | first_param_valid;
 
   // ---------------------------------------------------------------- first stage
   zcull_clock_gate u_first_gate (

@@ -21,83 +21,11 @@ sdc  = ["constraints/zcull_tile.shift.sdc"]
 
 # Port budgets from the top floorplan: a flop in the top's trunk or south
 # band drives each input over a short wire, and each output reaches a flop
-# there, so each side of a boundary path takes half the period. The valid
-# inputs also open the root clock gate, which is clocked about 300 ps ahead
-# of the registers, so they take 350 ps outside and 650 ps inside.
+# there, so each side of a boundary path takes half the period. Every input
+# goes straight to a register; the wakes are registered on the free clock
+# before they open a clock gate.
 [[timing.port]]
 name       = "*"
-modes      = ["func"]
-input_ns   = [0.0, 0.35]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "bc_nonfinite"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "bc_cull_enable"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "bc_data*"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "cu_all"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "cu_index*"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "cu_value*"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "fine_rsp_data*"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "rst_n"
-modes      = ["func"]
-input_ns   = [0.0, 0.50]
-output_ns  = [0.0, 0.50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = "scan_in*"
 modes      = ["func"]
 input_ns   = [0.0, 0.50]
 output_ns  = [0.0, 0.50]
