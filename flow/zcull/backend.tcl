@@ -37,6 +37,11 @@ set cts_hold_margin    25
 set groute_setup_margin 15
 set groute_hold_margin  20
 set groute_slew_margin  25
+# Shift hops are a few micrometres of wire between neighbouring flops, so
+# their estimate should lie closer to the extraction than a long path's;
+# the shift passes of hold repair take this smaller margin, which run 13's
+# sign-off checks in shift mode.
+set shift_hold_margin  10
 set hold_margin        $groute_hold_margin
 set repair_hold_margin 5
 set setup_iterations   200

@@ -151,6 +151,20 @@ foreach {band root} [list north $north_root south $south_root] {
   }
   utl::info FLW 63 "[llength [dict get $band_loads $band]] $band clock pins on [$root getName]"
 }
+
+# ---------------------------------------------------------------- free registers
+# The few registers on a band root itself (port, reset and state flops,
+# about 0.7% of the top's) lie all along the band. The builder gave them a
+# register tree of their own across the band, whose long leaves took wire
+# buffers at global route, and four port registers arrived 126 to 138 ps
+# after the mean (top-signoff-4). They are grouped by place first, each
+# group behind a buffer, and the builder balances the buffers with the
+# clock gates.
+foreach {band root} [list north $north_root south $south_root] {
+  set grouped [group_free_registers [[$root findITerm Y] getNet] $clock_cluster_diameter \
+    $clock_cluster_size $clock_root clock_${band}_free]
+  utl::info FLW 66 "$grouped buffers for the $band band's free registers"
+}
 detailed_placement
 
 # ---------------------------------------------------------------- register tree
@@ -408,14 +422,21 @@ report_worst_slack -min
 repair_design -slew_margin $groute_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
+# Hold is repaired in two passes. With scan_en freed, the shift hops (SI
+# pins and the hops into the tiles) are repaired at the small shift margin:
+# at the full margin they took 6,266 of run 12's 7,966 hold buffers, on
+# hops of a few micrometres (backend.tcl gives the margins).
+# With scan_en held, the functional paths then get the full margin.
+# Hold repair can stop at its buffer cap (RSZ-0060); the stage goes on,
+# says so, and the hold misses left stand in the reports.
 unset_case_analysis [get_ports scan_en]
-# Hold repair stops at its buffer cap (RSZ-0060) while the top's tree is
-# this uneven. The stage goes on, says so, and the hold misses left stand
-# in the reports.
+if {[catch {repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 10} message]} {
+  utl::warn FLW 43 "shift hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 43 "hold repair stopped: $message"
 }
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

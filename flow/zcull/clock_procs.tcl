@@ -252,3 +252,42 @@ proc band_means {} {
   }
   return $means
 }
+
+# ---------------------------------------------------------------- free registers
+# Groups the registers on a band root's net into cells of the diameter on a
+# grid, at most size registers a group, each group behind a buffer of its
+# own at its centre. The builder then takes each buffer as a sink with a
+# tree of its own, as it takes a clock gate. Returns the number of buffers.
+proc group_free_registers {net diameter size master prefix} {
+  set block [ord::get_db_block]
+  set pitch [expr {int($diameter * [$block getDefUnits])}]
+  set cells [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(ICG|BUF|INV|HB)} $name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend cells [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $iterm $x $y]
+  }
+  set added 0
+  foreach key [lsort [dict keys $cells]] {
+    set members [lsort -integer -index 1 [dict get $cells $key]]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+      set buffer [clock_buffer ${prefix}_$added $master $x $y $net]
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      incr added
+    }
+  }
+  return $added
+}

@@ -31,8 +31,9 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 # Setup is repaired in functional mode alone. scan_en is then freed for
-# hold repair, so that the shift paths (SI pins and the hops into the
-# tiles) are repaired with functional hold, and held again for the reports.
+# a hold pass at the shift margin, so that the shift paths (SI pins and the
+# hops into the tiles) are repaired too, and held again for the functional
+# pass at the full margin.
 # Buffers are not removed here: in the first run the remover took the four
 # buffers off an update input on routed parasitics of the old nets, and
 # the bare net, routed afterwards, took 403 ps.
@@ -40,8 +41,9 @@ repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $groute_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt

@@ -15,7 +15,8 @@ TILE_VIEW_STAGE ?= final
 TILE_VIEW_TARGET := $(if $(filter final,$(TILE_VIEW_STAGE)),finish,$(TILE_VIEW_STAGE))
 TILE_VIEW_DB    := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_SRC   := $(TILE_VIEW_DB) $(COMMON_TCL) flow/zcull_tile/abstract.tcl \
-                   constraints/zcull_tile.func.sdc
+                   constraints/zcull_tile.func.sdc \
+                   $(if $(filter route final,$(TILE_VIEW_STAGE)),$(TILE_DIR)/$(TILE_VIEW_STAGE).spef)
 TILE_VIEWS      := $(TILE_DIR)/zcull_tile.lef \
                    $(foreach corner,SS TT FF,$(TILE_DIR)/zcull_tile_$(corner).lib)
 

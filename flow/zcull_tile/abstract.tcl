@@ -39,8 +39,37 @@ switch -- $stage {
     estimate_parasitics -placement
   }
   route - final {
+    # The SPEF that the stage wrote is read back. Extraction in this session
+    # left the timer's nets without parasitics, and the views then lacked the
+    # tile's wire delays (res_valid 100 ps early at SS).
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    read_spef $block_dir/$stage.spef
+    # A driver with loads but no parasitics stops the view. Drivers without
+    # loads (dummy loads, unused outputs) have nothing to read.
+    with_output_to_variable annotation {
+      report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+      utl::error FLW 31 "unparsed parasitic annotation report"
+    }
+    set unannotated 0
+    # A driver without a net is looked up as NULL (STA-0101); it has no loads.
+    suppress_message STA 101
+    foreach line [lrange [split $annotation \n] 1 end] {
+      set name [string trim $line]
+      if {$name eq "" || [get_pins -quiet $name] eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        incr unannotated
+      }
+    }
+    unsuppress_message STA 101
+    puts "view parasitics: $unannotated loaded drivers without parasitics"
+    if {$unannotated > 0} {
+      utl::error FLW 32 "$unannotated loaded drivers have no parasitics"
+    }
   }
   default {
     utl::error FLW 30 "no view is written from stage $stage"
