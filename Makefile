@@ -95,7 +95,8 @@ check-floorplan-bad: gplace-tile
 -include flow/zcull/zcull.mk
 
 # Each stage check must stop the flow with its own message on a bad input.
-FLOW_FAULTS := flow_name_not_found:FLW-0001 flow_unconstrained:FLW-0020 flow_open_supply:FLW-0021
+FLOW_FAULTS := flow_name_not_found:FLW-0001 flow_unconstrained:FLW-0020 flow_open_supply:FLW-0021 \
+               flow_view_parasitics:FLW-0032
 
 check-flow-bad: gplace-tile
 	@mkdir -p $(TILE_DIR)/checks
@@ -119,9 +120,11 @@ check-flow-bad: gplace-tile
 # ---------------------------------------------------------------- whole sign-off
 # Both levels from the sources to GDS, sign-off of each, and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-# The tile's sign-off runs beside the top's flow, on cores of its own, and
-# the own checks beside the top's sign-off. SIGNOFF_LOGS keeps the output
-# of the background runs.
+# The hand-off views are built once both levels are finished, since the
+# [[rebuilt]] entries compare the committed views with them. The two
+# sign-offs then run side by side, the tile's on cores of its own, and the
+# own checks beside them. SIGNOFF_LOGS keeps the output of the background
+# runs.
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_TILE_CPUS ?= 8-11
 SIGNOFF_LOGS      ?= build/logs
@@ -133,16 +136,17 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory -j 2 synth-top finish-tile
 	@status=0; \
+	$(MAKE) --no-print-directory finish-top || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/zcull_tile.toml -j 4 \
 	  > $(SIGNOFF_LOGS)/signoff_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory finish-top || status=1; \
-	wait $$tile || status=1; \
-	tail -n 3 $(SIGNOFF_LOGS)/signoff_tile.log; \
 	signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_top.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
+	wait $$tile || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_tile.log; \
 	wait $$top || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_top.log; \
 	exit $$status

@@ -53,8 +53,14 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # after repair to -71.6 ps once the hold buffers were in and their nets and
 # the moved cells routed again. One more setup pass, by sizing and VT
 # alone so that no net is added, runs on the new routes.
+# Slew is repaired again first: the hold buffers are weak drivers, and
+# the nets that they and the moved cells took were not in the first pass.
+# Run 12, with one pass before the hold buffers, left 18 data pins over the
+# 200 ps limit at SS (top-signoff-4), wire buffer inputs and tag_data D
+# pins among them.
 estimate_parasitics -global_routing
 report_worst_slack -max
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 global_route -start_incremental
