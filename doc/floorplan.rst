@@ -79,6 +79,16 @@ top aspect                          4.49:1
 The core margin of two rows keeps the tile's rails and cells clear of the top's
 rows and channels at the tile's edge.
 
+Global placement packs the tile's cells to a target density of 0.68
+(``place_density`` in ``flow/zcull_tile/setup.tcl``), above the 58 to 60%
+utilization that the tile reaches routed. The placer therefore leaves about
+a sixth of the core empty, where its pull is weakest: the lower west, away
+from the north broadcast pins and the south result pins, as the layout
+picture of the routed tile shows. The cluster is kept. The tile routes with
+no violation and meets setup after the threshold swaps at this density, and
+a lower target spreads the lane pipelines, whose stages are the tile's
+critical paths, over longer wires. Spreading it was not tried in a run.
+
 2.3 Taps
 --------
 
@@ -343,6 +353,14 @@ steps (``flow/zcull/clock.tcl``).
   clock pin. The south root stands at the south end of the centre channel,
   fed by a buffer at its north end. The registers and gates of each band
   are moved to their band's root, so no clock net joins the two bands.
+- The few registers on a band root itself (port, reset and state flops:
+  19 north and 76 south clock pins on the roots in the run 13 trial, gates
+  included) are grouped on a 30 um grid, at most 16 a group, each group
+  behind a BUFx12 of its own. Left to the builder, they formed a register
+  tree across the whole band, whose long leaves took wire buffers at global
+  route; four port registers arrived 126 to 138 ps after the mean and the
+  ports' skew was 120.8 ps (top-signoff-4). The builder takes each group's
+  buffer as a sink with a tree of its own, as it takes a gate.
 - The builder then builds the tree below both roots in one run, with leaf
   clusters of at most 16 registers, gate clusters of at most 4 gates, and
   30 um at most across either.
@@ -393,8 +411,18 @@ global route      slew 25%      107 pins were over 200 ps once extracted, the
                                 worst at 257.8 ps (29% over)
 ================  ============  ====================================================
 
-Hold is repaired with ``scan_en`` freed at both stages, so that the shift
-paths are repaired too, and held at 0 again for the reports.
+Hold is repaired in two passes at both stages. With ``scan_en`` freed, a
+first pass takes the shift paths (SI pins and the hops into the tiles) at a
+margin of 10 ps; with ``scan_en`` held at 0, a second pass takes the
+functional paths at the margin above. Until run 12 both modes were repaired
+at the full margin, and 6,266 of run 12's 7,966 hold buffers then drove an
+SI pin. The 10 ps is not read off a run: a shift hop is a few micrometres
+of wire between neighbouring flops, so its estimate should err less than a
+long path's, and run 13's sign-off in shift mode is the check of it.
+
+Slew is repaired twice at global route: before the hold buffers, and again
+on the routes that the hold buffers and the moved cells took. With the first
+pass alone, 18 data pins were over 200 ps at SS in top-signoff-4.
 
 7 Scan
 ======

@@ -63,5 +63,60 @@ for {set round 0} {$round < 8} {incr round} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# ---------------------------------------------------------------- hold by slower flavours
+# A hold miss left by routing is mended the same way, the other way round:
+# the data cells of each failing path at FF go one flavour slower (SLVT to
+# LVT, LVT to RVT). A swap that takes setup at SS below 5 ps, or lower
+# where it was already below, is undone. The routed tile of run 13 missed hold at FF on one
+# input, bc_data[138], whose port buffer had met the margin at global route.
+set slower {SL L L R}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner FF -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $paths]} {
+    break
+  }
+  set swapped 0
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
+        continue
+      }
+      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      if {[regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
+        continue
+      }
+      set output [[sta::sta_to_db_inst $inst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${base}[dict get $slower $flavour]]
+      if {![llength $target]} {
+        continue
+      }
+      set setup_before [sta::worst_slack -corner SS -max]
+      replace_cell $inst [lindex $target 0]
+      set setup_after [sta::worst_slack -corner SS -max]
+      if {$setup_after < 5.0 && $setup_after < $setup_before} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      } else {
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 52 "hold round $round: $swapped cells swapped to a slower flavour"
+  if {!$swapped} {
+    break
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 save_stage $block_dir eco
