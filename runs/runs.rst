@@ -566,3 +566,9 @@ out paths inside the tiles.
      - 9 passed
      - mutants, coverage, tile to global placement, both early sign-offs
      - this table
+   * - tile-signoff-6
+     - 8cccd08 (run 13 tile)
+     - every check of the tile with the wake ports, SPEF views and the hold ECO, ``--record``
+     - PASS: 27 passed
+     - setup +8.5 ps, hold +5.1 ps, die 9,585.1 um2 (goal 9,700), 42,909 cells at synthesis, 11.76 mW
+     - ``top_run_13.rst``, ``signoff.csv``
