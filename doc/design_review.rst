@@ -181,10 +181,13 @@ or the figure that keeps it open. The run records hold the figures.
        by 81.4 ps while the tile's view gave +7.1 ps. The mergers' gates take
        the tiles' ``res_valid`` alike.
      - high
-     - An early wake registered on the tile's free clock, and the tiles'
-       valids captured ahead of the mergers' gates. Not made.
-     - Open. The tile's views were also written without the tile's
-       parasitics, which hides wire delay at every boundary arc.
+     - Wake ports (deda6cd): each valid has a wake a clock ahead, from the
+       register stage before the valid's own, registered on the receiver's
+       free clock, which opens the gates; latency unchanged (34 clocks).
+       The reset pipe's copies are kept apart (synthesis had merged them
+       into one flop for all eight tiles). The tile's views read the
+       stage's SPEF (7531204).
+     - Run 13; the flat-timing figures are in its record.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.
@@ -210,8 +213,10 @@ or the figure that keeps it open. The run records hold the figures.
      - About a sixth of the tile's core, in its lower west, was empty while
        the rest packed denser than 58%.
      - low
-     - To be read from the placer's density when the tile is laid out again.
-     - Open; the tile was not laid out again.
+     - Read in run 13: the placer's target density (0.68) lies above the
+       routed utilization, and the cluster is kept (floorplan document,
+       section 2.2).
+     - Run 13 (tile-signoff-6); spreading was not tried.
    * - L10
      - Pending rows were keyed wider than their misses, so a new miss under
        such a row would leave the verdict open unseen.
