@@ -572,3 +572,9 @@ out paths inside the tiles.
      - PASS: 27 passed
      - setup +8.5 ps, hold +5.1 ps, die 9,585.1 um2 (goal 9,700), 42,909 cells at synthesis, 11.76 mW
      - ``top_run_13.rst``, ``signoff.csv``
+   * - ci-ccd09bc
+     - ccd09bc
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), with the wake ports' RTL
+     - 9 passed
+     - mutants, coverage, tile to global placement, both early sign-offs, the view parasitics check on its bad input
+     - this table

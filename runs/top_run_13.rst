@@ -1,0 +1,133 @@
+.. ============================================================================
+.. top_run_13.rst
+.. Run 13: wake ports, reset copies, tile views from the SPEF, both levels
+.. ============================================================================
+
+=========================================================
+Run 13: wake ports, tile views from the SPEF, both levels
+=========================================================
+
+Run 13 lays out both levels again from the RTL of deda6cd. It is the first
+run with the wake ports, the reset pipe's kept copies and tile views read
+from the tile's SPEF, and the first top run whose tree groups the band
+roots' free registers and repairs shift hold at its own margin. The tile was
+built at 7531204 to 8cccd08 (the hold ECO), the top at 8cccd08.
+
+1 Changes and their causes
+==========================
+
+=============================  ===========================================  ==========================
+change                         cause (run and figure)                       commit
+=============================  ===========================================  ==========================
+wake ports: ``bc_wake``,       the tile's gates took their enables from     deda6cd
+``cu_wake``, ``res_wake``,     the valid inputs; flat setup missed the
+each a clock ahead of its      root gate's enable by 88.2 ps at SS, and
+valid, registered on the       the mergers' root gate by 26.2 ps, from
+receiver's free clock          ``res_valid`` (own-checks-4)
+reset copies kept apart        synthesis merged ``rst_south_n`` and the     deda6cd
+(``(* keep *)``)               eight ``rst_tile_n`` into ``rst_north_n``;
+                               one flop reset all eight tiles, and flat
+                               setup missed by 111.4 ps into tile 0
+tile views from the stage's    in-session extraction left the timer's       7531204
+SPEF, with a check that a      nets unannotated; ``res_valid``'s arc was
+loaded driver has parasitics   100 ps early at SS (the views of run 12)
+free registers of the band     four port registers 126 to 138 ps after      7531204
+roots grouped, a buffer each   the mean, port skew 120.8 ps
+                               (top-signoff-4)
+shift hold at 10 ps, then      6,266 of 7,966 hold buffers drove an SI      7531204
+functional hold at the full    pin (run 12)
+margin
+slew repaired again after the  18 data pins over 200 ps at SS               f080933
+hold buffers at global route   (top-signoff-4)
+hold ECO by slower flavours    the routed tile missed hold at FF on         8cccd08
+                               ``bc_data[138]`` (-10.96 ps in the flow)
+=============================  ===========================================  ==========================
+
+The bench passes with the new RTL (15 of 15, 333 triangles per kcycle,
+34 clocks of latency), so throughput and latency are unchanged.
+
+2 Tile
+======
+
+The tile was laid out again from synthesis (42,909 cells). Setup was
+-57.3 ps at global route (a lane path, against -37.6 ps in the tile of
+tile-signoff-5), and the routed tile met setup after 85 SLVT swaps in seven
+rounds (+8.5 ps). Hold at FF was -10.96 ps in the flow on one input,
+``bc_data[138]`` into ``data_edge[138]``: its port buffer had met the 10 ps
+margin at global route (+9.9 ps), and the broadcast gate's leaf, once
+routed, reached the register later. The ECO's new hold pass swapped that
+buffer from LVT to RVT, and the flow's figure went to -1.4 ps. The whole
+sign-off passes (tile-signoff-6).
+
+=============  ==============================================================
+check          tile-signoff-6 (8cccd08), ``--record``
+=============  ==============================================================
+verdict        SIGNOFF PASS, 27 passed; not applicable: frozen, macros,
+               antenna, rebuilt, levels, faults, record (written)
+slack          setup +8.5 ps, hold +5.1 ps
+goals          die 9,585.1 um2 against 9,700
+power          11.76 mW
+=============  ==============================================================
+
+The tile's views now carry its wire delay. ``res_valid``'s clock-to-output
+arc at SS starts at 515.9 ps (run 12's views: 424.7 ps), and each of the
+three views reports 0 loaded drivers without parasitics.
+
+The layout picture is ``tile_route_13.png``. Its lower west is empty as in
+earlier runs; the floorplan document's section 2.2 says why the cluster is
+kept.
+
+3 Top clock tree
+================
+
+The band roots carried 19 north and 76 south clock pins (gates included).
+Their free registers were grouped into 8 north and 12 south groups. The
+bands report after the stage's repair, estimated:
+
+::
+
+  band     pins    min ps   mean ps    max ps  sigma ps   slew ps   over  worst slew pin
+  north    2037     694.5     774.9     832.5      16.1      37.8      0  trunk_tri_valid_1[3]$_SDFF_PN0_/CLK
+  south    5824     610.1     756.2     861.1      54.3      34.3      0  u_fine_0.cu_valid$_SDFF_PN0_/CLK
+  row         8     331.8     378.1     413.9      25.2      29.2      0  u_tile_7/clk
+
+No clock pin is over 60 ps of slew in the estimate (run 12: 9 south pins,
+133.4 ps). The port registers' spread fell from 599 to 827 ps around a mean
+of 761 ps (run 12) to 610 to 827 ps around 769 ps: the grouped free port
+registers now arrive at most 57.9 ps after the mean (run 12: 137.6 ps), but
+``upd_credit`` arrives 69.9 ps before it. The south band's sigma rose from
+24.1 to 54.3 ps; the builder balances the groups' buffers with the gates
+coarsely.
+
+Hold repair at the tree: the shift pass inserted 2,676 buffers and the
+functional pass 3,808 before the 10% cap (RSZ-0060), 6,484 in all against
+3,459 in run 12. The two passes each take the cap, so splitting them did not
+lower the count. The stage ended at setup -6.6 ps and hold +9.1 ps
+(estimated), against -60.7 ps and -98.1 ps in run 12.
+
+4 Stages
+========
+
+=====================  ======================  ======================
+figure                 run 12                  run 13
+=====================  ======================  ======================
+placed WNS             +4.9 ps                 +2.2 ps
+tree WNS, hold         -60.7 ps, -98.1 ps      -6.6 ps, +9.1 ps
+tree hold buffers      3,459 (cap)             6,484 (cap on the
+                                               second pass)
+global route repair    608 slew misses, 629    468 and 161 slew misses,
+                       buffers; 4,507 hold     553 and 188 buffers;
+                       buffers                 552 shift and 2,076
+                                               functional hold buffers
+global route WNS, TNS  +15.1 ps, 0             -17.1 ps, -87.8 ps
+global route hold      -19.1 ps (FF)           -0.5 ps (FF)
+cells after global     34,926                  37,076
+route
+=====================  ======================  ======================
+
+The worst setup path at global route enters at ``upd_data[9]`` on the east
+edge (x = 840.8 um) and ends at the distributor's port register, which
+stands 360 um west of the pin near the die's centre; five SLVT buffers take
+270 ps of the 450 ps inside budget. Detailed routing was started with this
+miss (-17.1 ps estimated), since a second global route would have pushed the
+routed result past the time this run had.

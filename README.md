@@ -10,32 +10,26 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after detailed routing, run top-route-12](runs/top_route_12.png)
 
-The design is **not signed off**. The tile is signed off: its whole `signoff`
-run ends in SIGNOFF PASS at commit 0ca4579 with the specification's current
-limits, die area goal included (tile-signoff-5). The top was routed again in
-run 12 (commits c0e07e8 to cf814c1), with a clock tree planned by band, a new
-power grid and repair margins read off run 10, to 0 router violations and
-GDS. Its whole `signoff` run (top-signoff-4) ends in SIGNOFF FAIL. Seven
-checks failed only on pending rows that no longer matched a miss: static IR
-drop, routing, LVS, parasitics, equivalence and RTL now pass, where they
-failed in top-signoff-3, and the record was written again. The misses left
-are setup by 1.6 ps, hold by 29.4 ps at tile outputs, port skew, the slew of
-seven clock pins and of eighteen data pins. Flat timing across the levels
-fails too, and the tile's Liberty views were found to lack the tile's wire
-delays. Each miss is in `signoff/pending` and in `runs/top_run_12.rst`.
-Those checks were run again with the rewritten pending list
-(top-signoff-4b, `--only`): equiv, rtl, routing, ir, lvs, parasitics,
-levels and record pass, and slack, clocks and electrical are open. A
-clean-clone CI run of 0e93270 passed 9 of 9 steps (ci-0e93270).
+The design is **not signed off**. The tile is signed off: its whole
+`signoff` run ends in SIGNOFF PASS at commit 8cccd08 with the
+specification's current limits, die area goal included (tile-signoff-6,
+run 13, the first tile with the wake ports and with timing views read from
+its SPEF). The top's figures below are still those of run 12 (commits
+c0e07e8 to cf814c1) and its sign-off top-signoff-4, which ended in SIGNOFF
+FAIL on setup (-1.6 ps), hold (-29.4 ps at tile outputs), port skew, clock
+slew and data slew; run 13's top is being built on the new tile and RTL
+(record: `runs/top_run_13.rst`). Flat timing across the levels failed in
+own-checks-4 (run 12). A clean-clone CI run of ccd09bc passed 9 of 9 steps
+(ci-ccd09bc).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +6.7 ps routed after the ECO, extracted, by `signoff` | tile-signoff-5 (0ca4579) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
 | clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -1.6 ps on one endpoint, routed after 266 SLVT swaps, by `signoff`; +15.1 ps at global route | top-signoff-4 (run 12), top-groute-12 (fc2f819) |
-| hold, tile | >= 0 | +3.8 ps at FF, routed, by `signoff` | tile-signoff-5 (0ca4579) |
+| hold, tile | >= 0 | +5.1 ps, routed, after one LVT to RVT swap on a port buffer, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
 | hold, top | >= 0 | -28.4 ps at SS, -29.4 ps at FF, routed, by `signoff` (tile 3's outputs into the merger and fine controller) | top-signoff-4 (run 12) |
 | static IR drop, top | 1.5% | 1.04% VDD (7.29 mV), 1.04% VSS (7.25 mV) by `signoff`, against 5.17% and 3.32% in top-signoff-3 | top-signoff-4 (run 12) |
-| static IR drop, tile | 0.5% | 0.20% by `signoff` | tile-signoff-5 (0ca4579) |
+| static IR drop, tile | 0.5% | 0.18% VDD, 0.16% VSS by `signoff` | tile-signoff-6 (8cccd08, run 13) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 12.10 mV VSS (1.73%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-4 (run 12) |
 | port skew, top | 50 ps | 120.8 ps at SS (4 sparse south registers) | top-signoff-4 (run 12) |
 | clock slew, top, at TT | 60 ps | 105.8 ps on 7 of 7,829 pins | top-signoff-4 (run 12) |
@@ -47,16 +41,16 @@ clean-clone CI run of 0e93270 passed 9 of 9 steps (ci-0e93270).
 | latency, uncontended | <= 40 clocks | 34 | top-signoff-4 (run 12) |
 | tile utilization | 60% | 58.40% routed, without fill | own-checks-4 (run 12) |
 | channels between tiles | <= 12 um | 10.044 um | own-checks-4 (run 12) |
-| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,595.9 um2 (95.796 x 100.170 um), top 156,450 um2 (840.996 x 186.030 um) | tile-signoff-5, top-signoff-4 |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,450 um2 (840.996 x 186.030 um, run 12) | tile-signoff-6, top-signoff-4 |
 | SLVT share | <= 28% of cells | tile 12.77%, top 2.02%, block 11.91% | own-checks-4 (run 12) |
 | flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-4 (run 12) |
 | idle power / full load | <= 15% | 3.53% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-4 (run 12) |
 | one-quadrant power / full load | <= 40% | 29.20% (same) | own-checks-4 (run 12) |
-| tile cells | 28,000 planned, 56,000 ceiling | 42,928 at synthesis, 50,049 routed | tile-route-2 (5836d94) |
+| tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-6 (8cccd08, run 13) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 34,926 at global route, of them 7,966 hold buffers | top-signoff-4, top-groute-12 |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | top-signoff-4 (run 12) |
-| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | tile-signoff-5 (0ca4579) |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-4; tile-signoff-5 |
+| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-6 (8cccd08, run 13) |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-4; tile-signoff-6 |
 
 ## Status
 
