@@ -76,7 +76,10 @@ for {set round 0} {$round < 4} {incr round} {
   if {![llength $paths]} {
     break
   }
-  set swapped 0
+  # The candidates are collected first: a timing update after a swap
+  # invalidates the paths found before it (an STA assertion on the routed
+  # top of run 13).
+  set candidates {}
   foreach path $paths {
     foreach pin [[$path path] pins] {
       if {[$pin is_top_level_port]} {
@@ -97,18 +100,26 @@ for {set round 0} {$round < 4} {incr round} {
       if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
         continue
       }
-      set target [get_lib_cells -quiet */${base}[dict get $slower $flavour]]
-      if {![llength $target]} {
-        continue
+      if {![dict exists $candidates [get_full_name $inst]]} {
+        dict set candidates [get_full_name $inst] [list $master $base$flavour $base [dict get $slower $flavour]]
       }
-      set setup_before [sta::worst_slack -corner SS -max]
-      replace_cell $inst [lindex $target 0]
-      set setup_after [sta::worst_slack -corner SS -max]
-      if {$setup_after < 5.0 && $setup_after < $setup_before} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      } else {
-        incr swapped
-      }
+    }
+  }
+  set swapped 0
+  dict for {name entry} $candidates {
+    lassign $entry master - base flavour
+    set target [get_lib_cells -quiet */${base}$flavour]
+    if {![llength $target]} {
+      continue
+    }
+    set inst [get_cells $name]
+    set setup_before [sta::worst_slack -corner SS -max]
+    replace_cell $inst [lindex $target 0]
+    set setup_after [sta::worst_slack -corner SS -max]
+    if {$setup_after < 5.0 && $setup_after < $setup_before} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr swapped
     }
   }
   utl::info FLW 52 "hold round $round: $swapped cells swapped to a slower flavour"
