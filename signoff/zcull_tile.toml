@@ -53,3 +53,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "every flop is swapped to a scan flop after the floorplan and the two chains are stitched after global placement"
+
+# ---------------------------------------------------------------- hand-off views
+# The committed text views (make handoff-copy) against the ones that
+# make handoff-views builds again from the final databases.
+[[rebuilt]]
+committed = "handoff/zcull_tile/*.lef"
+built     = "build/handoff/zcull_tile/*.lef"
+
+[[rebuilt]]
+committed = "handoff/zcull_tile/*.lib"
+built     = "build/handoff/zcull_tile/*.lib"
+
+[[rebuilt]]
+committed = "handoff/zcull_tile/*.v"
+built     = "build/handoff/zcull_tile/*.v"
+
+[[rebuilt]]
+committed = "handoff/zcull_tile/*.sdc"
+built     = "build/handoff/zcull_tile/*.sdc"

@@ -1,0 +1,17 @@
+# Hand-off views
+
+Generated files: `make handoff-copy` copies them from `build/handoff/`,
+where `make handoff-views` writes them from the final database of each
+level (flow/handoff/netlists.tcl, constraints.tcl, flow/zcull/abstract.tcl
+and flow/zcull_tile/abstract.tcl). Do not edit them. They come from run 13
+(tile at 8cccd08, top at 6b9a0c2); the `[[rebuilt]]` entries of both
+sign-off configurations compare them with the views built again.
+
+| file | content |
+|---|---|
+| `LEVEL.lef` | abstract of the level |
+| `LEVEL_SS.lib`, `_TT`, `_FF` | timing view, one corner a session, no driving cell on the clock |
+| `LEVEL.v` | final netlist without physical cells |
+| `LEVEL_lvs.v` | netlist with supply pins and physical cells, for the chip's LVS |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode with the port budgets |
+| `manifest.txt` | sizes and SHA-256 of the databases, GDS and SPEF (not committed) |
