@@ -578,3 +578,21 @@ out paths inside the tiles.
      - 9 passed
      - mutants, coverage, tile to global placement, both early sign-offs, the view parasitics check on its bad input
      - this table
+   * - top-signoff-5
+     - 6b9a0c2 (run 13)
+     - every check of the top, with ``--record``
+     - FAIL: 26 passed; failed clocks (a stale clock-slew row, port skew) and electrical (``tri_valid`` port buffer, two slew pins); open slack
+     - setup -7.7 ps, hold -16.0 ps (FF), IR 1.05%, DRC and LVS clean, port skew 74.2 ps, die 156,430 um2, mutants 29 of 30 and 18 of 20
+     - ``top_run_13.rst``, ``signoff.csv``
+   * - own-checks-5
+     - 6b9a0c2 (run 13)
+     - the project's own checks on both routed levels
+     - scan shift, four-state, shares, utilization pass; flat timing fails
+     - flat setup -65.9 ps, hold -42.3 ps at FF, SLVT 14.87%, gated 99.77%, tile 59.03%, channels 10.152 um
+     - ``top_run_13.rst``
+   * - rebuilt-13
+     - d079046 (views of run 13)
+     - ``--only rebuilt`` on both levels after ``make handoff-views``
+     - 8 of 8 on each level
+     - committed LEF, Liberty, netlists and SDC equal the rebuilt ones
+     - ``handoff/``

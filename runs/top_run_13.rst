@@ -131,3 +131,22 @@ stands 360 um west of the pin near the die's centre; five SLVT buffers take
 270 ps of the 450 ps inside budget. Detailed routing was started with this
 miss (-17.1 ps estimated), since a second global route would have pushed the
 routed result past the time this run had.
+
+5 Routing and ECO
+=================
+
+Detailed routing took 5,856 s of router time (6,011 s for the stage) on
+eight threads, peak 24.2 GB, and its passes went 16,195, 2,504, 1,945, 168,
+4, 2, 2 and 0 violations. On the flow's own extraction, setup was -61.2 ps
+and hold -17.1 ps (FF). The threshold swaps took 255 cells to SLVT in one
+round (setup -7.7 ps), and the new hold pass took 17 and then 4 cells one
+flavour slower (hold -14.0 ps in the flow). Its first version stopped on an
+STA assertion after the first swap on the top (a timing update invalidated
+the paths found before it); 6b9a0c2 collects the candidates first, and the
+stage was run again from the routed database. The tile's stage, with one
+candidate, ran the first version; with a single swap both versions do the
+same. The top's stages from the floorplan to routing were built at 8cccd08,
+the ECO and finish at 6b9a0c2, with ``make finish-top -o abstract-tile`` so
+that the tile, whose ECO stamp names the first version, was not built again.
+
+The layout picture is ``top_route_13.png``.

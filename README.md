@@ -14,43 +14,50 @@ The design is **not signed off**. The tile is signed off: its whole
 `signoff` run ends in SIGNOFF PASS at commit 8cccd08 with the
 specification's current limits, die area goal included (tile-signoff-6,
 run 13, the first tile with the wake ports and with timing views read from
-its SPEF). The top's figures below are still those of run 12 (commits
-c0e07e8 to cf814c1) and its sign-off top-signoff-4, which ended in SIGNOFF
-FAIL on setup (-1.6 ps), hold (-29.4 ps at tile outputs), port skew, clock
-slew and data slew; run 13's top is being built on the new tile and RTL
-(record: `runs/top_run_13.rst`). Flat timing across the levels failed in
-own-checks-4 (run 12). A clean-clone CI run of ccd09bc passed 9 of 9 steps
-(ci-ccd09bc).
+its SPEF). The top was laid out again on it in run 13 (stages to routing at
+8cccd08, ECO and finish at 6b9a0c2). Its whole `signoff` run
+(top-signoff-5, `--record`) ends in SIGNOFF FAIL: 26 checks pass, DRC,
+LVS, IR drop, equivalence, gate-level simulation, mutants and the die goal
+among them; slack is open (setup -7.7 ps on two endpoints, hold -16.0 ps at
+FF on 30 input-port endpoints and -5.6 ps at TT on one SI hop), port skew is
+74.2 ps against 50 ps, two data pins slew 219.6 ps against 200 ps, one stale
+pending row (clock slew, which now passes) failed clocks, and one port
+(`tri_valid`) meets logic without a buffer. The pending list was rewritten
+from that run. Flat timing across the levels still fails (own-checks-5):
+the root gate and reset misses are gone, and the broadcast data into the end
+tiles misses by 65.9 ps, where the tile's views gave the top no miss. The
+record is `runs/top_run_13.rst`. A clean-clone CI run of ccd09bc passed 9 of
+9 steps (ci-ccd09bc).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -1.6 ps on one endpoint, routed after 266 SLVT swaps, by `signoff`; +15.1 ps at global route | top-signoff-4 (run 12), top-groute-12 (fc2f819) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -7.7 ps on 2 endpoints (reset register into a fine controller's gate enable), routed after 255 SLVT swaps, by `signoff`; -17.1 ps at global route | top-signoff-5 (run 13, 6b9a0c2) |
 | hold, tile | >= 0 | +5.1 ps, routed, after one LVT to RVT swap on a port buffer, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
-| hold, top | >= 0 | -28.4 ps at SS, -29.4 ps at FF, routed, by `signoff` (tile 3's outputs into the merger and fine controller) | top-signoff-4 (run 12) |
-| static IR drop, top | 1.5% | 1.04% VDD (7.29 mV), 1.04% VSS (7.25 mV) by `signoff`, against 5.17% and 3.32% in top-signoff-3 | top-signoff-4 (run 12) |
+| hold, top | >= 0 | -16.0 ps at FF on 30 endpoints (input ports into their registers), -5.6 ps at TT on one SI hop, routed, by `signoff`; SS met | top-signoff-5 (run 13) |
+| static IR drop, top | 1.5% | 1.05% VDD (7.37 mV), 1.04% VSS (7.30 mV) by `signoff` | top-signoff-5 (run 13) |
 | static IR drop, tile | 0.5% | 0.18% VDD, 0.16% VSS by `signoff` | tile-signoff-6 (8cccd08, run 13) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 12.10 mV VSS (1.73%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-4 (run 12) |
-| port skew, top | 50 ps | 120.8 ps at SS (4 sparse south registers) | top-signoff-4 (run 12) |
-| clock slew, top, at TT | 60 ps | 105.8 ps on 7 of 7,829 pins | top-signoff-4 (run 12) |
-| data slew, top, at SS | 200 ps | 255.5 ps on 18 pins | top-signoff-4 (run 12) |
-| flat timing, both levels | WNS >= 0 | func setup -111.4 ps at SS (tile 0's free-clock reset register, root gates at -88.2 ps), hold -16.5 ps at SS and -36.3 ps at FF; shift hold +8.9 ps at SS and -0.7 ps at FF (own check, both routed netlists) | own-checks-4 (run 12) |
-| scan shift, all chains | pass | 16 of 16 top chains on the final netlists | own-checks-4 (run 12) |
-| DRC and LVS, top | clean | DRC clean (323 of 1,615 windows drawn); LVS clean, no open net | top-signoff-4 (run 12) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-4 (run 12) |
-| latency, uncontended | <= 40 clocks | 34 | top-signoff-4 (run 12) |
-| tile utilization | 60% | 58.40% routed, without fill | own-checks-4 (run 12) |
-| channels between tiles | <= 12 um | 10.044 um | own-checks-4 (run 12) |
-| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,450 um2 (840.996 x 186.030 um, run 12) | tile-signoff-6, top-signoff-4 |
-| SLVT share | <= 28% of cells | tile 12.77%, top 2.02%, block 11.91% | own-checks-4 (run 12) |
-| flops behind clock gates | >= 90% | tile 99.98%, top 99.32%, block 99.85% | own-checks-4 (run 12) |
+| port skew, top | 50 ps | 74.2 ps at SS, 56.9 ps at TT, FF met (u_input port registers late; 120.8 ps in run 12) | top-signoff-5 (run 13) |
+| clock slew, top, at TT | 60 ps | met (105.8 ps on 7 pins in run 12) | top-signoff-5 (run 13) |
+| data slew, top, at SS | 200 ps | 219.6 ps on 2 pins (18 in run 12) | top-signoff-5 (run 13) |
+| flat timing, both levels | WNS >= 0 | func setup -65.9 ps at SS (bc_data into tiles 0 and 7), hold -29.3 ps at SS and -42.3 ps at FF; shift hold -11.2 ps at SS and -23.4 ps at FF (own check, both routed netlists) | own-checks-5 (run 13) |
+| scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-5 (run 13) |
+| DRC and LVS, top | clean | DRC clean (258 rules); LVS clean, 0 of 38,362 nets open | top-signoff-5 (run 13) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-5 (run 13) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-5 (run 13) |
+| tile utilization | 60% | 59.03% routed, without fill | own-checks-5 (run 13) |
+| channels between tiles | <= 12 um | 10.152 um | own-checks-5 (run 13) |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-6, top-signoff-5 (run 13) |
+| SLVT share | <= 28% of cells | tile 15.98%, top 2.64%, block 14.87% | own-checks-5 (run 13) |
+| flops behind clock gates | >= 90% | tile 99.93%, top 99.11%, block 99.77% | own-checks-5 (run 13) |
 | idle power / full load | <= 15% | 3.53% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-4 (run 12) |
 | one-quadrant power / full load | <= 40% | 29.20% (same) | own-checks-4 (run 12) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-6 (8cccd08, run 13) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,723 at synthesis (the ceiling's netlist, by `signoff`); 34,926 at global route, of them 7,966 hold buffers | top-signoff-4, top-groute-12 |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | top-signoff-4 (run 12) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,719 at synthesis (the ceiling's netlist, by `signoff`); 37,076 at global route, of them 9,112 hold buffers | top-signoff-5, run 13 |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-5 (run 13) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-6 (8cccd08, run 13) |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-4; tile-signoff-6 |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-5; tile-signoff-6 |
 
 ## Status
 
@@ -63,39 +70,42 @@ passes, the top from synthesis to GDS with whole sign-offs (they fail),
 checks, each shown failing once on a bad input, and the hand-off scripts
 (`make handoff`, run handoff-1 on run 10's databases).
 
-Run 12 closed these misses of top-signoff-3 and own-checks-3: the static
-drop at the top and as the levels add (grid of the floorplan document's
-section 5.2, bump array registered with a VSS row over the FIFO banks), the open net at a FIFO bank's pin (no M5
-supply shape over an SRAM pin column, checked in the floorplan), the sixteen
-tile `scan_in` pins in equivalence and RTL checks (the RTL changes of
-4ec793f and 14c915e through layout), and the clock nets that joined the two
-bands (a root for each band, gates split by band, bounded clusters).
+Run 12 closed the static drop, the open net at a FIFO bank's pin, the tile
+`scan_in` pins in equivalence and RTL checks, and the clock nets that joined
+the two bands. Run 13 closed the clock gates' enables from the tile's and
+the mergers' inputs (wake ports, deda6cd), the merged reset copies, the
+tile's views without wire delay (views from the SPEF, 7531204), the clock
+pins over the slew limit, and 16 of the 18 data pins over it.
 
 The RTL was frozen at commit 2759f42. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. Two have been
-made since, both called for by top-signoff-1 (4ec793f, 14c915e).
+from a report, a review or a failing test, named in its commit. Three have
+been made since: 4ec793f and 14c915e (top-signoff-1) and deda6cd (flat
+timing of own-checks-4).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` or in the run record with its figure:
 
-- hold at the tile outputs (-29.4 ps) and setup on one trunk endpoint
-  (-1.6 ps). Setup fell 68 ps from global route to routing, and 6,266 of the
-  7,966 hold buffers drive scan inputs, both read as the next run's causes.
-  The routed repair stage (`make repair-top TOP_REPAIR=1`) has not yet
-  routed to the end: its router stopped with DRT-1231 twice, and it now
-  routes each attempt in a session of its own and retries;
-- port skew and clock slew at four sparse ungated south registers, which the
-  south band's tree reaches through wire buffers;
-- eighteen data pins over the slew limit, which nothing repairs after
-  global route;
-- flat timing: the tile's inputs reach its root clock gate and its
-  free-clock reset register through logic, which the tile's views hide.
-  The fix at the cause, an early wake registered on the tile's free clock,
-  is not made;
-- the tile's views lack its wire delays: its abstract script extracts
-  parasitics in the session, which leaves the timer's nets unannotated.
-  Reading the final SPEF fixes it; the top must then be built again;
-- the hand-off views are scripted (`make handoff`) but not committed, since
-  they are to come from the closure's final databases.
+- setup -7.7 ps: the one south reset register drives clock-gate enables of
+  the fine controllers up to 400 um away;
+- hold -16.0 ps at FF on 30 input-port registers whose clocks come after
+  the port mean, and -5.6 ps at TT on one SI hop; 9,112 hold buffers were
+  inserted at the tree and global route, more than run 12's 7,966, because
+  the shift and functional passes each reach the 10% cap at the tree. The
+  routed repair stage (`make repair-top TOP_REPAIR=1`) has still not routed
+  to the end;
+- port skew 74.2 ps: the band roots' free registers are now grouped, but
+  the builder balances the groups and the gates coarsely (south sigma 54 ps);
+- two data pins over the slew limit, and `tri_valid` meeting an AO21 with no
+  port buffer between, a step not yet traced;
+- flat timing: the broadcast data into tiles 0 and 7 misses by 65.9 ps
+  where the views gave no miss, and hold misses at both corners; the
+  views-against-flat comparison by path class (`make handoff-compare`) is
+  the next check of it;
+- the clean-clone `make signoff` of both levels at these commits, the power
+  ratios and the drop as the levels add on run 13, and release 1.0.
+
+The hand-off views of run 13 are committed under `handoff/`, and the
+`[[rebuilt]]` entries of both configurations compare them with the views
+that `make handoff-views` builds again.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
@@ -135,9 +145,8 @@ again, which the finish takes only with `TOP_REPAIR=1`),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
-levels to GDS, both sign-off runs and the own checks, outside CI; the tile's
-sign-off runs beside the top's flow and the own checks beside the top's
-sign-off, with their logs in `build/logs/`),
+levels to GDS, the hand-off views, both sign-off runs side by side and the
+own checks beside them, outside CI, with their logs in `build/logs/`),
 `make handoff` (the views of both levels from their final databases, their
 comparison with flat timing, the power figures and a manifest; `make
 handoff-copy` puts the text views under `handoff/`),
