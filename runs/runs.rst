@@ -596,3 +596,9 @@ out paths inside the tiles.
      - 8 of 8 on each level
      - committed LEF, Liberty, netlists and SDC equal the rebuilt ones
      - ``handoff/``
+   * - handoff-compare-2
+     - d079046 (views of run 13)
+     - ``make handoff-compare``: views against flat timing by path class, SS and FF, both levels
+     - fails: register to output within 2.4 ps; input and hold classes 13 to 59 ps apart (limit 10 ps)
+     - tile setup input to register 37.2 ps at SS; top hold input to register 59.4 ps at SS
+     - ``top_run_13.rst``

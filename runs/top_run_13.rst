@@ -150,3 +150,109 @@ the ECO and finish at 6b9a0c2, with ``make finish-top -o abstract-tile`` so
 that the tile, whose ECO stamp names the first version, was not built again.
 
 The layout picture is ``top_route_13.png``.
+
+6 Sign-off
+==========
+
+``signoff run signoff/zcull.toml -j 8 --record`` ran on run 13's final
+database (top-signoff-5) with the pending list of run 12. Its verdict is
+SIGNOFF FAIL: 26 checks pass, slack is open, and clocks and electrical
+failed: clocks on port skew and on the row for clock slew, which no longer
+matched a miss, and electrical on a port without a buffer, which had no row.
+The pending list was rewritten from this run, item by item, and the record
+(``runs/signoff.csv``) was written again.
+
+=============  ==============================================================
+check          result (top-signoff-5)
+=============  ==============================================================
+passed         lock, placement, size, structure, design, crossings,
+               parasitics, corners, grid, equiv, bench, rtl, power,
+               coverage (100% lines, 99.7% branches), exceptions,
+               constrained, sdc, lvs (0 of 38,362 nets open), macros, ir
+               (1.05% VDD, 1.04% VSS), routing, mutants (29 of 30, 18 of
+               20), gatesim (24 runs), drc (258 rules, clean), levels (the
+               tile's whole run passes), goals (333 triangles per kcycle,
+               34 clocks, die 156,430 um2 against 160,000)
+slack          setup -7.7 ps at SS on 2 endpoints (``rst_south_n`` into
+               ``u_fine_7``'s root gate enable); hold -16.0 ps at FF on 30
+               endpoints (``tri_data[63]`` into ``u_input.port_data[63]``)
+               and -5.6 ps at TT on 4 (an SI hop into
+               ``fine_rsp_data[414]``), in both modes; hold at SS met
+clocks         port skew 74.2 ps at SS and 56.9 ps at TT (FF met), the
+               ``u_input`` port registers late; clock slew met at TT
+electrical     ``tri_valid``'s port net drives a hold buffer and an AO21
+               directly; 2 pins over 200 ps at SS (``u_tile_3/scan_in[1]``
+               219.6 ps)
+rebuilt        not applicable in this run (no entry yet); after the views
+               were copied (d079046), ``--only rebuilt`` passes 8 of 8 on
+               each level (rebuilt-13)
+=============  ==============================================================
+
+7 Own checks
+============
+
+Own-checks-5 ran on both routed netlists of run 13 (``make scan-shift-tile
+scan-shift-top four-state flat-timing shares utilization``; the power
+ratios and the drop as the levels add were still running when this record
+was written and keep their run 12 figures in the README).
+
+=================  ========================================================
+check              result
+=================  ========================================================
+scan shift         pass: the tile's chains and the top's 16 chains
+four-state         pass
+shares             SLVT 15.98% tile, 2.64% top, 14.87% block (limit 28%);
+                   gated flops 99.93% tile, 99.11% top, 99.77% block
+utilization        tile 59.03% (50 to 65%), channels 10.152 um (at most 12)
+flat timing        fails. Setup -65.9 ps at SS: ``bc_data_0[159]`` into
+                   ``u_tile_0/data_edge[159]`` and the broadcast data of
+                   tile 7, the ends of the trunks. Hold -29.3 ps at SS and
+                   -42.3 ps at FF in functional mode, -11.2 ps and -23.4 ps
+                   in shift mode. The root gate enables (-88.2 ps) and the
+                   free-clock reset register (-111.4 ps) of own-checks-4
+                   are gone
+=================  ========================================================
+
+The flat setup miss on the broadcast data is not seen through the tile's
+views, which gave the top's sign-off no miss on those pins. The views now
+carry the tile's wire delay, so the difference lies elsewhere: the slew of
+the long trunk wires at the tile's pins against the view's tables, or the
+broadcast gate's leaf inside the tile, are the first suspects. ``make
+handoff-compare`` (handoff-compare-2, on the views of run 13) compares the
+views with flat timing by path class, against the 10 ps that finding C5
+asks for:
+
+======================================  =========  =========
+class (view against flat, ps)           SS         FF
+======================================  =========  =========
+tile, setup, register to output         0.7        0.7
+tile, setup, input to register          37.2       19.9
+tile, hold, input to register           29.2       16.8
+tile, hold, register to output          26.5       13.5
+top, setup, register to output          2.4        2.2
+top, setup, input to register           51.6       29.1
+top, setup, input to gate               passes     18.8
+top, hold, input to register            59.4       33.6
+top, hold, input to gate                39.2       passes
+top, hold, register to output           28.7       14.5
+======================================  =========  =========
+
+Reading the SPEF brought setup from register to output within 1 ps (100 ps
+early in run 12's views). The input classes and hold still differ by 13 to
+59 ps, so the views' constraint arcs, not only their wire delay, miss what
+the flat layout sees; this is where the flat miss on the trunk ends comes
+from, and it stays open.
+
+8 Open after run 13
+===================
+
+- Setup -7.7 ps from the one south reset register into the fine
+  controllers' gate enables: the reset pipe has a copy per tile but one per
+  band for the controllers and mergers.
+- Hold at FF on the input ports and the one SI hop; 9,112 hold buffers, the
+  cap reached on the tree's second pass.
+- Port skew 74.2 ps; the south band's sigma of 54.3 ps.
+- ``tri_valid`` without a port buffer; two slew pins.
+- Flat timing on the trunk ends, and views against flat by class.
+- Power ratios and the drop as the levels add on run 13; the clean-clone
+  ``make signoff``; release 1.0.
