@@ -602,3 +602,9 @@ out paths inside the tiles.
      - fails: register to output within 2.4 ps; input and hold classes 13 to 59 ps apart (limit 10 ps)
      - tile setup input to register 37.2 ps at SS; top hold input to register 59.4 ps at SS
      - ``top_run_13.rst``
+   * - top-signoff-5b
+     - 6f90373 (pending list), run 13
+     - slack, clocks, electrical, rebuilt (``--only``) with the rewritten pending list
+     - partial: rebuilt passes; slack, clocks, electrical open (every miss under its own row)
+     - as top-signoff-5
+     - ``top_run_13.rst``

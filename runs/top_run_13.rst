@@ -160,7 +160,10 @@ SIGNOFF FAIL: 26 checks pass, slack is open, and clocks and electrical
 failed: clocks on port skew and on the row for clock slew, which no longer
 matched a miss, and electrical on a port without a buffer, which had no row.
 The pending list was rewritten from this run, item by item, and the record
-(``runs/signoff.csv``) was written again.
+(``runs/signoff.csv``) was written again. Slack, clocks, electrical and
+rebuilt were run again with the new list (top-signoff-5b, ``--only``):
+rebuilt passes, and slack, clocks and electrical are open, each miss under
+its own row.
 
 =============  ==============================================================
 check          result (top-signoff-5)

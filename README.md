@@ -23,7 +23,8 @@ FF on 30 input-port endpoints and -5.6 ps at TT on one SI hop), port skew is
 74.2 ps against 50 ps, two data pins slew 219.6 ps against 200 ps, one stale
 pending row (clock slew, which now passes) failed clocks, and one port
 (`tri_valid`) meets logic without a buffer. The pending list was rewritten
-from that run. Flat timing across the levels still fails (own-checks-5):
+from that run; run again with it (top-signoff-5b, `--only`), slack, clocks
+and electrical are open and rebuilt passes. Flat timing across the levels still fails (own-checks-5):
 the root gate and reset misses are gone, and the broadcast data into the end
 tiles misses by 65.9 ps, where the tile's views gave the top no miss. The
 record is `runs/top_run_13.rst`. A clean-clone CI run of ccd09bc passed 9 of
