@@ -21,10 +21,14 @@ Signals route on M1 to M7, M8 and M9 carry the supply mesh, and the pins sit
 on M5 (north and south edges) and M4 (east and west edges).
 
 The design is not signed off. Section 11 lists what is open, and every figure
-below names the run that made it. Run 10 (commit d3ab6ac) is the last layout
-of both levels. Its sign-offs are tile-signoff-4 (SIGNOFF PASS) and
-top-signoff-3 (SIGNOFF FAIL), and its own checks are own-checks-3. Run
-handoff-1 is ``make handoff`` on the databases of run 10.
+below names the run that made it. Most figures below come from run 10 (commit
+d3ab6ac), its sign-offs tile-signoff-4 and top-signoff-3, its own checks
+own-checks-3 and run handoff-1 (``make handoff`` on its databases). The last
+layout of both levels is run 13 (tile-signoff-6, SIGNOFF PASS; top-signoff-5,
+SIGNOFF FAIL; ``runs/top_run_13.rst``), whose views are the ones committed
+under ``handoff/``; the tile's ports now include the three wake ports
+(interface document, section 8). This document has not yet been brought to
+run 13's figures.
 
 2 Views
 =======
@@ -295,5 +299,7 @@ as top-signoff-4. Each stands in the sign-off's pending list with its figure.
 - The Liberty views against flat timing (section 10). The tile's views must
   be written again with their SPEF read, and every class but the top's
   register-to-output setup differs by more than 10 ps, by up to 150.1 ps in
-  the tile and 59.4 ps in the top (handoff-1). The views of this hand-off
-  are therefore not committed.
+  the tile and 59.4 ps in the top (handoff-1). The views of run 13, read
+  from the SPEF, are committed: register to output now agrees within
+  2.4 ps, and the input and hold classes still differ by 13 to 59 ps
+  (handoff-compare-2).
