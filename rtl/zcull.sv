@@ -28,6 +28,7 @@ module zcull
   logic       rst_pin_n;
   logic       rst_north_n;
   logic       rst_south_n;
+  logic [7:0] rst_fine_n;
   logic [7:0] rst_tile_n;
 
   zcull_reset_pipe u_reset (
@@ -36,6 +37,7 @@ module zcull
     .rst_pin_n   (rst_pin_n),
     .rst_north_n (rst_north_n),
     .rst_south_n (rst_south_n),
+    .rst_fine_n  (rst_fine_n),
     .rst_tile_n  (rst_tile_n)
   );
 
@@ -509,7 +511,7 @@ module zcull
   // ---------------------------------------------------------------- fine controllers
   zcull_fine_ctl u_fine_0 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[0]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[0]),
     .fine_req_addr    (fine_req_addr[0]),
@@ -531,7 +533,7 @@ module zcull
 
   zcull_fine_ctl u_fine_1 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[1]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[1]),
     .fine_req_addr    (fine_req_addr[1]),
@@ -553,7 +555,7 @@ module zcull
 
   zcull_fine_ctl u_fine_2 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[2]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[2]),
     .fine_req_addr    (fine_req_addr[2]),
@@ -575,7 +577,7 @@ module zcull
 
   zcull_fine_ctl u_fine_3 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[3]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[3]),
     .fine_req_addr    (fine_req_addr[3]),
@@ -597,7 +599,7 @@ module zcull
 
   zcull_fine_ctl u_fine_4 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[4]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[4]),
     .fine_req_addr    (fine_req_addr[4]),
@@ -619,7 +621,7 @@ module zcull
 
   zcull_fine_ctl u_fine_5 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[5]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[5]),
     .fine_req_addr    (fine_req_addr[5]),
@@ -641,7 +643,7 @@ module zcull
 
   zcull_fine_ctl u_fine_6 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[6]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[6]),
     .fine_req_addr    (fine_req_addr[6]),
@@ -663,7 +665,7 @@ module zcull
 
   zcull_fine_ctl u_fine_7 (
     .clk              (clk),
-    .rst_n            (rst_south_n),
+    .rst_n            (rst_fine_n[7]),
     .scan_en          (scan_en),
     .fine_req_valid   (fine_req_valid[7]),
     .fine_req_addr    (fine_req_addr[7]),

@@ -9,6 +9,7 @@ module zcull_reset_pipe (
   output logic       rst_pin_n,
   output logic       rst_north_n,
   output logic       rst_south_n,
+  output logic [7:0] rst_fine_n,
   output logic [7:0] rst_tile_n
 );
 
@@ -32,6 +33,17 @@ module zcull_reset_pipe (
   (* keep *)
   always_ff @(posedge clk) begin
     rst_south_n <= rst_stage_n;
+  end
+
+  // One copy for each fine controller, placed beside it. The reset enters
+  // each controller's clock gate enables, whose clock comes before the
+  // registers', and from the single south copy it missed setup by 7.7 ps
+  // into u_fine_7's root gate, about 400 um away (top-signoff-5, run 13).
+  for (genvar fine = 0; fine < 8; fine++) begin : g_fine
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_fine_n[fine] <= rst_stage_n;
+    end
   end
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile

@@ -215,6 +215,13 @@ for {set step 0} {$step < 8} {incr step} {
     [$root getName]_delay_$step
 }
 
+# ---------------------------------------------------------------- port registers
+# The registers on port paths are brought within 15 ps of their mean at
+# SS, by a delay buffer ahead of early ones and a level less ahead of late
+# ones (clock_procs.tcl). The port budgets count from that mean.
+set port_buffers [balance_port_registers 15.0 5 $balance_buffer $clock_root port_clock]
+utl::info FLW 68 "$port_buffers buffers added to balance the port registers"
+
 # ---------------------------------------------------------------- tile tree
 # The tiles form a row, so their tree is drawn by hand: a root buffer at the
 # clock pin, one branch buffer at the middle of each half of the row, and a

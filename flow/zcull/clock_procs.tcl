@@ -228,6 +228,10 @@ proc split_wide_leaves {diameter master} {
       incr index
       incr added
     }
+    dict for {name iterms} $early {
+      insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
+      incr added
+    }
   }
   return $added
 }
@@ -286,6 +290,108 @@ proc group_free_registers {net diameter size master prefix} {
         $iterm disconnect
         $iterm connect [[$buffer findITerm Y] getNet]
       }
+      incr added
+    }
+    dict for {name iterms} $early {
+      insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
+      incr added
+    }
+  }
+  return $added
+}
+
+# ---------------------------------------------------------------- port registers' skew
+# Sign-off holds the registers on port paths within 30 ps of their mean
+# arrival at every corner. The builder balanced them only coarsely: in
+# run 13 the output registers behind u_output's gates came 39 ps before the
+# mean at SS and a leaf of u_input's record gate 74 ps after it
+# (top-signoff-5), which also set the input ports' hold miss at FF. Each
+# round estimates the arrivals at SS; the early registers of each clock net
+# get a delay buffer of their own, and the late ones of each net are taken
+# up the tree, behind a new buffer on the net whose arrival plus their leaf
+# stage lies nearest the mean (a leaf split by split_wide_leaves is a level
+# deeper than its neighbours: u_input's split leaves came 35 to 44 ps after
+# the mean at the tree, the others within 18). Clock gates' pins are left
+# alone, since sign-off counts registers. Returns the number of buffers
+# added.
+proc balance_port_registers {threshold rounds delay_master fast_master prefix} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set entries {}
+    foreach entry [port_register_arrivals] {
+      lassign $entry name arrival
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL" || ![string match DFF* [[[$iterm getInst] getMaster] getName]] &&
+          ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend entries [list $iterm $arrival [get_pins $name]]
+    }
+    set values [lmap entry $entries {lindex $entry 1}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+    set early [dict create]
+    set late [dict create]
+    foreach entry $entries {
+      lassign $entry iterm arrival pin
+      set net [$iterm getNet]
+      if {$arrival < $mean - $threshold} {
+        dict lappend early [$net getName] $iterm
+      } elseif {$arrival > $mean + $threshold} {
+        dict lappend late [$net getName] [list $iterm $arrival $pin]
+      }
+    }
+    utl::info FLW 67 [format "port registers round %d: %d at mean %.1f ps, %.1f to %.1f ps; %d early, %d late" \
+      $round [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]]]
+    if {![dict size $early] && ![dict size $late]} {
+      break
+    }
+    dict for {name members} $late {
+      # The leaf stage is the registers' arrival less their driver's input.
+      # Each level up the tree would give its buffer's input arrival plus
+      # that stage; the level nearest the mean is taken.
+      set arrival [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set iterms [lmap member $members {lindex $member 0}]
+      set pin [lindex $members 0 2]
+      set feed ""
+      set best [expr {abs($arrival - $mean)}]
+      set stage ""
+      while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1 || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+          break
+        }
+        set pin [get_pins -of_objects [$driver instance] -filter "direction == input"]
+        set input_arrival [get_property $pin arrival_max_rise]
+        if {$stage eq ""} {
+          set stage [expr {$arrival - $input_arrival}]
+        } elseif {abs($input_arrival + $stage - $mean) < $best - 5.0} {
+          set best [expr {abs($input_arrival + $stage - $mean)}]
+          set feed [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        }
+      }
+      if {$feed eq ""} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set count [llength $iterms]
+      set buffer [clock_buffer ${prefix}_$added $fast_master [expr {$x / $count}] [expr {$y / $count}] $feed]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      incr added
+    }
+    dict for {name iterms} $early {
+      insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
       incr added
     }
   }

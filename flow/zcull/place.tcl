@@ -21,11 +21,12 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- port buffers
 # Every other port meets one register of the RTL. The scan outputs leave an
-# AND gate beside their tile, up to 750 um from their pins, and bin_ready
-# fans out to three gates. Each of these gets a buffer beside its pin. The
-# resizer does not buffer a net that reaches a port, and without these
-# buffers scan_out[15] slewed 986 ps at placement (top-place-9) and sign-off
-# found 17 ports with no buffer (top-signoff-1).
+# AND gate beside their tile, up to 750 um from their pins, bin_ready
+# fans out to three gates, and tri_valid meets the input's take gate.
+# Each of these gets a buffer beside its pin. The resizer does not buffer a
+# net that reaches a port, and without these buffers scan_out[15] slewed
+# 986 ps at placement (top-place-9) and sign-off found 17 ports with no
+# buffer (top-signoff-1).
 set core [$block getCoreArea]
 set inset [expr {round($port_buffer_inset * [$block getDefUnits])}]
 foreach name [port_names $port_buffer_ports] {

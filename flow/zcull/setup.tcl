@@ -92,8 +92,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
 # Ports that meet more than one gate, or a gate far from their pin, get a
-# buffer this far inside the core from the pin.
-set port_buffer_ports {scan_out* bin_ready}
+# buffer this far inside the core from the pin. tri_valid meets an AND
+# gate (the input's take) beside its register; without a buffer sign-off
+# found its port net on a hold buffer and an AO21 (top-signoff-5).
+set port_buffer_ports {scan_out* bin_ready tri_valid}
 set port_buffer_cell  BUFx4_ASAP7_75t_R
 set port_buffer_inset 2.0
 
