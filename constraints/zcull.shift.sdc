@@ -23,6 +23,16 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# The tiles' views hold one clock-to-output table per arc, written from the
+# late path, and early analysis reads the same table: the flat layout's
+# early paths out of a tile were 24 to 28 ps faster at SS and 11 to 14 ps
+# at FF, 5% of the arc (handoff-compare-2). The tiles' early derate is
+# doubled to cover it. Flat timing loads no cell of that name, and the
+# line then sets nothing.
+if {[llength [get_lib_cells -quiet */zcull_tile]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */zcull_tile]
+}
+
 # ---------------------------------------------------------------- mode
 # Scan enable is held high during shift, so every scan flop takes SI and every
 # clock gate is open through its test enable.

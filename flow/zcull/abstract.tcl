@@ -54,6 +54,8 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- views
 write_timing_model -library_name zcull_$corner -cell_name zcull $view_dir/zcull_$corner.lib
+source flow/common/view_derate.tcl
+derate_view_constraints $view_dir/zcull_$corner.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/zcull.lef

@@ -228,10 +228,6 @@ proc split_wide_leaves {diameter master} {
       incr index
       incr added
     }
-    dict for {name iterms} $early {
-      insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
-      incr added
-    }
   }
   return $added
 }
@@ -290,10 +286,6 @@ proc group_free_registers {net diameter size master prefix} {
         $iterm disconnect
         $iterm connect [[$buffer findITerm Y] getNet]
       }
-      incr added
-    }
-    dict for {name iterms} $early {
-      insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
       incr added
     }
   }

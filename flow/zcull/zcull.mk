@@ -14,7 +14,7 @@ TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -exit
 TILE_VIEW_STAGE ?= final
 TILE_VIEW_TARGET := $(if $(filter final,$(TILE_VIEW_STAGE)),finish,$(TILE_VIEW_STAGE))
 TILE_VIEW_DB    := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
-TILE_VIEW_SRC   := $(TILE_VIEW_DB) $(COMMON_TCL) flow/zcull_tile/abstract.tcl \
+TILE_VIEW_SRC   := $(TILE_VIEW_DB) $(COMMON_TCL) flow/zcull_tile/abstract.tcl flow/common/view_derate.tcl \
                    constraints/zcull_tile.func.sdc \
                    $(if $(filter route final,$(TILE_VIEW_STAGE)),$(TILE_DIR)/$(TILE_VIEW_STAGE).spef)
 TILE_VIEWS      := $(TILE_DIR)/zcull_tile.lef \

@@ -79,6 +79,8 @@ switch -- $stage {
 # ---------------------------------------------------------------- views
 set view $block_dir/zcull_tile_$corner.lib
 write_timing_model -library_name zcull_tile_$corner -cell_name zcull_tile $view
+source flow/common/view_derate.tcl
+derate_view_constraints $view
 
 # Before the tree, the arcs are measured on an ideal clock, but the clock
 # tree path is traced through the unbuffered clock nets (about 1.9 ns at
