@@ -139,6 +139,13 @@ set status [catch {
   puts -nonewline $handle $text
   close $handle
   read_sdc $sdc
+  # A view holds one clock-to-output table per arc, from the late path, and
+  # early analysis reads the same table. Its user derates the view's early
+  # delays by 10% in place of the cells' 5% (integration notes, timing
+  # views), as the top does for its tiles, and so does this side.
+  if {$side_name eq "view"} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$level]
+  }
   set_propagated_clock [all_clocks]
 
   # ---------------------------------------------------------------- ports
