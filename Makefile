@@ -96,7 +96,7 @@ check-floorplan-bad: gplace-tile
 
 # Each stage check must stop the flow with its own message on a bad input.
 FLOW_FAULTS := flow_name_not_found:FLW-0001 flow_unconstrained:FLW-0020 flow_open_supply:FLW-0021 \
-               flow_view_parasitics:FLW-0032
+               flow_view_parasitics:FLW-0032 flow_view_derate_table:FLW-0072
 
 check-flow-bad: gplace-tile
 	@mkdir -p $(TILE_DIR)/checks
