@@ -426,7 +426,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
+# Slew is repaired with scan_en free: the tiles' scan_in gates take it as
+# an input, and with it held low their nets are constant, which repair
+# skips. Run 13 left one of them unbuffered over 194 um, at 219.6 ps into
+# u_tile_3/scan_in[1] (top-signoff-5).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $groute_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
 # Hold is repaired in two passes. With scan_en freed, the shift hops (SI

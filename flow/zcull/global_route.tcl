@@ -37,7 +37,10 @@ report_worst_slack -min
 # Buffers are not removed here: in the first run the remover took the four
 # buffers off an update input on routed parasitics of the old nets, and
 # the bare net, routed afterwards, took 403 ps.
+# Slew with scan_en free, as at the tree (clock.tcl).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
@@ -60,7 +63,9 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # pins among them.
 estimate_parasitics -global_routing
 report_worst_slack -max
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 global_route -start_incremental
