@@ -608,3 +608,15 @@ out paths inside the tiles.
      - partial: rebuilt passes; slack, clocks, electrical open (every miss under its own row)
      - as top-signoff-5
      - ``top_run_13.rst``
+   * - own-checks-5c
+     - ed76020 (run 13 databases)
+     - ``make power-ratios ir-levels`` on both routed levels of run 13
+     - both pass
+     - full load 160.231 mW, one quadrant 47.590 mW (29.70%), idle 6.380 mW (3.98%); drop as the levels add 9.60 mV VDD (1.37%), 11.94 mV VSS (1.71%), worst at ``u_tile_3`` (VDD) and ``u_tile_4`` (VSS)
+     - this table
+   * - compare-derate-13
+     - bee6e08 (run 13 tile, views written again)
+     - ``flow/handoff/compare.tcl`` on the tile at SS and FF with the views from ``flow/common/view_derate.tcl`` and the 10% early derate on the view side
+     - fails on 2 of 8 items: setup input to register at SS, worst port 11.1 ps (``bc_nonfinite``), hold input to register at SS 10.1 ps (view the more pessimistic); the rest within 9.4 ps
+     - with the derates off both sides the old views differed by 3.4 and 1.8 ps by class, 10.6 and 10.7 ps at worst ports; register to output hold 25.1 ps (one table from the late path)
+     - this table

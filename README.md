@@ -38,7 +38,7 @@ record is `runs/top_run_13.rst`. A clean-clone CI run of ccd09bc passed 9 of
 | hold, top | >= 0 | -16.0 ps at FF on 30 endpoints (input ports into their registers), -5.6 ps at TT on one SI hop, routed, by `signoff`; SS met | top-signoff-5 (run 13) |
 | static IR drop, top | 1.5% | 1.05% VDD (7.37 mV), 1.04% VSS (7.30 mV) by `signoff` | top-signoff-5 (run 13) |
 | static IR drop, tile | 0.5% | 0.18% VDD, 0.16% VSS by `signoff` | tile-signoff-6 (8cccd08, run 13) |
-| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 12.10 mV VSS (1.73%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-4 (run 12) |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.60 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-5c (run 13, ed76020) |
 | port skew, top | 50 ps | 74.2 ps at SS, 56.9 ps at TT, FF met (u_input port registers late; 120.8 ps in run 12) | top-signoff-5 (run 13) |
 | clock slew, top, at TT | 60 ps | met (105.8 ps on 7 pins in run 12) | top-signoff-5 (run 13) |
 | data slew, top, at SS | 200 ps | 219.6 ps on 2 pins (18 in run 12) | top-signoff-5 (run 13) |
@@ -52,8 +52,8 @@ record is `runs/top_run_13.rst`. A clean-clone CI run of ccd09bc passed 9 of
 | die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-6, top-signoff-5 (run 13) |
 | SLVT share | <= 28% of cells | tile 15.98%, top 2.64%, block 14.87% | own-checks-5 (run 13) |
 | flops behind clock gates | >= 90% | tile 99.93%, top 99.11%, block 99.77% | own-checks-5 (run 13) |
-| idle power / full load | <= 15% | 3.53% (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-4 (run 12) |
-| one-quadrant power / full load | <= 40% | 29.20% (same) | own-checks-4 (run 12) |
+| idle power / full load | <= 15% | 3.98%: 6.380 mW against 160.231 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-5c (run 13, ed76020) |
+| one-quadrant power / full load | <= 40% | 29.70%: 47.590 mW (same) | own-checks-5c (run 13, ed76020) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-6 (8cccd08, run 13) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,719 at synthesis (the ceiling's netlist, by `signoff`); 37,076 at global route, of them 9,112 hold buffers | top-signoff-5, run 13 |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-5 (run 13) |
