@@ -369,6 +369,17 @@ steps (``flow/zcull/clock.tcl``).
   into groups no wider, each behind a BUFx12 of its own.
 - The band whose registers arrive earlier on average is delayed at its root
   until the two means are within one BUFx4.
+- The registers on port paths are balanced about their mean arrival at
+  SS, since the port budgets count from it and sign-off holds them within
+  30 ps of it (``balance_port_registers`` in ``flow/zcull/clock_procs.tcl``).
+  In each round, the early registers of each clock net get a BUFx4 ahead of
+  them, and the late ones a BUFx12 of their own on the tree's net, up from
+  their driver, whose arrival plus their leaf stage lies nearest the mean.
+  In run 13 the output registers behind ``u_output``'s gates came 39 ps
+  early and the leaves that the wide-leaf split had put a level deeper 35
+  to 44 ps late, and port skew was 74.2 ps at SS (top-signoff-5). In run 14
+  the step took the 600 registers from 682.7 to 813.2 ps to 726.4 to 755.4
+  ps in two rounds, with 40 buffers.
 - The tiles hang on a hand-drawn tree (a root buffer at the clock pin, a
   branch buffer for each half of the row and a leaf at each tile). The top's
   registers are delayed as a whole, and each early tile on its own, until
@@ -422,7 +433,11 @@ long path's, and run 13's sign-off in shift mode is the check of it.
 
 Slew is repaired twice at global route: before the hold buffers, and again
 on the routes that the hold buffers and the moved cells took. With the first
-pass alone, 18 data pins were over 200 ps at SS in top-signoff-4.
+pass alone, 18 data pins were over 200 ps at SS in top-signoff-4. Each slew
+pass, and the one at the tree, runs with ``scan_en`` free: the tiles'
+``scan_in`` gates take it, and with it held their nets are constant to the
+repair, which left one of them unbuffered over 194 um in run 13 (219.6 ps
+at ``u_tile_3/scan_in[1]``, top-signoff-5).
 
 7 Scan
 ======
