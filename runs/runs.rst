@@ -620,3 +620,9 @@ out paths inside the tiles.
      - fails on 2 of 8 items: setup input to register at SS, worst port 11.1 ps (``bc_nonfinite``), hold input to register at SS 10.1 ps (view the more pessimistic); the rest within 9.4 ps
      - with the derates off both sides the old views differed by 3.4 and 1.8 ps by class, 10.6 and 10.7 ps at worst ports; register to output hold 25.1 ps (one table from the late path)
      - this table
+   * - clean-tile-14
+     - 0bfe1a1
+     - ``make finish-tile`` from a clean clone into an empty build folder (route on seven cores, eight threads)
+     - the tile of run 13 again: ``route.odb``, ``eco.odb``, ``final.odb`` and ``final.v`` equal by SHA-256; ``final.spef`` equal but for its date line; ``final.gds`` equal in cells and shapes (KLayout's layout comparison), its bytes differing only in the structures' dates
+     - the tile's stamps of run 13 name the first version of the ECO's hold pass; the current one gives the same single swap
+     - this table
