@@ -121,10 +121,11 @@ check-flow-bad: gplace-tile
 # Both levels from the sources to GDS, sign-off of each, and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
 # The hand-off views are built once both levels are finished, since the
-# [[rebuilt]] entries compare the committed views with them. The two
-# sign-offs then run side by side, the tile's on cores of its own, and the
-# own checks beside them. SIGNOFF_LOGS keeps the output of the background
-# runs.
+# [[rebuilt]] entries compare the committed views with them. The tile's
+# sign-off runs first, on cores of its own, with the own checks beside it,
+# and the top's after it: the top's levels check reads the tile's report,
+# which a tile run empties while it runs (top-signoff-6 failed levels so).
+# SIGNOFF_LOGS keeps the output of the background runs.
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_TILE_CPUS ?= 8-11
 SIGNOFF_LOGS      ?= build/logs
@@ -138,16 +139,16 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish-top || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
-	taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/zcull_tile.toml -j 4 \
-	  > $(SIGNOFF_LOGS)/signoff_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_top.log 2>&1 & top=$$!; \
+	( taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/zcull_tile.toml -j 4 \
+	    > $(SIGNOFF_LOGS)/signoff_tile.log 2>&1; tile=$$?; \
+	  signoff run signoff/zcull.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff_top.log 2>&1 \
+	    && exit $$tile ) & signoffs=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
-	wait $$tile || status=1; \
+	wait $$signoffs || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_tile.log; \
-	wait $$top || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_top.log; \
 	exit $$status
 
