@@ -151,24 +151,30 @@ or the figure that keeps it open. The run records hold the figures.
        clusters, wide leaves split, band means balanced, clocks on M4 to M7
        (floorplan document, section 6.1).
      - Run 12: no clock net joins the bands, the tree repeats, and clock
-       slew misses on 7 pins instead of 60. Port skew (120.8 ps) and the
-       slew of a few sparse south registers stay open.
+       slew misses on 7 pins instead of 60. Run 13: clock slew met, port
+       skew 74.2 ps. Run 14: port registers balanced after the tree, port
+       skew 52.9 ps at SS against 50 ps (top-signoff-6), still open; the
+       south band's sigma 28.1 ps.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.
      - high
      - Hold repaired at the tree and at global route in both modes, with
        margins read off run 10.
-     - Open: -29.4 ps at FF in top-signoff-4, read through tile views that
-       lack wire delay. The routed repair stage stays off while its router
-       has not routed to the end.
+     - Open: -32.7 ps at FF, -24.6 ps at SS in top-signoff-6 (run 14), the
+       tiles' outputs into the mergers' gather registers, now read with the
+       tiles' 10% early derate; flat timing agrees (-33.4 ps at FF). The
+       routed repair stage stays off while its router has not routed to
+       the end (its attempt on run 13 was stopped at 22 GB).
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
      - medium
      - Slew repaired at global route with a 25% margin (608 violations, 629
        buffers in run 12).
-     - Open: 18 pins at SS in top-signoff-4, worst 255.5 ps.
+     - Run 14: no pin over the limit (top-signoff-6), after slew repair
+       with ``scan_en`` free at the tree and global route; 2 pins in run
+       13, 18 in run 12.
    * - L4
      - Repair margins were zero at every stage, below the known change from
        each stage's estimate to the routed extraction.
@@ -187,7 +193,12 @@ or the figure that keeps it open. The run records hold the figures.
        The reset pipe's copies are kept apart (synthesis had merged them
        into one flop for all eight tiles). The tile's views read the
        stage's SPEF (7531204).
-     - Run 13; the flat-timing figures are in its record.
+     - Run 13 for the root gate and reset misses. The views against flat
+       timing: run 14's views carry the derates in their setup and hold
+       arcs and are read with a 10% early derate, within 11.1 ps of flat
+       port by port on the tile (compare-derate-13); flat setup still
+       misses by 34.3 ps at the trunks' ends, whose slow edges the views'
+       scalar arcs do not see (own-checks-6), open.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

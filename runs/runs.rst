@@ -626,3 +626,21 @@ out paths inside the tiles.
      - the tile of run 13 again: ``route.odb``, ``eco.odb``, ``final.odb`` and ``final.v`` equal by SHA-256; ``final.spef`` equal but for its date line; ``final.gds`` equal in cells and shapes (KLayout's layout comparison), its bytes differing only in the structures' dates
      - the tile's stamps of run 13 name the first version of the ECO's hold pass; the current one gives the same single swap
      - this table
+   * - run 14 (top)
+     - e10f3bd
+     - ``make abstract-tile`` (views with derated arcs) and ``make finish-top`` on run 13's tile
+     - routed, 0 violations after 17 router passes (2 h 3 min, peak 25.1 GB)
+     - flow figures: setup +4.3 ps after 210 SLVT swaps, hold -32.8 ps at FF (tile outputs into the mergers); port registers 726.4 to 755.4 ps estimated at the tree
+     - ``top_run_14.rst``, ``top_route_14.png``
+   * - tile-signoff-7
+     - d9623a3 (run 13 tile, views of run 14)
+     - every check of the tile, ``--record``
+     - PASS: 28 passed, rebuilt 8 of 8
+     - setup +8.5 ps, hold +5.1 ps, die 9,585.1 um2, IR 0.18%, 11.76 mW
+     - ``top_run_14.rst``, ``signoff.csv``
+   * - top-signoff-6
+     - d9623a3 (run 14)
+     - every check of the top, ``--record``, with run 13's pending list
+     - FAIL: 26 passed; failed slack (hold), clocks (port skew 52.9 ps, a stale row), electrical (stale rows only), levels (the tile's report emptied by its own run beside it)
+     - setup +4.3 ps, hold -32.7 ps (FF), IR 1.04%, DRC and LVS clean, die 156,430 um2, mutants 29 of 30 and 18 of 20
+     - ``top_run_14.rst``, ``signoff.csv``

@@ -4,18 +4,18 @@ zcull,bench_latency_cycles,34
 zcull,bench_view_triangles_per_kcycle,333
 zcull,bench_workload_from_ns,937
 zcull,bench_workload_to_ns,1937
-zcull,cell_area_um2,5729.23
+zcull,cell_area_um2,5711.44
 zcull,core_area_um2,155522
 zcull,die_area_um2,156430
 zcull,excepted_endpoints,0
 zcull,exceptions,2
-zcull,hold_slack_ns,-0.016034
+zcull,hold_slack_ns,-0.032748
 zcull,period_ns,1
-zcull,power_mw,178.396
-zcull,setup_slack_ns,-0.007693
-zcull,synth_cells,18719
-zcull,timed_endpoints,40352
-zcull,wire_length_um,578982
+zcull,power_mw,84.6025
+zcull,setup_slack_ns,0.004261
+zcull,synth_cells,18725
+zcull,timed_endpoints,40384
+zcull,wire_length_um,570990
 zcull_tile,bench_cycles,2196
 zcull_tile,bench_latency_cycles,34
 zcull_tile,bench_view_triangles_per_kcycle,333

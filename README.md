@@ -8,57 +8,59 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after detailed routing, run top-route-12](runs/top_route_12.png)
+![Top level after detailed routing, run 14](runs/top_route_14.png)
 
 The design is **not signed off**. The tile is signed off: its whole
-`signoff` run ends in SIGNOFF PASS at commit 8cccd08 with the
-specification's current limits, die area goal included (tile-signoff-6,
-run 13, the first tile with the wake ports and with timing views read from
-its SPEF). The top was laid out again on it in run 13 (stages to routing at
-8cccd08, ECO and finish at 6b9a0c2). Its whole `signoff` run
-(top-signoff-5, `--record`) ends in SIGNOFF FAIL: 26 checks pass, DRC,
-LVS, IR drop, equivalence, gate-level simulation, mutants and the die goal
-among them; slack is open (setup -7.7 ps on two endpoints, hold -16.0 ps at
-FF on 30 input-port endpoints and -5.6 ps at TT on one SI hop), port skew is
-74.2 ps against 50 ps, two data pins slew 219.6 ps against 200 ps, one stale
-pending row (clock slew, which now passes) failed clocks, and one port
-(`tri_valid`) meets logic without a buffer. The pending list was rewritten
-from that run; run again with it (top-signoff-5b, `--only`), slack, clocks
-and electrical are open and rebuilt passes. Flat timing across the levels still fails (own-checks-5):
-the root gate and reset misses are gone, and the broadcast data into the end
-tiles misses by 65.9 ps, where the tile's views gave the top no miss. The
-record is `runs/top_run_13.rst`. A clean-clone CI run of ccd09bc passed 9 of
-9 steps (ci-ccd09bc).
+`signoff` run ends in SIGNOFF PASS at commit d9623a3 with the
+specification's current limits, die area goal included (tile-signoff-7, on
+run 13's tile database, with views whose setup and hold arcs now carry the
+derates). A clean-clone `make finish-tile` rebuilt that tile exactly
+(clean-tile-14). The top was laid out again in run 14 (e10f3bd; views and
+records at d9623a3). Its whole `signoff` run (top-signoff-6, `--record`)
+ends in SIGNOFF FAIL: 26 checks pass, DRC, LVS, IR drop, equivalence,
+gate-level simulation, mutants and the die goal among them, and setup,
+clock slew, data slew and port buffers are now met. Open: hold at the
+tiles' outputs into the mergers' gather registers (-24.6 ps at SS, -29.0
+ps at TT, -32.7 ps at FF), port skew 52.9 ps at SS against 50 ps, rows of
+the pending list that no longer matched a miss, and the levels check,
+which ran while the tile's sign-off was emptying its report. The pending
+list was rewritten from it and the whole run was started again
+(top-signoff-6c, section "Sign-off runs" below). Flat timing across the
+levels still fails (own-checks-6): setup -34.3 ps at the broadcast trunks'
+ends (-65.9 ps in run 13), where the tile's views, whose setup arcs do not
+depend on input slew, still meet; hold -28.7 ps at SS and -33.4 ps at FF
+on the same tile-to-merger paths that the sign-off reports. The records
+are `runs/top_run_14.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | -7.7 ps on 2 endpoints (reset register into a fine controller's gate enable), routed after 255 SLVT swaps, by `signoff`; -17.1 ps at global route | top-signoff-5 (run 13, 6b9a0c2) |
-| hold, tile | >= 0 | +5.1 ps, routed, after one LVT to RVT swap on a port buffer, by `signoff` | tile-signoff-6 (8cccd08, run 13) |
-| hold, top | >= 0 | -16.0 ps at FF on 30 endpoints (input ports into their registers), -5.6 ps at TT on one SI hop, routed, by `signoff`; SS met | top-signoff-5 (run 13) |
-| static IR drop, top | 1.5% | 1.05% VDD (7.37 mV), 1.04% VSS (7.30 mV) by `signoff` | top-signoff-5 (run 13) |
-| static IR drop, tile | 0.5% | 0.18% VDD, 0.16% VSS by `signoff` | tile-signoff-6 (8cccd08, run 13) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +4.3 ps, routed after 210 SLVT swaps, by `signoff` (through the tiles' views); +9.8 ps at global route | top-signoff-6 (run 14, d9623a3) |
+| hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
+| hold, top | >= 0 | -24.6 ps at SS (12 endpoints), -29.0 ps at TT (22), -32.7 ps at FF (46): tile outputs straight into the mergers' gather registers, by `signoff` | top-signoff-6 (run 14) |
+| static IR drop, top | 1.5% | 1.04% (7.30 mV, the worse rail) by `signoff` | top-signoff-6 (run 14) |
+| static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.60 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-5c (run 13, ed76020) |
-| port skew, top | 50 ps | 74.2 ps at SS, 56.9 ps at TT, FF met (u_input port registers late; 120.8 ps in run 12) | top-signoff-5 (run 13) |
-| clock slew, top, at TT | 60 ps | met (105.8 ps on 7 pins in run 12) | top-signoff-5 (run 13) |
-| data slew, top, at SS | 200 ps | 219.6 ps on 2 pins (18 in run 12) | top-signoff-5 (run 13) |
-| flat timing, both levels | WNS >= 0 | func setup -65.9 ps at SS (bc_data into tiles 0 and 7), hold -29.3 ps at SS and -42.3 ps at FF; shift hold -11.2 ps at SS and -23.4 ps at FF (own check, both routed netlists) | own-checks-5 (run 13) |
-| scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-5 (run 13) |
-| DRC and LVS, top | clean | DRC clean (258 rules); LVS clean, 0 of 38,362 nets open | top-signoff-5 (run 13) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-5 (run 13) |
-| latency, uncontended | <= 40 clocks | 34 | top-signoff-5 (run 13) |
-| tile utilization | 60% | 59.03% routed, without fill | own-checks-5 (run 13) |
-| channels between tiles | <= 12 um | 10.152 um | own-checks-5 (run 13) |
-| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-6, top-signoff-5 (run 13) |
-| SLVT share | <= 28% of cells | tile 15.98%, top 2.64%, block 14.87% | own-checks-5 (run 13) |
-| flops behind clock gates | >= 90% | tile 99.93%, top 99.11%, block 99.77% | own-checks-5 (run 13) |
-| idle power / full load | <= 15% | 3.98%: 6.380 mW against 160.231 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-5c (run 13, ed76020) |
-| one-quadrant power / full load | <= 40% | 29.70%: 47.590 mW (same) | own-checks-5c (run 13, ed76020) |
-| tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-6 (8cccd08, run 13) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,719 at synthesis (the ceiling's netlist, by `signoff`); 37,076 at global route, of them 9,112 hold buffers | top-signoff-5, run 13 |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-5 (run 13) |
-| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-6 (8cccd08, run 13) |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-5; tile-signoff-6 |
+| port skew, top | 50 ps | 52.9 ps at SS (u_input port registers), TT and FF met; 74.2 ps in run 13 | top-signoff-6 (run 14) |
+| clock slew, top, at TT | 60 ps | 56.8 ps, met | top-signoff-6 (run 14) |
+| data slew, top, at SS | 200 ps | met (2 pins at 219.6 ps in run 13) | top-signoff-6 (run 14) |
+| flat timing, both levels | WNS >= 0 | func setup -34.3 ps at SS (bc_data into tiles 7 and 0), hold -28.7 ps at SS and -33.4 ps at FF (tile 3 into u_merger_0), the same in shift mode (own check, both routed netlists) | own-checks-6 (run 14) |
+| scan shift, all chains | pass | 16 of 16 top chains (15 of 2,560 flops, one of 2,558) and the tile's chains on the final netlists; four-state pass | own-checks-6 (run 14) |
+| DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-6 (run 14) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-6 (run 14) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-6 (run 14) |
+| tile utilization | 60% | 59.03% routed, without fill | own-checks-6 (run 14) |
+| channels between tiles | <= 12 um | 10.152 um | own-checks-6 (run 14) |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-7, top-signoff-6 |
+| SLVT share | <= 28% of cells | tile 15.98%, top 2.42%, block 14.85% | own-checks-6 (run 14) |
+| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-6 (run 14) |
+| idle power / full load | <= 15% | 4.21%: 6.764 mW against 160.548 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-6 (run 14) |
+| one-quadrant power / full load | <= 40% | 29.87%: 47.950 mW (same) | own-checks-6 (run 14) |
+| tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-7 (run 13 tile) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 36,909 at global route, 6,979 of them hold buffers (6,531 at the tree, 448 at global route) | top-signoff-6, run 14 |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-6 (run 14) |
+| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-7 |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-6; tile-signoff-7 |
 
 ## Status
 
@@ -76,37 +78,40 @@ Run 12 closed the static drop, the open net at a FIFO bank's pin, the tile
 the two bands. Run 13 closed the clock gates' enables from the tile's and
 the mergers' inputs (wake ports, deda6cd), the merged reset copies, the
 tile's views without wire delay (views from the SPEF, 7531204), the clock
-pins over the slew limit, and 16 of the 18 data pins over it.
+pins over the slew limit, and 16 of the 18 data pins over it. Run 14 closed
+the top's setup (a reset copy for each fine controller, e15612b), the data
+slew and the port buffers (e15612b, e10f3bd), brought port skew from 74.2
+to 52.9 ps by balancing the port registers after the tree, and made the
+tile's views read the derates into their setup and hold arcs (bee6e08),
+which brought the views within 11.1 ps of flat timing port by port on the
+tile's own terms (compare-derate-13).
 
 The RTL was frozen at commit 2759f42. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. Three have
-been made since: 4ec793f and 14c915e (top-signoff-1) and deda6cd (flat
-timing of own-checks-4).
+from a report, a review or a failing test, named in its commit. Four have
+been made since: 4ec793f and 14c915e (top-signoff-1), deda6cd (flat
+timing of own-checks-4) and e15612b (top-signoff-5).
 
 Open, each listed in `signoff/pending` or in the run record with its figure:
 
-- setup -7.7 ps: the one south reset register drives clock-gate enables of
-  the fine controllers up to 400 um away;
-- hold -16.0 ps at FF on 30 input-port registers whose clocks come after
-  the port mean, and -5.6 ps at TT on one SI hop; 9,112 hold buffers were
-  inserted at the tree and global route, more than run 12's 7,966, because
-  the shift and functional passes each reach the 10% cap at the tree. The
-  routed repair stage (`make repair-top TOP_REPAIR=1`) has still not routed
-  to the end;
-- port skew 74.2 ps: the band roots' free registers are now grouped, but
-  the builder balances the groups and the gates coarsely (south sigma 54 ps);
-- two data pins over the slew limit, and `tri_valid` meeting an AO21 with no
-  port buffer between, a step not yet traced;
-- flat timing: the broadcast data into tiles 0 and 7 misses by 65.9 ps
-  where the views gave no miss, and hold misses at both corners; the
-  views-against-flat comparison by path class (`make handoff-compare`) is
-  the next check of it;
-- the clean-clone `make signoff` of both levels at these commits, the power
-  ratios and the drop as the levels add on run 13, and release 1.0.
-
-The hand-off views of run 13 are committed under `handoff/`, and the
-`[[rebuilt]]` entries of both configurations compare them with the views
-that `make handoff-views` builds again.
+- hold at the tiles' outputs into the mergers' gather registers: -24.6 ps at
+  SS, -29.0 ps at TT, -32.7 ps at FF (top-signoff-6), the same paths in
+  flat timing (-28.7 and -33.4 ps). Since run 14 the top reads the tiles'
+  early delays with a 10% derate, since a view holds one clock-to-output
+  table from the late path; global route's hold pass then stopped inside
+  its margin (RSZ-0064), and the routed ECO stage, which only swaps
+  flavours, has no top cell on these paths. The routed repair stage
+  (`make repair-top TOP_REPAIR=1`), which could add the buffers, has still
+  not routed to the end: its first route attempt on run 13 grew to 22 GB
+  beside run 14's router and was stopped;
+- port skew 52.9 ps at SS: the tree balances the port registers on
+  estimated clock wires, and the routed leaves of `u_input`'s record gate
+  come about 30 ps later than estimated;
+- flat setup -34.3 ps at the broadcast trunks' ends into tiles 0 and 7,
+  where the views meet: the views' setup arcs are scalars, and the trunk
+  ends reach the tiles' pins at 124 to 160 ps of slew at SS;
+- the views against flat timing by class at the top (handoff-compare-3);
+- the clean-clone `make signoff` of both levels (the tile alone was
+  rebuilt from a clean clone, clean-tile-14) and release 1.0.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
