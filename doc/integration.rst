@@ -14,21 +14,18 @@ Johor-ZCULL is the depth cull and bin unit of the GPU. It takes clip-space
 triangles from the clipper on its north edge, culls those that lie behind its
 two-level far-depth buffer, and sends one bin record a triangle to the binner
 on its south edge. The depth back-end returns depth updates on its east edge.
-It is a hard macro ``zcull`` of 840.996 um by 186.030 um on ASAP7, with one
+It is a hard macro ``zcull`` of 840.888 um by 186.030 um on ASAP7, with one
 clock, ``clk``, at 1.0 GHz. It holds eight copies of the hardened quadrant tile
-``zcull_tile`` (95.796 um by 100.170 um) in one row and fifteen SRAM macros.
+``zcull_tile`` (95.688 um by 100.170 um) in one row and fifteen SRAM macros.
 Signals route on M1 to M7, M8 and M9 carry the supply mesh, and the pins sit
 on M5 (north and south edges) and M4 (east and west edges).
 
 The design is not signed off. Section 11 lists what is open, and every figure
-below names the run that made it. Most figures below come from run 10 (commit
-d3ab6ac), its sign-offs tile-signoff-4 and top-signoff-3, its own checks
-own-checks-3 and run handoff-1 (``make handoff`` on its databases). The last
-layout of both levels is run 13 (tile-signoff-6, SIGNOFF PASS; top-signoff-5,
-SIGNOFF FAIL; ``runs/top_run_13.rst``), whose views are the ones committed
-under ``handoff/``; the tile's ports now include the three wake ports
-(interface document, section 8). This document has not yet been brought to
-run 13's figures.
+below names the run that made it. The figures come from run 14 (the top at
+e10f3bd, on run 13's tile), its sign-offs top-signoff-6 and tile-signoff-7,
+its own checks own-checks-6 and the views committed under ``handoff/`` at
+d9623a3 (``runs/top_run_14.rst``), unless a section names another run. The
+tile's ports include the three wake ports (interface document, section 8).
 
 2 Views
 =======
@@ -63,8 +60,11 @@ The tile has the same set under the name ``zcull_tile``. Note the following:
   keeps them, with the ``VDD`` and ``VSS`` pins of every cell. A chip LVS
   reads ``zcull_lvs.v`` and ``zcull_tile_lvs.v`` together.
 - Each Liberty view is written in a session with its corner alone, from the
-  final database and its SPEF, with no driving cell on ``clk``. Its arcs hold
-  no on-chip variation derate (section 10).
+  final database and its SPEF, with no driving cell on ``clk``. Its setup
+  and hold arcs carry the block's own derates (section 10). Its
+  clock-to-output arcs hold one table each, from the late path: read the
+  view with an early cell derate of 0.90 on its cell, in place of the 0.95
+  of standard cells, as the top does for its tiles (section 10).
 - The kit has one extraction rule set, so the three SPEF files of a level
   are the same extraction. A tile's SPEF is read into each copy with
   ``read_spef -path u_tile_N``.
@@ -113,26 +113,28 @@ document (Johor-ZCULL interface, sections 1 to 7).
 
 ``clk`` enters at the north centre and drives the top's tree, which feeds the
 band registers, the SRAMs and the eight tiles' ``clk`` pins. The mean arrival
-at the top's registers is listed below against the insertion delay that the
-Liberty view gives (``min_clock_tree_path`` and ``max_clock_tree_path``,
-rising edge).
+at the top's port registers (the mean that the port budgets count from) is
+listed below against the insertion delay that the Liberty view gives
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
 
 ======  ================================  ===================  ===================
-corner  mean register arrival             view, least          view, greatest
-        (top-signoff-3)                   (handoff-1)          (handoff-1)
+corner  mean port-register arrival        view, least          view, greatest
+        (top-signoff-6)                   (run 14's views)     (run 14's views)
 ======  ================================  ===================  ===================
-SS      603.1 ps                          436.8 ps             707.1 ps
-TT      452.7 ps                          333.2 ps             542.9 ps
-FF      367.7 ps                          274.9 ps             451.8 ps
+SS      677.2 ps                          492.4 ps             768.2 ps
+TT      509.9 ps                          376.8 ps             581.1 ps
+FF      414.7 ps                          310.8 ps             475.3 ps
 ======  ================================  ===================  ===================
 
 The uncertainty is 30 ps for setup and 8 ps for hold, and the block's own
-timing carries a 5% derate, early and late, on cells and wires, and 10% on
-the SRAMs, whose views are typical only. Port skew, the spread of the port
-registers about the mean, is 109.4 ps at SS against a limit of 50 ps
-(top-signoff-3, open). The views must be read with the chip's tree driving
-``clk``, and with no driving cell of the chip's constraints on it: the views
-were written without one, and OpenSTA counts such a cell into every arc.
+timing carries a 5% derate, early and late, on cells and wires, 10% on the
+SRAMs, whose views are typical only, and 10% early on the tiles' views
+(section 10). Port skew, the spread of the port registers about the mean,
+is 52.9 ps at SS against a limit of 50 ps (top-signoff-6, open), and within
+it at TT and FF. Clock-pin slew is 56.8 ps at TT against 60 ps. The views
+must be read with the chip's tree driving ``clk``, and with no driving cell
+of the chip's constraints on it: the views were written without one, and
+OpenSTA counts such a cell into every arc.
 
 5 Reset
 =======
@@ -153,21 +155,22 @@ reset after a scan shift.
 Scan is full scan with SDFHx1 flops, whose only output is QN, so each flop
 inverts. The block has sixteen chains. Chain k runs from ``scan_in[k]``
 through a segment of top flops into chain k mod 2 of tile k / 2, and out of
-``scan_out[k]``. The chains are listed below (own-checks-3, on the final
-netlists of run 10).
+``scan_out[k]``. The chains are listed below (own-checks-6, on the final
+netlists of run 14).
 
 ===============================  ======  =====  ======  ========
 chains                           top     tile   length  inverted
 ===============================  ======  =====  ======  ========
-``scan_in[0]`` to ``[14]``       490     2,068  2,558   no
-``scan_in[15]``                  477     2,068  2,545   yes
+``scan_in[0]`` to ``[14]``       492     2,068  2,560   no
+``scan_in[15]``                  490     2,068  2,558   no
 ===============================  ======  =====  ======  ========
 
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock
 gate through its test enable. ``scan_en`` is not registered, and must be held
 low for functional mode. ``scan_out`` is ANDed with ``scan_en``, so it is low
 in functional mode and carries no functional timing. All 16 chains shifted a
-pattern through on the final netlist (own-checks-3).
+pattern through on the final netlist, 7,854 of 7,854 top flops on a chain
+(own-checks-6).
 
 7 Supply
 ========
@@ -182,7 +185,7 @@ and M7. The chip feeds the block from its bump array.
 .. The paragraph below states the registration that the last sign-off assumed.
 .. Update it, with the sign-off run that used it, whenever the array moves.
 
-**Bump registration assumed by the static drop (top-signoff-4).** The bump
+**Bump registration assumed by the static drop (top-signoff-4 to -6).** The bump
 array has one VDD and one VSS bump in every 50 um by 50 um cell, each over a
 16 um pad. It must be registered to the block so that, counted from the
 block's origin, each cell holds its VDD bump at (12.5 um, 5.5 um) and its VSS
@@ -196,34 +199,36 @@ feeds it at the points inside. A chip whose array lands elsewhere on the
 block must have the drop computed again.
 
 The static drop budget of 2% a rail is shared as 1.5% for the top's grid
-down to the tile pins and 0.5% inside a tile. The tile drops 0.20%
-(tile-signoff-5). The top drops 1.04% on each rail, 7.29 mV on VDD and 7.25
-mV on VSS (top-signoff-4, run 12), within its 1.5%. The two levels together
-drop 9.61 mV on VDD (1.37%) and 12.10 mV on VSS (1.73%), within 2%
-(own-checks-4).
+down to the tile pins and 0.5% inside a tile. The tile drops 0.18%
+(tile-signoff-7). The top drops 1.04% on its worse rail, 7.30 mV
+(top-signoff-6), within its 1.5%. The two levels together drop 9.61 mV on
+VDD (1.37%, at ``u_tile_3``) and 11.94 mV on VSS (1.71%, at ``u_tile_4``),
+within 2% (own-checks-6).
 
 8 Power
 =======
 
 The standard-cell power at TT from the testbench's activity on the final
-netlists with their SPEF is listed below by mode (own-checks-4, run 12).
-Full load sends every triangle to all four quadrants, one
-quadrant sends each to one quadrant of its view at the same rate, and idle
-runs the configuration alone. Each bench run passed.
+netlists with their SPEF is listed below by mode (own-checks-6, run 14).
+Full load sends every triangle to all four quadrants, one quadrant sends
+each to one quadrant of its view at the same rate, and idle runs the
+configuration alone. Each bench run passed.
 
 =============  ==================  =============  ========  =======  =========  =========
 mode           bench run           window         tiles     top      block      of full
 =============  ==================  =============  ========  =======  =========  =========
-full load      ``+test=workload``  937-1,937 ns   149.1 mW  10.0 mW  159.1 mW   100%
-one quadrant   ``+test=onequad``   937-1,937 ns   37.7 mW   8.7 mW   46.5 mW    29.2%
-idle           ``+test=idle``      923-1,923 ns   3.4 mW    2.3 mW   5.6 mW     3.5%
+full load      ``+test=workload``  937-1,937 ns   149.1 mW  11.4 mW  160.5 mW   100%
+one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.1 mW  48.0 mW    29.9%
+idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.3 mW   6.8 mW     4.2%
 =============  ==================  =============  ========  =======  =========  =========
 
 Both ratios meet the specification, 15% for idle and 40% for one quadrant.
-The busiest tile draws 19.6 mW at full load (tile 3). The SRAMs are not counted here.
-For the static drop they are taken at 1.5 mW for each 256x64 macro and
-1.0 mW for each 64x64 macro, and with them the sign-off power at full load is
-175.3 mW (top-signoff-3).
+The busiest tile draws 19.7 mW at full load (tile 3). The SRAMs are not
+counted here. For the static drop the sign-off adds 1.5 mW for each 256x64
+macro and 1.0 mW for each 64x64 macro to their own Liberty power; its
+power figure for the top, SRAMs included and the tiles' cells left out
+(their views hold no power), is 84.6 mW (top-signoff-6, averaged over the
+whole bench run of 2,196 ns).
 
 9 Macros
 ========
@@ -245,61 +250,75 @@ instances                 macro               count  function
 ``make handoff`` times each level's Liberty view against its own flat
 layout, port by port, in three classes of boundary path: input to register,
 input to clock gate and register to output. A class passes when its worst
-slack, and every port's slack, agree within 10 ps at SS and FF. The views of
-run 10 pass only the top's register-to-output class for setup (2.8 ps at SS,
-2.4 ps at FF, handoff-1). The largest differences in handoff-1 are listed below, with
-a positive figure where the view is the more optimistic.
+slack, and every port's slack, agree within 10 ps at SS and FF.
+
+Two properties of the views, found by this comparison, matter to a user:
+
+- ``write_timing_model`` measures a block's setup and hold arcs without the
+  SDC's derates, and a derate read at the level above never reaches a
+  check. Inside the block the data path of an input takes the late derate
+  and the capturing clock the early one, so such a view is kinder than the
+  layout. Since run 14 each input's setup and hold arcs are raised by the
+  difference between its derated and its nominal slack, read in the
+  session that writes the view (``flow/common/view_derate.tcl``): at most
+  33.3 ps at SS and 18.1 ps at FF on the tile.
+- Each clock-to-output arc has one table, from the late path, and early
+  analysis reads it as well, 5% above the flat early path (24 to 28 ps at
+  SS on the tile). The user must derate the view's early delays by 10%, in
+  place of 5%; the top's SDC does so for its tiles, and the comparison's
+  view side does so too.
+
+With both, the tile's views of run 13's database agree with its layout
+within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
+(setup into ``bc_nonfinite`` at SS; hold 10.1 ps, the view the more
+pessimistic), against 37.2 ps before (compare-derate-13,
+handoff-compare-2).
+
+The committed views of run 14 give the figures below (handoff-compare-3,
+worst port of each class, in ps, positive where the view is the more
+optimistic).
 
 =================================  =========  =========  =========  =========
 class                              tile, SS   tile, FF   top, SS    top, FF
 =================================  =========  =========  =========  =========
-setup, input to register           100.9 ps   -53.3 ps   58.5 ps    27.9 ps
-setup, input to clock gate         90.2 ps    54.8 ps    \-         19.6 ps
-setup, register to output          150.1 ps   93.0 ps    2.8 ps     2.4 ps
-hold, input to register            132.1 ps   90.9 ps    59.4 ps    36.2 ps
-hold, register to output           -112.4 ps  -70.5 ps   24.1 ps    13.7 ps
+setup, input to register           11.1       3.5        -15.6      -7.7
+setup, input to clock gate         \-         \-         -3.4       -1.9
+setup, register to output          0.7        0.7        3.8        4.2
+hold, input to register            -10.1      -3.3       14.2       6.9
+hold, register to output           -9.4       -6.8       -27.4      -19.1
 =================================  =========  =========  =========  =========
 
-The tile's views of run 10 were written with every net unannotated, because
-extraction in the view's session leaves the timer without parasitics, so
-their arcs have no wire delay. The setup path into tile 7's root gate, -81.4
-ps flat against +7.1 ps through the view (own-checks-3), is this fault. In a
-trial of handoff-1 the tile's views were written again from the same
-database with its SPEF read, and then differ by at most 38.5 ps (setup, input
-to register, at SS), 15.0 ps at the root gate and 0.8 ps from register to
-output. What remains at both levels has two causes. The views hold no
-derate, and the chip's derate applies to their delay arcs but not to their
-setup and hold arcs, while flat timing derates the data and clock paths
-behind them. And each arc has one delay table, the late one, which hold at
-an output then reads as well. With the derates taken out of both sides at
-SS, the trial's tile views agree within 8.6 ps in every setup class and
-13.0 ps for hold at the inputs, and the top's views, whose port paths pass
-through no tile, within 18.5 ps for any port. Hold at the outputs still
-differs by 27.6 ps in the tile and 25.4 ps in the top.
+Six items fail the 10 ps: the tile's inputs at SS (11.1 and 10.1 ps), the
+top's inputs at SS (``scan_in[5]``, 15.6 and 14.2 ps) and the top's
+register-to-output hold at both corners (``upd_credit``, 27.4 and 19.1 ps,
+the view the more pessimistic). The top's clock-to-output arcs hold some
+700 ps of tree at SS, and a 10% early derate on the whole arc appears to
+take more off them than their early paths lose; this reading is not yet
+checked path by path.
+
+A third property is not yet covered: the setup and hold arcs are scalars,
+with no dependence on the input's slew. At the top, the broadcast trunks
+reach the end tiles' pins at 124 to 160 ps of slew at SS, against 55 to 60
+ps at the middle tiles, and flat timing misses setup there by 34.3 ps
+(own-checks-6) where the views meet by 7.7 ps. A user must keep the slew at
+a tile's or the block's inputs near that of the characterisation, or time
+the block flat.
 
 The comparison was seen to fail on a bad input: the views of the other
 corner (``tests/cases/handoff_view_corner.tcl``, ``make handoff-bad``) fail
-the top's register-to-output setup class by 398.4 ps, which passes with the
-right views.
+the top's register-to-output setup class, which passes with the right
+views.
 
 11 Open items
 =============
 
-The items below are open at run 12, the last layout of the top, signed off
-as top-signoff-4. Each stands in the sign-off's pending list with its figure.
+The items below are open at run 14, signed off as top-signoff-6. Each
+stands in the sign-off's pending list with its figure.
 
-- Setup -1.6 ps on one trunk endpoint into tile 0, and hold -28.4 ps at SS
-  and -29.4 ps at FF at tile 3's outputs (top-signoff-4).
-- Port skew 120.8 ps at SS, at four sparse ungated registers of the south
-  band, and clock slew 105.8 ps at TT on seven clock pins (top-signoff-4).
-- Eighteen data pins over the 200 ps slew limit at SS (top-signoff-4).
-- Flat timing across both levels: setup -111.4 ps at SS into tile 0's
-  free-clock reset register and -88.2 ps into tile 6's root gate, hold
-  -16.5 ps at SS and -36.3 ps at FF (own-checks-4).
-- The Liberty views against flat timing (section 10). The tile's views must
-  be written again with their SPEF read, and every class but the top's
-  register-to-output setup differs by more than 10 ps, by up to 150.1 ps in
-  the tile and 59.4 ps in the top (handoff-1). The views of run 13, read
-  from the SPEF, are committed: register to output now agrees within
-  2.4 ps, and the input and hold classes still differ by 13 to 59 ps
-  (handoff-compare-2).
+- Hold at the tiles' outputs into the mergers' gather registers: -24.6 ps
+  at SS, -29.0 ps at TT, -32.7 ps at FF (top-signoff-6); flat timing gives
+  -28.7 ps at SS and -33.4 ps at FF on the same paths (own-checks-6).
+- Port skew 52.9 ps at SS against 50 ps (top-signoff-6).
+- Flat setup -34.3 ps at SS at the broadcast trunks' ends into tiles 0 and
+  7 (own-checks-6), which the views do not show (section 10).
+- The views' scalar setup and hold arcs (section 10).

@@ -644,3 +644,15 @@ out paths inside the tiles.
      - FAIL: 26 passed; failed slack (hold), clocks (port skew 52.9 ps, a stale row), electrical (stale rows only), levels (the tile's report emptied by its own run beside it)
      - setup +4.3 ps, hold -32.7 ps (FF), IR 1.04%, DRC and LVS clean, die 156,430 um2, mutants 29 of 30 and 18 of 20
      - ``top_run_14.rst``, ``signoff.csv``
+   * - own-checks-6
+     - d9623a3 (run 14)
+     - the project's own checks on both routed levels (``make flat-timing scan-shift-top scan-shift-tile four-state shares utilization power-ratios ir-levels``)
+     - all pass but flat timing
+     - flat setup -34.3 ps (SS), hold -28.7 ps (SS) and -33.4 ps (FF) in both modes; full load 160.548 mW, one quadrant 29.87%, idle 4.21%; drop as the levels add 9.61 mV VDD, 11.94 mV VSS; SLVT 14.85%, gated 99.75%, tile 59.03%, channels 10.152 um; 16 chains of 2,560 and 2,558 flops shift
+     - ``top_run_14.rst``
+   * - handoff-compare-3
+     - d9623a3 (views of run 14)
+     - ``make handoff-compare``: views against flat timing by path class, SS and FF, both levels
+     - fails 6 of 20 items: tile inputs at SS (11.1 and 10.1 ps), top inputs at SS (15.6 and 14.2 ps), top register to output hold (27.4 ps SS, 19.1 ps FF, the view the more pessimistic)
+     - every other class within 9.4 ps; 13 to 59 ps in handoff-compare-2
+     - ``doc/integration.rst``, section 10

@@ -40,7 +40,7 @@ are `runs/top_run_14.rst` and `runs/runs.rst`.
 | hold, top | >= 0 | -24.6 ps at SS (12 endpoints), -29.0 ps at TT (22), -32.7 ps at FF (46): tile outputs straight into the mergers' gather registers, by `signoff` | top-signoff-6 (run 14) |
 | static IR drop, top | 1.5% | 1.04% (7.30 mV, the worse rail) by `signoff` | top-signoff-6 (run 14) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.60 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-5c (run 13, ed76020) |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-6 (run 14) |
 | port skew, top | 50 ps | 52.9 ps at SS (u_input port registers), TT and FF met; 74.2 ps in run 13 | top-signoff-6 (run 14) |
 | clock slew, top, at TT | 60 ps | 56.8 ps, met | top-signoff-6 (run 14) |
 | data slew, top, at SS | 200 ps | met (2 pins at 219.6 ps in run 13) | top-signoff-6 (run 14) |
