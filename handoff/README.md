@@ -3,14 +3,16 @@
 Generated files: `make handoff-copy` copies them from `build/handoff/`,
 where `make handoff-views` writes them from the final database of each
 level (flow/handoff/netlists.tcl, constraints.tcl, flow/zcull/abstract.tcl
-and flow/zcull_tile/abstract.tcl). Do not edit them. They come from run 13
-(tile at 8cccd08, top at 6b9a0c2); the `[[rebuilt]]` entries of both
-sign-off configurations compare them with the views built again.
+and flow/zcull_tile/abstract.tcl, with flow/common/view_derate.tcl). Do
+not edit them. They come from run 14 (the top at e10f3bd, the tile's
+database of run 13 at 8cccd08, its views written again at bee6e08); the
+`[[rebuilt]]` entries of both sign-off configurations compare them with the
+views built again.
 
 | file | content |
 |---|---|
 | `LEVEL.lef` | abstract of the level |
-| `LEVEL_SS.lib`, `_TT`, `_FF` | timing view, one corner a session, no driving cell on the clock |
+| `LEVEL_SS.lib`, `_TT`, `_FF` | timing view, one corner a session, no driving cell on the clock; setup and hold arcs carry the level's derates; read with an early cell derate of 0.90 (integration notes, section 10) |
 | `LEVEL.v` | final netlist without physical cells |
 | `LEVEL_lvs.v` | netlist with supply pins and physical cells, for the chip's LVS |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode with the port budgets |
