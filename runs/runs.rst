@@ -656,3 +656,15 @@ out paths inside the tiles.
      - fails 6 of 20 items: tile inputs at SS (11.1 and 10.1 ps), top inputs at SS (15.6 and 14.2 ps), top register to output hold (27.4 ps SS, 19.1 ps FF, the view the more pessimistic)
      - every other class within 9.4 ps; 13 to 59 ps in handoff-compare-2
      - ``doc/integration.rst``, section 10
+   * - top-signoff-6c
+     - 4b95c17 (pending list), run 14
+     - every check of the top again, ``--record``, with the rewritten pending list, the tile's report complete
+     - OPEN: 28 passed; open slack (hold at the tiles' outputs into the mergers) and clocks (port skew 52.9 ps at SS), each under its own row
+     - as top-signoff-6; levels passes
+     - ``top_run_14.rst``, ``signoff.csv``
+   * - tile-release-7
+     - 409a046 (run 13 tile, views of run 14)
+     - ``signoff run signoff/zcull_tile.toml --release`` (own ``--out``)
+     - PASS: 29 passed
+     - as tile-signoff-7
+     - this table

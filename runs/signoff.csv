@@ -11,7 +11,7 @@ zcull,excepted_endpoints,0
 zcull,exceptions,2
 zcull,hold_slack_ns,-0.032748
 zcull,period_ns,1
-zcull,power_mw,84.6025
+zcull,power_mw,178.697
 zcull,setup_slack_ns,0.004261
 zcull,synth_cells,18725
 zcull,timed_endpoints,40384

@@ -176,3 +176,64 @@ run 13; the bench's figures are unchanged, and the difference is not
 traced. The pending list was rewritten from this run and ``make signoff``
 now runs the top's sign-off after the tile's. The whole run was started
 again with the new list (top-signoff-6c, section 8).
+
+7 Own checks and views
+======================
+
+Own-checks-6 ran on both routed netlists of run 14.
+
+=================  ========================================================
+check              result
+=================  ========================================================
+scan shift         pass: the tile's chains and the top's 16 chains (15 of
+                   2,560 flops, one of 2,558; 7,854 of 7,854 top flops)
+four-state         pass
+shares             SLVT 15.98% tile, 2.42% top, 14.85% block (limit 28%);
+                   gated flops 99.93% tile, 99.01% top, 99.75% block
+utilization        tile 59.03% (50 to 65%), channels 10.152 um (at most 12)
+power ratios       full load 160.548 mW (tiles 149.1, top 11.4), one
+                   quadrant 47.950 mW (29.87%), idle 6.764 mW (4.21%)
+drop as the        9.61 mV VDD (1.37%, ``u_tile_3``), 11.94 mV VSS (1.71%,
+levels add         ``u_tile_4``)
+flat timing        fails. Setup -34.3 ps at SS into ``u_tile_7`` and
+                   ``u_tile_0`` (``data_edge``, the trunks' ends; -65.9 ps in
+                   run 13); hold -28.7 ps at SS and -33.4 ps at FF in both
+                   modes, ``u_tile_3``'s outputs into ``u_merger_0``'s
+                   gather registers, as the sign-off reports them
+=================  ========================================================
+
+Through the views, the trunk-end paths meet (``u_tile_7/bc_data[59]``
++7.7 ps at SS, against -34.3 ps flat). The broadcast nets reach the end
+tiles' pins at 124 to 160 ps of slew at SS and the middle tiles' at 55 to
+60 ps, and the views' setup arcs are scalars, so they cannot follow it.
+
+``make handoff-compare`` on the views of run 14 (handoff-compare-3) fails
+6 of 20 items, against every input and hold class in handoff-compare-2:
+the tile's inputs at SS by 11.1 and 10.1 ps, the top's at SS by 15.6 and
+14.2 ps, and the top's register-to-output hold by 27.4 ps at SS and 19.1
+ps at FF, with its view the more pessimistic. The integration notes,
+section 10, give the table.
+
+8 Sign-off again, release of the tile
+=====================================
+
+With the rewritten pending list, ``signoff run signoff/zcull.toml -j 8
+--record`` ran again on the same database (top-signoff-6c) after the tile's
+run had ended. Its verdict is SIGNOFF OPEN: 28 checks pass, levels among
+them, and slack and clocks are open, each miss under its own row. The
+tile's release run (``--release``, tile-release-7) ends in SIGNOFF PASS
+with 29 checks. The top's release run was not started: its bars allow
+nothing open, and slack and clocks are.
+
+9 Open after run 14
+===================
+
+- Hold at the tiles' outputs into the mergers' gather registers (-32.7 ps
+  at FF): hold buffers at these D pins, at global route with the doubled
+  early derate in force, or in a routed repair stage that routes to the
+  end.
+- Port skew 52.9 ps at SS: the balance runs on estimated clock wires; the
+  same step on global-route parasitics is the next attempt.
+- Flat setup at the trunks' ends: tile views whose setup arcs follow the
+  input slew, or a slew bound at the tiles' inputs in the top's SDC.
+- The clean-clone ``make signoff`` of both levels and release 1.0.

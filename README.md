@@ -15,17 +15,18 @@ The design is **not signed off**. The tile is signed off: its whole
 specification's current limits, die area goal included (tile-signoff-7, on
 run 13's tile database, with views whose setup and hold arcs now carry the
 derates). A clean-clone `make finish-tile` rebuilt that tile exactly
-(clean-tile-14). The top was laid out again in run 14 (e10f3bd; views and
-records at d9623a3). Its whole `signoff` run (top-signoff-6, `--record`)
-ends in SIGNOFF FAIL: 26 checks pass, DRC, LVS, IR drop, equivalence,
-gate-level simulation, mutants and the die goal among them, and setup,
-clock slew, data slew and port buffers are now met. Open: hold at the
-tiles' outputs into the mergers' gather registers (-24.6 ps at SS, -29.0
-ps at TT, -32.7 ps at FF), port skew 52.9 ps at SS against 50 ps, rows of
-the pending list that no longer matched a miss, and the levels check,
-which ran while the tile's sign-off was emptying its report. The pending
-list was rewritten from it and the whole run was started again
-(top-signoff-6c, section "Sign-off runs" below). Flat timing across the
+(clean-tile-14). The top was laid out again in run 14 (e10f3bd; views and records at
+d9623a3). Its first whole `signoff` run (top-signoff-6, `--record`) failed
+on rows of the old pending list and on the levels check, which ran while
+the tile's sign-off was emptying its report; run again with the rewritten
+list after the tile's run (top-signoff-6c, `--record`), it ends in
+**SIGNOFF OPEN**: 28 checks pass, DRC, LVS, IR drop, equivalence,
+gate-level simulation, mutants, levels and the die goal among them, and
+setup, clock slew, data slew and port buffers are now met. Open: hold at
+the tiles' outputs into the mergers' gather registers (-24.6 ps at SS,
+-29.0 ps at TT, -32.7 ps at FF) and port skew, 52.9 ps at SS against
+50 ps. The tile's release run (`--release`) passes (tile-release-7); the
+top's was not started, since its bars allow nothing open. Flat timing across the
 levels still fails (own-checks-6): setup -34.3 ps at the broadcast trunks'
 ends (-65.9 ps in run 13), where the tile's views, whose setup arcs do not
 depend on input slew, still meet; hold -28.7 ps at SS and -33.4 ps at FF
