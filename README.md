@@ -152,8 +152,9 @@ again, which the finish takes only with `TOP_REPAIR=1`),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
-levels to GDS, the hand-off views, both sign-off runs side by side and the
-own checks beside them, outside CI, with their logs in `build/logs/`),
+levels to GDS, the hand-off views, the tile's sign-off and then the top's,
+with the own checks beside them, outside CI, with their logs in
+`build/logs/`),
 `make handoff` (the views of both levels from their final databases, their
 comparison with flat timing, the power figures and a manifest; `make
 handoff-copy` puts the text views under `handoff/`),
