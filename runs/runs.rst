@@ -668,3 +668,9 @@ out paths inside the tiles.
      - PASS: 29 passed
      - as tile-signoff-7
      - this table
+   * - ci-409a046
+     - 409a046
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), with run 14's flow and views
+     - 9 passed, 21 min 54 s (beside the top's sign-off)
+     - mutants, coverage, tile to global placement, both early sign-offs, the view derate check on its bad input (FLW-0072)
+     - this table
