@@ -25,6 +25,8 @@ set clock_cluster_diameter 30
 set clock_gate_cluster_size 4
 # At SS, so that clock pins stay within the 60 ps limit at TT
 set clock_slew_limit       60
+# Delay buffer of the band, tile and port-register balances
+set balance_buffer         BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- repair
 # Margins in ps, and in percent for slew, from run 10's figures at each

@@ -201,7 +201,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set balance_buffer BUFx4_ASAP7_75t_L
 for {set step 0} {$step < 8} {incr step} {
   estimate_parasitics -placement
   set means [band_means]
@@ -216,9 +215,10 @@ for {set step 0} {$step < 8} {incr step} {
 }
 
 # ---------------------------------------------------------------- port registers
-# The registers on port paths are brought within 15 ps of their mean at
-# SS, by a delay buffer ahead of early ones and a level less ahead of late
-# ones (clock_procs.tcl). The port budgets count from that mean.
+# The registers on port paths are brought within 15 ps of the mean of all
+# registers at SS, by a delay buffer ahead of early ones and a level less
+# ahead of late ones (clock_procs.tcl). The port budgets count from that
+# mean; global route balances them again on its routes.
 set port_buffers [balance_port_registers 15.0 5 $balance_buffer $clock_root port_clock]
 utl::info FLW 68 "$port_buffers buffers added to balance the port registers"
 

@@ -120,6 +120,24 @@ proc report_clock_bands {file slew_limit} {
   close $handle
 }
 
+# ---------------------------------------------------------------- register mean
+# The mean clock arrival at the worst loaded corner over the clock pins of
+# all the top's flops (the tiles, SRAMs and clock gates not among them): the
+# mean that the port budgets and sign-off's port skew count from.
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins */CLK] {
+    set master [get_property [$pin instance] ref_name]
+    if {![string match DFF* $master] && ![string match SDF* $master]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
 # ---------------------------------------------------------------- port registers
 # The registers that take an input port or drive an output port, with
 # their clock pins' arrival at the worst loaded corner.
@@ -153,13 +171,16 @@ proc port_register_arrivals {} {
   return $arrivals
 }
 
+# Against the mean of all registers, as sign-off counts port skew; each
+# register more than 30 ps off it is listed.
 proc report_port_registers {file} {
   set arrivals [port_register_arrivals]
   set values [lmap entry $arrivals {lindex $entry 1}]
-  set mean [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+  set port_mean [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+  set mean [register_mean_arrival]
   set handle [open $file w]
-  puts $handle [format "%d port registers, mean %.1f ps, min %.1f ps, max %.1f ps" [llength $values] \
-    $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  puts $handle [format "%d port registers, mean %.1f ps, min %.1f ps, max %.1f ps; all registers' mean %.1f ps" \
+    [llength $values] $port_mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
   foreach entry [lsort -real -decreasing -index 1 $arrivals] {
     if {abs([lindex $entry 1] - $mean) > 30.0} {
       puts $handle [format "  %+7.1f ps  %s" [expr {[lindex $entry 1] - $mean}] [lindex $entry 0]]
@@ -293,10 +314,11 @@ proc group_free_registers {net diameter size master prefix} {
 }
 
 # ---------------------------------------------------------------- port registers' skew
-# Sign-off holds the registers on port paths within 30 ps of their mean
-# arrival at every corner. The builder balanced them only coarsely: in
-# run 13 the output registers behind u_output's gates came 39 ps before the
-# mean at SS and a leaf of u_input's record gate 74 ps after it
+# Sign-off holds the registers on port paths within 5% of the period
+# (50 ps) of the mean clock arrival at all the registers, at every corner,
+# and the port budgets count from that same mean ('at_mean_arrival' in the
+# SDC). In run 13 the output registers behind u_output's gates came 39 ps
+# before the mean at SS and a leaf of u_input's record gate 74 ps after it
 # (top-signoff-5), which also set the input ports' hold miss at FF. Each
 # round estimates the arrivals at SS; the early registers of each clock net
 # get a delay buffer of their own, and the late ones of each net are taken
@@ -304,13 +326,20 @@ proc group_free_registers {net diameter size master prefix} {
 # stage lies nearest the mean (a leaf split by split_wide_leaves is a level
 # deeper than its neighbours: u_input's split leaves came 35 to 44 ps after
 # the mean at the tree, the others within 18). Clock gates' pins are left
-# alone, since sign-off counts registers. Returns the number of buffers
-# added.
-proc balance_port_registers {threshold rounds delay_master fast_master prefix} {
+# alone, since sign-off counts registers.
+# Until run 14 the target was the port registers' own mean, which lay 17 ps
+# after the mean of all registers at sign-off (top-signoff-6c: 694.3 against
+# 677.2 ps at SS), so u_input's leaves, 36 ps after the first, were 53 ps
+# after the second. The target is now the mean of all registers.
+# With source placement, each round estimates the wires from the placement
+# (at the tree); with global_routing, from the global routes, and each
+# round's buffers are legalised and their nets routed again before the next.
+# Returns the number of buffers added.
+proc balance_port_registers {threshold rounds delay_master fast_master prefix {source placement}} {
   set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$source
     set entries {}
     foreach entry [port_register_arrivals] {
       lassign $entry name arrival
@@ -322,7 +351,7 @@ proc balance_port_registers {threshold rounds delay_master fast_master prefix} {
       lappend entries [list $iterm $arrival [get_pins $name]]
     }
     set values [lmap entry $entries {lindex $entry 1}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+    set mean [register_mean_arrival]
     set early [dict create]
     set late [dict create]
     foreach entry $entries {
@@ -339,6 +368,9 @@ proc balance_port_registers {threshold rounds delay_master fast_master prefix} {
       [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]]]
     if {![dict size $early] && ![dict size $late]} {
       break
+    }
+    if {$source eq "global_routing"} {
+      global_route -start_incremental
     }
     dict for {name members} $late {
       # The leaf stage is the registers' arrival less their driver's input.
@@ -385,6 +417,10 @@ proc balance_port_registers {threshold rounds delay_master fast_master prefix} {
     dict for {name iterms} $early {
       insert_clock_delay [$block findNet $name] $iterms $delay_master ${prefix}_$added
       incr added
+    }
+    if {$source eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental
     }
   }
   return $added

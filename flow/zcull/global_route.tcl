@@ -4,6 +4,71 @@
 # ============================================================================
 
 source flow/zcull/backend.tcl
+
+# ---------------------------------------------------------------- port registers' gates
+# For each clock gate ahead of port registers, and each group buffer of a
+# band's free registers (clock_BAND_free_N, clock.tcl), their mean arrival
+# against the mean of all registers; while that exceeds the threshold, the
+# gate's clock pin moves to the input net of the buffer that drives it, if
+# the stage skipped (the gate pin's arrival less that buffer's input's)
+# brings the mean nearer. Returns the number of moves.
+proc lift_port_gates {threshold} {
+  set block [ord::get_db_block]
+  set mean [register_mean_arrival]
+  set groups [dict create]
+  foreach entry [port_register_arrivals] {
+    lassign $entry name arrival
+    set pin [get_pins $name]
+    if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    for {set level 0} {$level < 16} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set master [get_property [$driver instance] ref_name]
+      if {[string match ICG* $master] || [string match clock_*_free_* [get_full_name [$driver instance]]]} {
+        dict lappend groups [get_full_name [$driver instance]] $arrival
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set pin [get_pins -of_objects [$driver instance] -filter "direction == input"]
+    }
+  }
+  set moves 0
+  dict for {gate arrivals} $groups {
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    utl::info FLW 77 [format "%s: %d port registers, %.1f ps after the mean" $gate [llength $arrivals] $late]
+    set input_name [expr {[string match ICG* [[[$block findInst $gate] getMaster] getName]] ? "CLK" : "A"}]
+    set clock_iterm [[$block findInst $gate] findITerm $input_name]
+    set gate_arrival [get_property [get_pins $gate/$input_name] arrival_max_rise]
+    while {$late > $threshold} {
+      set driver [[$clock_iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set input_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+      set stage [expr {$gate_arrival - $input_arrival}]
+      if {abs($late - $stage) >= abs($late)} {
+        break
+      }
+      set upper [$input getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $upper
+      utl::info FLW 78 [format "%s: clock pin moved ahead of %s, %.1f ps earlier" $gate \
+        [[$driver getInst] getName] $stage]
+      set late [expr {$late - $stage}]
+      set gate_arrival $input_arrival
+      incr moves
+    }
+  }
+  return $moves
+}
+
 set ::clock_tree_built 1
 load_stage $block_dir cts $sdc_func
 set_propagated_clock [all_clocks]
@@ -28,6 +93,38 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/groute_c
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# ---------------------------------------------------------------- port registers' gates on the routes
+# The tree balances the port registers on wires estimated from the
+# placement, and there u_input's record gate and its 413 port registers
+# lay within 15 ps of the mean. On the extracted routes of run 14 the mean
+# of all registers came 27 ps earlier and that group did not: 33 ps after
+# the mean on average and 57 ps at worst (52.9 ps at sign-off, limit 50).
+# The global routes show the group late likewise. Balancing each register
+# again on them (balance_port_registers with global_routing) was tried on
+# run 14's tree: after three rounds and 51 buffers, 326 of the 600 were
+# still over 15 ps after the mean, and the resizer then stopped on the
+# edited nets (EST-0104), so it is not run. The cause lies at the gate, so
+# the gate is moved instead (lift_port_gates): its clock pin goes up its
+# chain of buffers, one level at a time, while that brings its port
+# registers' mean nearer the mean of all registers; the gate's other
+# registers move with it.
+# A connection changed by odb after the routed estimate left the resizer
+# stopped on EST-0104 at its next repair, whether the change was made
+# inside an incremental route or before a new global route (trials on run
+# 14's tree). An estimate from the placement first, then the new global
+# route and its estimate, let the repair run (third trial).
+report_port_registers $reports/groute_port_registers_routed.txt
+set lifted [lift_port_gates 15.0]
+utl::info FLW 73 "$lifted clock gate pins moved up their buffer chains"
+if {$lifted} {
+  estimate_parasitics -placement
+  global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion_lifted.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+report_port_registers $reports/groute_port_registers_lifted.txt
 
 # ---------------------------------------------------------------- repair
 # Setup is repaired in functional mode alone. scan_en is then freed for
@@ -71,6 +168,39 @@ repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_ite
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_resize.rpt
+
+# ---------------------------------------------------------------- hold on the final routes
+# In run 14 hold met the margin inside the repair above (+18.8 ps at worst),
+# and was -13.0 ps at FF at the end of this stage, after the moves, the slew
+# buffers and the swaps that followed it; routed, -32.7 ps, at the tiles'
+# outputs into the mergers' gather registers. Hold is repaired again here,
+# on the routes of the finished stage, and its new cells legalised and
+# routed; at most two rounds while hold misses the margin at FF by more
+# than 5 ps. A round that takes setup below zero gets the sizing pass again.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  set hold_ws [sta::worst_slack -corner FF -min]
+  utl::info FLW 74 [format "hold round %d: worst hold %.1f ps at FF, setup %.1f ps at SS" $round $hold_ws \
+    [sta::worst_slack -corner SS -max]]
+  if {$hold_ws >= $groute_hold_margin - 5.0} {
+    break
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $shift_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $groute_hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack -corner SS -max] < 0.0} {
+    repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
+      -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+  }
+}
 check_placement -verbose
 global_connect
 save_stage $block_dir groute
