@@ -369,17 +369,33 @@ steps (``flow/zcull/clock.tcl``).
   into groups no wider, each behind a BUFx12 of its own.
 - The band whose registers arrive earlier on average is delayed at its root
   until the two means are within one BUFx4.
-- The registers on port paths are balanced about their mean arrival at
-  SS, since the port budgets count from it and sign-off holds them within
-  30 ps of it (``balance_port_registers`` in ``flow/zcull/clock_procs.tcl``).
-  In each round, the early registers of each clock net get a BUFx4 ahead of
-  them, and the late ones a BUFx12 of their own on the tree's net, up from
-  their driver, whose arrival plus their leaf stage lies nearest the mean.
-  In run 13 the output registers behind ``u_output``'s gates came 39 ps
-  early and the leaves that the wide-leaf split had put a level deeper 35
-  to 44 ps late, and port skew was 74.2 ps at SS (top-signoff-5). In run 14
-  the step took the 600 registers from 682.7 to 813.2 ps to 726.4 to 755.4
-  ps in two rounds, with 40 buffers.
+- The registers on port paths are balanced about the mean arrival of all
+  the top's flops at SS, since the port budgets count from that mean and
+  sign-off holds the port registers within 5% of the period (50 ps) of it
+  (``balance_port_registers`` in ``flow/zcull/clock_procs.tcl``). In each
+  round, the early registers of each clock net get a BUFx4 ahead of them,
+  and the late ones a BUFx12 of their own on the tree's net, up from their
+  driver, whose arrival plus their leaf stage lies nearest the mean. In run
+  13 the output registers behind ``u_output``'s gates came 39 ps early and
+  the leaves that the wide-leaf split had put a level deeper 35 to 44 ps
+  late, and port skew was 74.2 ps at SS (top-signoff-5). Runs 13 and 14
+  balanced them about their own mean, which lay 17 ps after the mean of
+  all flops at sign-off (top-signoff-6c); from run 15 the target is the
+  mean of all flops. On the tree's estimates the two means differ by under
+  1 ps, and run 15's step took the 600 registers from 682.7 to 813.2 ps to
+  727.7 to 755.4 ps about 740.1 ps, with 43 buffers.
+- At global route the port registers are read again on the routes, where
+  they stand apart from the tree's estimate: in run 15, from 34.5 ps
+  before the mean of all flops to 70.7 ps after it, the 413 behind
+  ``u_input``'s record gate 46.7 ps after it on average and the north free
+  group 60.6 ps. Each clock gate, and each free-register group buffer,
+  whose port registers are late as a group by more than 15 ps takes its
+  clock pin up its buffer chain one level at a time, while that brings
+  their mean nearer (``lift_port_gates`` in
+  ``flow/zcull/global_route.tcl``). Run 15 moved both (ahead of
+  ``delaybuf_61_clk`` and ``delaybuf_57_clk``), and the port registers then
+  lay within 35.8 ps of the mean on the routes (``bin_data[68]`` before
+  it, ``record_data[26]`` after it).
 - The tiles hang on a hand-drawn tree (a root buffer at the clock pin, a
   branch buffer for each half of the row and a leaf at each tile). The top's
   registers are delayed as a whole, and each early tile on its own, until
@@ -430,6 +446,15 @@ at the full margin, and 6,266 of run 12's 7,966 hold buffers then drove an
 SI pin. The 10 ps is not read off a run: a shift hop is a few micrometres
 of wire between neighbouring flops, so its estimate should err less than a
 long path's, and run 13's sign-off in shift mode is the check of it.
+
+At global route both passes run twice: once after setup repair, and again
+at the end of the stage, on the routes of the finished stage, while hold at
+FF misses the margin by more than 5 ps (at most two rounds). In run 14 the
+first pass met its margin (+18.8 ps at worst on its estimate), and the moves,
+slew buffers and threshold swaps that followed it left -13.0 ps at FF at the
+end of the stage, at the tiles' outputs into the mergers' gather registers;
+routed, -32.7 ps (top-signoff-6c). In run 15 the end-of-stage round found
+hold at +3.1 ps at FF, added 100 buffers, and left +19.9 ps.
 
 Slew is repaired twice at global route: before the hold buffers, and again
 on the routes that the hold buffers and the moved cells took. With the first

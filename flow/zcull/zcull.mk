@@ -86,7 +86,7 @@ TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-top groute-top route-top eco-top repair-top finish-top
+.PHONY: cts-top groute-top route-top eco-top skew-top repair-top finish-top
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
@@ -120,10 +120,17 @@ eco-top: route-top
 # a stop on a pin without access point (DRT-1231) clears the nets around
 # that cell for the next. It routes, so it runs on the router's cores and
 # threads, and it writes the extraction of its own result. No attempt has
-# routed to the end yet, so the finish takes the threshold swaps' database
-# unless TOP_REPAIR=1.
+# routed to the end yet, so the finish takes the clock-flavour swaps'
+# database (skew-top) unless TOP_REPAIR=1.
 TOP_REPAIR   ?= 0
-FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,eco)
+FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,skew)
+
+# Clock-flavour swaps at the tiles' boundary, after the threshold swaps
+# (flow/zcull/skew.tcl)
+skew-top: eco-top
+	@$(STAGE) $(TOP_DIR)/skew.odb $(TOP_DIR)/logs/skew.log \
+	  $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/skew.tcl -- \
+	  $(TOP_STAGE_RUN) flow/zcull/skew.tcl
 
 repair-top: eco-top
 	@$(STAGE) $(TOP_DIR)/repair.odb $(TOP_DIR)/logs/repair.log \
