@@ -26,9 +26,10 @@ build() {
   done
   yosys -q -p "$commands write_verilog -noattr $out/cells.v"
 
-  # The tile keeps ICGx1; the top's gates are swapped to ICGx4 before its tree.
+  # The tile keeps ICGx1; the top's gates are swapped to ICGx4 before its
+  # tree, and some to other flavours after routing (flow/zcull/skew.tcl).
   : > "$out/clock_gate.v"
-  for gate in ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R; do
+  for gate in ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL; do
     cat >> "$out/clock_gate.v" <<EOF
 module $gate (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;

@@ -42,8 +42,33 @@ module ICGx1_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enable;
 endmodule
 
-// The top's clock gates are swapped to ICGx4 before its tree.
+// The top's clock gates are swapped to ICGx4 before its tree, and some to
+// other flavours after routing (flow/zcull/skew.tcl).
 module ICGx4_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+  reg    enable;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+  reg    enable;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
   input  CLK;
   input  ENA;
   input  SE;
