@@ -674,3 +674,45 @@ out paths inside the tiles.
      - 9 passed, 21 min 54 s (beside the top's sign-off)
      - mutants, coverage, tile to global placement, both early sign-offs, the view derate check on its bad input (FLW-0072)
      - this table
+   * - run 15 (top)
+     - ef4fd1b, 1081199 (skew stage and finish)
+     - ``make finish-top`` on run 13's tile and run 14's views: tree, global route with the port gates lifted and hold repaired at its end, routing, threshold swaps, clock-flavour swaps
+     - routed, 0 violations after 7 router passes (1 h 58 min, peak 25.1 GB)
+     - flow figures: setup +5.2 ps (SS), hold +3.1 ps (FF, both modes); port registers within 35.8 ps of the mean of all flops on the global routes
+     - ``top_run_15.rst``, ``top_route_15.png``
+   * - top-signoff-7a
+     - 01579b8 (run 15), pending rows of run 14
+     - every check of the top, ``--record``, stopped after its timing checks
+     - slack and clocks failed only on pending rows under which nothing failed any more
+     - setup +5.2 ps (SS), hold +3.1 ps (FF), +12.6 ps (TT), +21.0 ps (SS), every mode and corner
+     - ``top_run_15.rst``
+   * - top-release-7a
+     - 01579b8 (run 15)
+     - ``signoff run signoff/zcull.toml --release`` (own ``--out``), beside a ``--record`` run and the own checks
+     - FAIL: 29 passed; routing (its router stopped by the kernel's out-of-memory killer) and record (hold +0.003 ns against the recorded -0.033 ns of run 14)
+     - slack, clocks, electrical, equiv, lvs, ir, gatesim, mutants, drc (323 of 1,615 windows), levels and goals pass; power 178.7 mW
+     - ``top_run_15.rst``
+   * - top-signoff-7b
+     - 01579b8 (run 15)
+     - every check of the top, ``--record``, beside the release run
+     - no verdict: its own process was stopped by the out-of-memory killer
+     - none
+     - this table
+   * - own-checks-7
+     - c8831ad (run 15)
+     - the project's own checks on both routed levels
+     - all pass but flat timing
+     - flat setup -39.8 ps (SS, trunk ends), hold -14.7 ps (FF, ``rst_n`` port under the flat session's budgets), every path across the tiles' edges meets hold (+7.6 ps at FF); full load 160.526 mW, one quadrant 29.86%, idle 4.23%; drop 9.61 mV VDD, 11.94 mV VSS; SLVT 14.85%, gated 99.75%, tile 59.03%, channels 10.152 um; 16 chains shift
+     - ``top_run_15.rst``
+   * - handoff-compare-4
+     - 01579b8 (views of run 15)
+     - ``make handoff-compare``
+     - fails 6 of 20 items, the classes of handoff-compare-3 within 0.4 ps
+     - top register-to-output hold 27.4 ps (SS), 19.0 ps (FF); top inputs at SS 15.6 and 15.8 ps; tile inputs at SS 11.1 and 10.1 ps
+     - ``top_run_15.rst``
+   * - view-slew-13
+     - 01579b8 (scratch copies of ``flow/zcull_tile/abstract.tcl``)
+     - the tile's SS view written again from run 13's tile with ``set_input_transition`` 60 and 150 ps on every input but ``clk``
+     - setup arcs +18.4 to +23.3 ps (60 ps) and +38.5 to +57.4 ps (150 ps) against the committed views' ideal input slew; hold arcs -15.5 to -20.8 and -38.9 to -53.3 ps
+     - explains flat setup at the trunks' ends; not committed
+     - ``top_run_15.rst``, section 8
