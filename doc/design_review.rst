@@ -153,19 +153,24 @@ or the figure that keeps it open. The run records hold the figures.
      - Run 12: no clock net joins the bands, the tree repeats, and clock
        slew misses on 7 pins instead of 60. Run 13: clock slew met, port
        skew 74.2 ps. Run 14: port registers balanced after the tree, port
-       skew 52.9 ps at SS against 50 ps (top-signoff-6), still open; the
-       south band's sigma 28.1 ps.
+       skew 52.9 ps at SS against 50 ps (top-signoff-6); the south band's
+       sigma 28.1 ps. Run 15: port registers balanced about the mean of
+       all flops and the late port gates lifted on the global routes; port
+       skew met at SS, TT and FF (top-release-7a).
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.
      - high
      - Hold repaired at the tree and at global route in both modes, with
        margins read off run 10.
-     - Open: -32.7 ps at FF, -24.6 ps at SS in top-signoff-6 (run 14), the
-       tiles' outputs into the mergers' gather registers, now read with the
-       tiles' 10% early derate; flat timing agrees (-33.4 ps at FF). The
-       routed repair stage stays off while its router has not routed to
-       the end (its attempt on run 13 was stopped at 22 GB).
+     - Run 14: -32.7 ps at FF, -24.6 ps at SS (top-signoff-6), the tiles'
+       outputs into the mergers' gather registers. Run 15: a hold round at
+       the end of global route and clock-flavour swaps after routing
+       (skew stage); hold +3.1 ps at FF, +12.6 ps at TT, +21.0 ps at SS in
+       both modes (top-signoff-7a, top-release-7a); flat timing meets hold
+       on every path across the tiles' edges (+7.6 ps at FF,
+       own-checks-7). The routed repair stage has still not routed to the
+       end and stays off.
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.

@@ -21,11 +21,12 @@ Signals route on M1 to M7, M8 and M9 carry the supply mesh, and the pins sit
 on M5 (north and south edges) and M4 (east and west edges).
 
 The design is not signed off. Section 11 lists what is open, and every figure
-below names the run that made it. The figures come from run 14 (the top at
-e10f3bd, on run 13's tile), its sign-offs top-signoff-6 and tile-signoff-7,
-its own checks own-checks-6 and the views committed under ``handoff/`` at
-d9623a3 (``runs/top_run_14.rst``), unless a section names another run. The
-tile's ports include the three wake ports (interface document, section 8).
+below names the run that made it. The figures come from run 15 (the top at
+ef4fd1b and 1081199, on run 13's tile), its sign-off runs top-signoff-7a and
+top-release-7a, the tile's sign-off tile-signoff-7, its own checks
+own-checks-7 and the views committed under ``handoff/`` at 01579b8
+(``runs/top_run_15.rst``), unless a section names another run. The tile's
+ports include the three wake ports (interface document, section 8).
 
 2 Views
 =======
@@ -129,12 +130,15 @@ FF      414.7 ps                          310.8 ps             475.3 ps
 The uncertainty is 30 ps for setup and 8 ps for hold, and the block's own
 timing carries a 5% derate, early and late, on cells and wires, 10% on the
 SRAMs, whose views are typical only, and 10% early on the tiles' views
-(section 10). Port skew, the spread of the port registers about the mean,
-is 52.9 ps at SS against a limit of 50 ps (top-signoff-6, open), and within
-it at TT and FF. Clock-pin slew is 56.8 ps at TT against 60 ps. The views
-must be read with the chip's tree driving ``clk``, and with no driving cell
-of the chip's constraints on it: the views were written without one, and
-OpenSTA counts such a cell into every arc.
+(section 10). Port skew, the spread of the port registers about the mean
+clock arrival of all the block's flops, is within its 50 ps at SS, TT and
+FF (top-release-7a; 52.9 ps at SS in run 14). The mean arrivals above are
+run 14's; run 15 lifted two of the gates ahead of port registers (floorplan
+document, section 6.1), and its views' tree paths are in the committed
+Liberty files. Clock-pin slew is 56.8 ps at TT against 60 ps (run 14). The
+views must be read with the chip's tree driving ``clk``, and with no driving
+cell of the chip's constraints on it: the views were written without one,
+and OpenSTA counts such a cell into every arc.
 
 5 Reset
 =======
@@ -209,7 +213,7 @@ within 2% (own-checks-6).
 =======
 
 The standard-cell power at TT from the testbench's activity on the final
-netlists with their SPEF is listed below by mode (own-checks-6, run 14).
+netlists with their SPEF is listed below by mode (own-checks-7, run 15).
 Full load sends every triangle to all four quadrants, one quadrant sends
 each to one quadrant of its view at the same rate, and idle runs the
 configuration alone. Each bench run passed.
@@ -218,17 +222,19 @@ configuration alone. Each bench run passed.
 mode           bench run           window         tiles     top      block      of full
 =============  ==================  =============  ========  =======  =========  =========
 full load      ``+test=workload``  937-1,937 ns   149.1 mW  11.4 mW  160.5 mW   100%
-one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.1 mW  48.0 mW    29.9%
+one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.0 mW  47.9 mW    29.9%
 idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.3 mW   6.8 mW     4.2%
 =============  ==================  =============  ========  =======  =========  =========
 
 Both ratios meet the specification, 15% for idle and 40% for one quadrant.
-The busiest tile draws 19.7 mW at full load (tile 3). The SRAMs are not
+The busiest tile draws 19.65 mW at full load. The SRAMs are not
 counted here. For the static drop the sign-off adds 1.5 mW for each 256x64
 macro and 1.0 mW for each 64x64 macro to their own Liberty power; its
 power figure for the top, SRAMs included and the tiles' cells left out
-(their views hold no power), is 84.6 mW (top-signoff-6, averaged over the
-whole bench run of 2,196 ns).
+(their views hold no power), is 178.7 mW in top-release-7a (run 15), 84.6
+mW in top-signoff-6 (run 14) and 178.4 mW in top-signoff-5 (run 13),
+averaged over the whole bench run of 2,196 ns; why run 14's figure is half
+the others has not been traced.
 
 9 Macros
 ========
@@ -296,13 +302,20 @@ the view the more pessimistic). The top's clock-to-output arcs hold some
 take more off them than their early paths lose; this reading is not yet
 checked path by path.
 
-A third property is not yet covered: the setup and hold arcs are scalars,
-with no dependence on the input's slew. At the top, the broadcast trunks
-reach the end tiles' pins at 124 to 160 ps of slew at SS, against 55 to 60
-ps at the middle tiles, and flat timing misses setup there by 34.3 ps
-(own-checks-6) where the views meet by 7.7 ps. A user must keep the slew at
-a tile's or the block's inputs near that of the characterisation, or time
-the block flat.
+A third property is open: the views' setup and hold arcs are scalars,
+measured at an ideal input slew, since the views are written with no
+driving cell on any input. Written again at SS from run 13's tile with an
+input transition on every input but ``clk`` (view-slew-13), the 383
+inputs' setup arcs rise by 18.4 to 23.3 ps at 60 ps of slew and by 38.5 to
+57.4 ps at 150 ps, and their hold arcs fall by as much. At the top, the
+broadcast trunks reach the middle tiles' pins at 55 to 60 ps of slew at SS
+and the end tiles' at 124 to 160 ps, so timing through the views is
+optimistic on the tiles' inputs: flat timing misses setup by 39.8 ps at the
+trunks' ends (own-checks-7) where the views meet by 5.2 ps. A user who
+times the block through its own views must keep the slew at its inputs
+near zero, add the figures above to the setup arcs, or time it flat. The
+handoff-compare-4 figures of run 15's views are those of the table above
+within 0.4 ps.
 
 The comparison was seen to fail on a bad input: the views of the other
 corner (``tests/cases/handoff_view_corner.tcl``, ``make handoff-bad``) fail
@@ -312,13 +325,18 @@ views.
 11 Open items
 =============
 
-The items below are open at run 14, signed off as top-signoff-6. Each
-stands in the sign-off's pending list with its figure.
+The items below are open at run 15 (``runs/top_run_15.rst``). Each stands
+in the sign-off's pending list or the run record with its figure.
 
-- Hold at the tiles' outputs into the mergers' gather registers: -24.6 ps
-  at SS, -29.0 ps at TT, -32.7 ps at FF (top-signoff-6); flat timing gives
-  -28.7 ps at SS and -33.4 ps at FF on the same paths (own-checks-6).
-- Port skew 52.9 ps at SS against 50 ps (top-signoff-6).
-- Flat setup -34.3 ps at SS at the broadcast trunks' ends into tiles 0 and
-  7 (own-checks-6), which the views do not show (section 10).
-- The views' scalar setup and hold arcs (section 10).
+- The top's whole sign-off alone to its end with ``--record``, and its
+  release run after it. The release run top-release-7a passed 29 checks,
+  slack and clocks among them, and failed ``routing`` (its router stopped
+  by the out-of-memory killer beside a second sign-off) and ``record``.
+- Flat setup -39.8 ps at SS at the broadcast trunks' ends into tiles 0 and
+  7 (own-checks-7), which the views do not show (section 10, third
+  property).
+- Flat hold -14.7 ps at FF at the ``rst_n`` port, under port budgets that
+  the flat session counts from both levels' registers; the top alone meets
+  it.
+- The views against flat timing, 6 of 20 items (handoff-compare-4,
+  section 10).
