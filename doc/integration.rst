@@ -22,8 +22,8 @@ on M5 (north and south edges) and M4 (east and west edges).
 
 The design is not signed off. Section 11 lists what is open, and every figure
 below names the run that made it. The figures come from run 15 (the top at
-ef4fd1b and 1081199, on run 13's tile), its sign-off runs top-signoff-7a and
-top-release-7a, the tile's sign-off tile-signoff-7, its own checks
+ef4fd1b and 1081199, on run 13's tile), its sign-off runs top-signoff-7a,
+top-release-7a and top-signoff-7c (SIGNOFF PASS), the tile's sign-off tile-signoff-7, its own checks
 own-checks-7 and the views committed under ``handoff/`` at 01579b8
 (``runs/top_run_15.rst``), unless a section names another run. The tile's
 ports include the three wake ports (interface document, section 8).
@@ -113,30 +113,29 @@ document (Johor-ZCULL interface, sections 1 to 7).
 =======
 
 ``clk`` enters at the north centre and drives the top's tree, which feeds the
-band registers, the SRAMs and the eight tiles' ``clk`` pins. The mean arrival
-at the top's port registers (the mean that the port budgets count from) is
-listed below against the insertion delay that the Liberty view gives
-(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
+band registers, the SRAMs and the eight tiles' ``clk`` pins. The mean clock
+arrival at the top's flops (the mean that the port budgets and port skew
+count from) is listed below against the insertion delay that the Liberty
+view gives (``min_clock_tree_path`` and ``max_clock_tree_path``, rising
+edge).
 
 ======  ================================  ===================  ===================
-corner  mean port-register arrival        view, least          view, greatest
-        (top-signoff-6)                   (run 14's views)     (run 14's views)
+corner  mean arrival at the flops         view, least          view, greatest
+        (top-signoff-7c)                  (run 15's views)     (run 15's views)
 ======  ================================  ===================  ===================
-SS      677.2 ps                          492.4 ps             768.2 ps
-TT      509.9 ps                          376.8 ps             581.1 ps
-FF      414.7 ps                          310.8 ps             475.3 ps
+SS      680.9 ps                          495.6 ps             794.3 ps
+TT      513.6 ps                          379.7 ps             601.0 ps
+FF      418.2 ps                          313.4 ps             492.1 ps
 ======  ================================  ===================  ===================
 
 The uncertainty is 30 ps for setup and 8 ps for hold, and the block's own
 timing carries a 5% derate, early and late, on cells and wires, 10% on the
 SRAMs, whose views are typical only, and 10% early on the tiles' views
 (section 10). Port skew, the spread of the port registers about the mean
-clock arrival of all the block's flops, is within its 50 ps at SS, TT and
-FF (top-release-7a; 52.9 ps at SS in run 14). The mean arrivals above are
-run 14's; run 15 lifted two of the gates ahead of port registers (floorplan
-document, section 6.1), and its views' tree paths are in the committed
-Liberty files. Clock-pin slew is 56.8 ps at TT against 60 ps (run 14). The
-views must be read with the chip's tree driving ``clk``, and with no driving
+clock arrival of all the block's flops, is 36.3 ps at SS, 34.9 ps at TT
+and 35.4 ps at FF, about means of 680.9, 513.6 and 418.2 ps
+(top-signoff-7c; 52.9 ps at SS in run 14). Clock-pin slew is 58.6 ps at
+TT against 60 ps (top-signoff-7c). The views must be read with the chip's tree driving ``clk``, and with no driving
 cell of the chip's constraints on it: the views were written without one,
 and OpenSTA counts such a cell into every arc.
 
@@ -204,10 +203,9 @@ block must have the drop computed again.
 
 The static drop budget of 2% a rail is shared as 1.5% for the top's grid
 down to the tile pins and 0.5% inside a tile. The tile drops 0.18%
-(tile-signoff-7). The top drops 1.04% on its worse rail, 7.30 mV
-(top-signoff-6), within its 1.5%. The two levels together drop 9.61 mV on
-VDD (1.37%, at ``u_tile_3``) and 11.94 mV on VSS (1.71%, at ``u_tile_4``),
-within 2% (own-checks-6).
+(tile-signoff-7). The top drops 1.05% on its worse rail, 7.34 mV
+(top-signoff-7c), within its 1.5%. The two levels together drop 9.61 mV on
+VDD (1.37%) and 11.94 mV on VSS (1.71%), within 2% (own-checks-7).
 
 8 Power
 =======
@@ -328,10 +326,10 @@ views.
 The items below are open at run 15 (``runs/top_run_15.rst``). Each stands
 in the sign-off's pending list or the run record with its figure.
 
-- The top's whole sign-off alone to its end with ``--record``, and its
-  release run after it. The release run top-release-7a passed 29 checks,
-  slack and clocks among them, and failed ``routing`` (its router stopped
-  by the out-of-memory killer beside a second sign-off) and ``record``.
+- The top's release run after top-signoff-7c (SIGNOFF PASS). The
+  earlier release run top-release-7a passed 29 checks and failed
+  ``routing`` (its router stopped by the out-of-memory killer beside a
+  second sign-off) and ``record`` (run 15's figures not yet recorded).
 - Flat setup -39.8 ps at SS at the broadcast trunks' ends into tiles 0 and
   7 (own-checks-7), which the views do not show (section 10, third
   property).

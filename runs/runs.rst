@@ -716,3 +716,9 @@ out paths inside the tiles.
      - setup arcs +18.4 to +23.3 ps (60 ps) and +38.5 to +57.4 ps (150 ps) against the committed views' ideal input slew; hold arcs -15.5 to -20.8 and -38.9 to -53.3 ps
      - explains flat setup at the trunks' ends; not committed
      - ``top_run_15.rst``, section 8
+   * - top-signoff-7c
+     - 68a413e (run 15)
+     - every check of the top, ``--record``, alone on the machine
+     - PASS: 30 passed, none open
+     - setup +5.2 ps (SS), hold +3.1 ps (FF), port skew 36.3 ps (SS), clock slew 58.6 ps (TT), IR 1.05%, DRC and LVS clean, mutants 29 of 30 and 18 of 20, die 156,430 um2, power 178.7 mW
+     - ``top_run_15.rst``, ``signoff.csv``

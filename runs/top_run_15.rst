@@ -167,8 +167,14 @@ kernel's out-of-memory killer stopped the ``--record`` run's own process
   0.02 ns). Its power figure is 178.7 mW.
 - The ``--record`` run (top-signoff-7b) ended without a verdict.
 
-The ``--record`` run was started again alone (top-signoff-7c); its verdict
-is given in the run table (``runs.rst``) once it has ended.
+The ``--record`` run was started again alone (top-signoff-7c, at 68a413e)
+and ends in **SIGNOFF PASS**: 30 checks pass, none open. Its figures:
+setup +5.2 ps at SS, hold +3.1 ps at FF (as above); port skew 36.3 ps at
+SS, 34.9 ps at TT and 35.4 ps at FF (``u_input.port_data[107]``, about
+means of 680.9, 513.6 and 418.2 ps); clock slew 58.6 ps at TT; IR drop
+1.05% on VDD (7.34 mV) and 1.04% on VSS; DRC clean on 323 of 1,615
+windows; LVS clean; mutants 29 of 30 and 18 of 20; die 156,430 um2; power
+178.7 mW. The figures are in ``runs/signoff.csv``.
 
 7 Own checks and views
 ======================
@@ -235,5 +241,5 @@ laid out again on them.
 - The flat port hold at ``rst_n`` (-14.7 ps at FF) under the flat
   session's own port budgets.
 - The views against flat timing, 6 of 20 items (handoff-compare-4).
-- The top's ``--record`` and ``--release`` runs alone to their ends; the
-  clean-clone ``make signoff`` of both levels; release 1.0.
+- The top's ``--release`` run after top-signoff-7c; the clean-clone
+  ``make signoff`` of both levels; release 1.0.

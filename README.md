@@ -10,59 +10,56 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after detailed routing, run 15](runs/top_route_15.png)
 
-The design is **not signed off**. The tile is signed off: its whole
-`signoff` run ends in SIGNOFF PASS at commit d9623a3 with the
-specification's current limits, die area goal included (tile-signoff-7, on
-run 13's tile database), and its release run passes (tile-release-7). A
-clean-clone `make finish-tile` rebuilt that tile exactly (clean-tile-14).
-The top was laid out again in run 15 (ef4fd1b, skew stage and finish at
-1081199, views at 01579b8). On it, `signoff`'s timing now meets at every
-mode and corner (setup +5.2 ps at SS, hold +3.1 ps at FF, top-signoff-7a)
-and port skew is within its 50 ps; the hold and port-skew rows left the
-pending list. Its release run (top-release-7a) passed 29 checks, DRC, LVS,
-IR drop, equivalence, gate-level simulation, mutants, slack, clocks, levels
-and goals among them, and failed two: `routing`, whose router the kernel's
-out-of-memory killer stopped while a second sign-off and the own checks
-ran beside it, and `record`, whose figures had not yet been recorded from
-run 15. The `--record` run was started again alone (top-signoff-7c; its
-verdict is in `runs/runs.rst`). Open beyond the sign-off: flat timing
+The design is **not signed off**, though both levels' whole `signoff` runs
+now end in SIGNOFF PASS. The tile's does at commit d9623a3
+(tile-signoff-7, on run 13's tile database), and its release run passes
+(tile-release-7); a clean-clone `make finish-tile` rebuilt that tile
+exactly (clean-tile-14). The top was laid out again in run 15 (ef4fd1b,
+skew stage and finish at 1081199, views at 01579b8), and its whole
+`signoff` run (top-signoff-7c, `--record`, at 68a413e) ends in
+**SIGNOFF PASS**: 30 checks pass, setup +5.2 ps at SS and hold +3.1 ps at
+FF at every mode and corner, port skew 36.3 ps at SS, clock slew 58.6 ps
+at TT, IR drop 1.05%, DRC and LVS clean, mutants, levels and goals. What
+stands between that and a signed-off design: the project's own flat timing
 across the levels (own-checks-7) misses setup by 39.8 ps at the broadcast
 trunks' ends, where the sign-off, which times the tiles through their
 views, reads +5.2 ps. The tile's views are written at an ideal input slew,
 and their setup arcs rise by about 20 ps at the middle tiles' 60 ps and
 by 40 to 55 ps at the trunk ends' 124 to 160 ps (view-slew-13), so the
-top's sign-off is optimistic on the tiles' inputs. The records are
-`runs/top_run_15.rst` and `runs/runs.rst`.
+top's sign-off is optimistic on the tiles' inputs. The top's release run
+(`--release`) and the clean-clone `make signoff` of both levels are not
+yet done; release 1.0 is not made. The records are `runs/top_run_15.rst`
+and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +5.2 ps routed after 184 SLVT swaps and the clock-flavour swaps, by `signoff` through the tiles' views (optimistic on the tiles' inputs, see above); flat -39.8 ps | top-signoff-7a (run 15, 01579b8) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +5.2 ps routed after 184 SLVT swaps and the clock-flavour swaps, by `signoff` through the tiles' views (optimistic on the tiles' inputs, see above); flat -39.8 ps | top-signoff-7c (run 15, 68a413e) |
 | hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| hold, top | >= 0 | +3.1 ps at FF, +12.6 ps at TT, +21.0 ps at SS, both modes, by `signoff` (-32.7 ps at FF in run 14) | top-signoff-7a (run 15, 01579b8) |
-| static IR drop, top | 1.5% | 1.04% (7.30 mV, the worse rail) by `signoff` | top-signoff-6 (run 14) |
+| hold, top | >= 0 | +3.1 ps at FF, +12.6 ps at TT, +21.0 ps at SS, both modes, by `signoff` (-32.7 ps at FF in run 14) | top-signoff-7c (run 15, 68a413e) |
+| static IR drop, top | 1.5% | 1.05% (7.34 mV, the worse rail) by `signoff` | top-signoff-7c (run 15) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-6 (run 14) |
-| port skew, top | 50 ps | met at SS, TT and FF, by `signoff` (52.9 ps at SS in run 14) | top-release-7a (run 15) |
-| clock slew, top, at TT | 60 ps | 56.8 ps, met | top-signoff-6 (run 14) |
-| data slew, top, at SS | 200 ps | met (2 pins at 219.6 ps in run 13) | top-signoff-6 (run 14) |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-7 (run 15) |
+| port skew, top | 50 ps | 36.3 ps at SS, 34.9 ps at TT, 35.4 ps at FF, by `signoff` (52.9 ps at SS in run 14) | top-signoff-7c (run 15) |
+| clock slew, top, at TT | 60 ps | 58.6 ps, met | top-signoff-7c (run 15) |
+| data slew, top, at SS | 200 ps | met | top-signoff-7c (run 15) |
 | flat timing, both levels | WNS >= 0 | func setup -39.8 ps at SS (bc_data into tiles 7 and 0, the views' ideal input slew); hold -14.7 ps at FF at the `rst_n` port under the flat session's budgets; every path across the tiles' edges meets hold (+7.6 ps at FF) (own check, both routed netlists) | own-checks-7 (run 15) |
-| scan shift, all chains | pass | 16 of 16 top chains (15 of 2,560 flops, one of 2,558) and the tile's chains on the final netlists; four-state pass | own-checks-6 (run 14) |
-| DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-6 (run 14) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-6 (run 14) |
-| latency, uncontended | <= 40 clocks | 34 | top-signoff-6 (run 14) |
-| tile utilization | 60% | 59.03% routed, without fill | own-checks-6 (run 14) |
-| channels between tiles | <= 12 um | 10.152 um | own-checks-6 (run 14) |
+| scan shift, all chains | pass | 16 of 16 top chains (15 of 2,560 flops, one of 2,558) and the tile's chains on the final netlists; four-state pass | own-checks-7 (run 15) |
+| DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-7c (run 15) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-7c (run 15) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-7c (run 15) |
+| tile utilization | 60% | 59.03% routed, without fill | own-checks-7 (run 15, run 13 tile) |
+| channels between tiles | <= 12 um | 10.152 um | own-checks-7 (run 15) |
 | die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-7, top-signoff-6 |
 | SLVT share | <= 28% of cells | tile 15.98%, top 2.22%, block 14.85% | own-checks-7 (run 15) |
-| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-6 (run 14) |
+| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-7 (run 15) |
 | idle power / full load | <= 15% | 4.23%: 6.791 mW against 160.526 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-7 (run 15) |
 | one-quadrant power / full load | <= 40% | 29.86%: 47.927 mW (same) | own-checks-7 (run 15) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-7 (run 13 tile) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 36,909 at global route, 6,979 of them hold buffers (6,531 at the tree, 448 at global route) | top-signoff-6, run 14 |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-6 (run 14) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 36,524 at global route | top-signoff-7c, run 15 |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-7c (run 15) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-7 |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-6; tile-signoff-7 |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-7c; tile-signoff-7 |
 
 ## Status
 
@@ -101,10 +98,10 @@ global routes, ef4fd1b).
 
 Open, each listed in `signoff/pending` or in the run record with its figure:
 
-- the top's `--record` run alone to its end (top-signoff-7c), and a
-  release run after it: top-release-7a failed only `routing`, its router
-  stopped by the out-of-memory killer while two sign-offs and the own
-  checks ran side by side, and `record`;
+- the top's release run (`--release`) after top-signoff-7c: the earlier
+  top-release-7a failed only `routing`, its router stopped by the
+  out-of-memory killer while two sign-offs and the own checks ran side by
+  side, and `record`, since run 15's figures were not yet recorded;
 - flat setup -39.8 ps at the broadcast trunks' ends into tiles 0 and 7,
   where the views read +5.2 ps: the tile's views are written at an ideal
   input slew (view-slew-13). Views written at a stated input slew with that
