@@ -135,9 +135,10 @@ SRAMs, whose views are typical only, and 10% early on the tiles' views
 clock arrival of all the block's flops, is 36.3 ps at SS, 34.9 ps at TT
 and 35.4 ps at FF, about means of 680.9, 513.6 and 418.2 ps
 (top-signoff-7c; 52.9 ps at SS in run 14). Clock-pin slew is 58.6 ps at
-TT against 60 ps (top-signoff-7c). The views must be read with the chip's tree driving ``clk``, and with no driving
-cell of the chip's constraints on it: the views were written without one,
-and OpenSTA counts such a cell into every arc.
+TT against 60 ps (top-signoff-7c). The views must be read with the chip's
+tree driving ``clk``, and with no driving cell of the chip's constraints on
+it: the views were written without one, and OpenSTA counts such a cell
+into every arc.
 
 5 Reset
 =======
