@@ -327,10 +327,9 @@ views.
 The items below are open at run 15 (``runs/top_run_15.rst``). Each stands
 in the sign-off's pending list or the run record with its figure.
 
-- The top's release run after top-signoff-7c (SIGNOFF PASS). The
-  earlier release run top-release-7a passed 29 checks and failed
-  ``routing`` (its router stopped by the out-of-memory killer beside a
-  second sign-off) and ``record`` (run 15's figures not yet recorded).
+- The clean-clone ``make signoff`` of both levels and release 1.0. Both
+  levels' sign-offs pass, ``--record`` and ``--release`` (tile-signoff-7,
+  tile-release-7, top-signoff-7c, top-release-7b).
 - Flat setup -39.8 ps at SS at the broadcast trunks' ends into tiles 0 and
   7 (own-checks-7), which the views do not show (section 10, third
   property).

@@ -722,3 +722,15 @@ out paths inside the tiles.
      - PASS: 30 passed, none open
      - setup +5.2 ps (SS), hold +3.1 ps (FF), port skew 36.3 ps (SS), clock slew 58.6 ps (TT), IR 1.05%, DRC and LVS clean, mutants 29 of 30 and 18 of 20, die 156,430 um2, power 178.7 mW
      - ``top_run_15.rst``, ``signoff.csv``
+   * - top-release-7b
+     - a5f021c (run 15)
+     - ``signoff run signoff/zcull.toml --release`` (own ``--out``), after top-signoff-7c
+     - PASS: 31 passed
+     - as top-signoff-7c; record compared with it
+     - this table
+   * - ci-a5f021c
+     - a5f021c
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), beside top-release-7b
+     - 9 passed, 21 min 50 s
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table

@@ -176,6 +176,10 @@ means of 680.9, 513.6 and 418.2 ps); clock slew 58.6 ps at TT; IR drop
 windows; LVS clean; mutants 29 of 30 and 18 of 20; die 156,430 um2; power
 178.7 mW. The figures are in ``runs/signoff.csv``.
 
+With those figures recorded, ``signoff run signoff/zcull.toml -j 8
+--release`` (top-release-7b, at a5f021c, own ``--out``, alone but for the
+CI dry run) ends in **SIGNOFF PASS** with 31 checks, ``record`` among them.
+
 7 Own checks and views
 ======================
 
@@ -241,5 +245,4 @@ laid out again on them.
 - The flat port hold at ``rst_n`` (-14.7 ps at FF) under the flat
   session's own port budgets.
 - The views against flat timing, 6 of 20 items (handoff-compare-4).
-- The top's ``--release`` run after top-signoff-7c; the clean-clone
-  ``make signoff`` of both levels; release 1.0.
+- The clean-clone ``make signoff`` of both levels; release 1.0.

@@ -27,8 +27,9 @@ views, reads +5.2 ps. The tile's views are written at an ideal input slew,
 and their setup arcs rise by about 20 ps at the middle tiles' 60 ps and
 by 40 to 55 ps at the trunk ends' 124 to 160 ps (view-slew-13), so the
 top's sign-off is optimistic on the tiles' inputs. The top's release run
-(`--release`) and the clean-clone `make signoff` of both levels are not
-yet done; release 1.0 is not made. The records are `runs/top_run_15.rst`
+(`--release`, top-release-7b, at a5f021c) ends in SIGNOFF PASS with 31
+checks, as the tile's does (tile-release-7). The clean-clone `make signoff`
+of both levels is not yet done, and release 1.0 is not made. The records are `runs/top_run_15.rst`
 and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
@@ -90,18 +91,15 @@ from a report, a review or a failing test, named in its commit. Four have
 been made since: 4ec793f and 14c915e (top-signoff-1), deda6cd (flat
 timing of own-checks-4) and e15612b (top-signoff-5).
 
-Run 15 closed the top's hold at the tiles' outputs into the mergers'
-gather registers (a hold round at the end of global route and clock-flavour
+Run 15 brought the top to SIGNOFF PASS in its `--record` and `--release`
+runs (top-signoff-7c, top-release-7b). It closed the top's hold at the
+tiles' outputs into the mergers' gather registers (a hold round at the end of global route and clock-flavour
 swaps after routing, ef4fd1b and 1081199) and port skew (port registers
 balanced about the mean of all flops, and the late port gates lifted on the
 global routes, ef4fd1b).
 
 Open, each listed in `signoff/pending` or in the run record with its figure:
 
-- the top's release run (`--release`) after top-signoff-7c: the earlier
-  top-release-7a failed only `routing`, its router stopped by the
-  out-of-memory killer while two sign-offs and the own checks ran side by
-  side, and `record`, since run 15's figures were not yet recorded;
 - flat setup -39.8 ps at the broadcast trunks' ends into tiles 0 and 7,
   where the views read +5.2 ps: the tile's views are written at an ideal
   input slew (view-slew-13). Views written at a stated input slew with that
