@@ -39,11 +39,12 @@ if {[llength [get_lib_cells -quiet */zcull_tile]]} {
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- design rules
-# The tile views have no slew limit on their pins, and their input checks do
-# not depend on slew, so a slow edge into a tile would go unseen here (up to
-# 700 ps on the broadcast nets without this limit). Every net is held to
-# 200 ps. A limit of 100 ps added 8,900 buffers. The limit is set on the
-# design, because repair ignores one set on a clock's data paths.
+# The tile views' data inputs carry a max_transition of 80 ps, the slew at
+# which their setup arcs were measured, and repair holds the tiles' pins to
+# it. Every other net is held to 200 ps: without a limit the broadcast nets
+# reached 700 ps, and a limit of 100 ps on every net added 8,900 buffers.
+# The limit is set on the design, because repair ignores one set on a
+# clock's data paths.
 set_max_transition 200 [current_design]
 
 # ---------------------------------------------------------------- port loads and drivers

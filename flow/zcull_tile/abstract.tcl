@@ -26,6 +26,16 @@ foreach lib [kit_liberty $corner $vt_repair] {
 set ::tile_timing_view 1
 read_constraints constraints/zcull_tile.func.sdc
 
+# The view's constraint arcs are scalars, measured at the input slew of this
+# session. Written at an ideal edge, they were 38 to 57 ps kinder on setup
+# than the tile met from the broadcast trunks' ends, which reach its pins at
+# 124 to 160 ps at SS (run 15, flat timing). Setup arcs are therefore
+# measured at the slew below, hold arcs at an ideal edge (a slower edge
+# lowers the hold requirement), and each data input carries the same slew
+# as its max_transition, so that the level above is held to it.
+set view_input_slew 80
+set_input_transition -max $view_input_slew [all_inputs -no_clocks]
+
 # ---------------------------------------------------------------- parasitics
 source $kit_dir/setRC.tcl
 # Before the tree the clock is ideal, so the arcs leave out the tile's own
@@ -108,6 +118,30 @@ if {$stage in {floorplan gplace place}} {
   puts -nonewline $handle [join $edited \n]
   close $handle
 }
+
+# Every data input gets the slew limit that its setup arcs were measured at.
+set handle [open $view]
+set lines [split [read $handle] \n]
+close $handle
+set group ""
+set limited 0
+set edited {}
+foreach line $lines {
+  lappend edited $line
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
+    set group $name
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $group ne "clk"} {
+    lappend edited "${indent}max_transition : [format %.1f $view_input_slew];"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  utl::error FLW 33 "$view: no input pin found for max_transition"
+}
+set handle [open $view w]
+puts -nonewline $handle [join $edited \n]
+close $handle
+puts "view input slew: max_transition $view_input_slew ps on $limited input pin and bus groups"
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $block_dir/zcull_tile.lef
