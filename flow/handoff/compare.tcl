@@ -127,6 +127,18 @@ set status [catch {
   # hold it. The views are written with no driving cell on clk, so none is
   # set here either: on the flat side it would drive the whole clock net,
   # on the view side only the clock pin.
+  # A view whose data inputs carry a max_transition has its setup arcs
+  # measured at that slew and its hold arcs at an ideal edge (the tile's).
+  # Both sides then drive those inputs so, in place of the driving cell, so
+  # that the view is judged at the slew it states and the flat side's paths
+  # start from the same edges.
+  set handle [open $view_lib]
+  set limits [regexp -all -inline {max_transition : ([0-9.]+);} [read $handle]]
+  close $handle
+  set input_slews [lsort -unique [lmap {all value} $limits {set value}]]
+  if {[llength $input_slews] > 1} {
+    error "$view_lib states more than one input max_transition: $input_slews"
+  }
   set handle [open constraints/$level.func.sdc]
   set text [read $handle]
   close $handle
@@ -134,11 +146,20 @@ set status [catch {
   if {$edits != 1} {
     error "expected one set_driving_cell on all inputs in constraints/$level.func.sdc, found $edits"
   }
+  if {[llength $input_slews]} {
+    regsub -all -line {^(\s*set_driving_cell .*)$} $text {# \1} text
+  }
   set sdc [file rootname $figures].sdc
   set handle [open $sdc w]
   puts -nonewline $handle $text
   close $handle
   read_sdc $sdc
+  if {[llength $input_slews]} {
+    set data_inputs [all_inputs -no_clocks]
+    set_input_transition -max [lindex $input_slews 0] $data_inputs
+    set_input_transition -min 0 $data_inputs
+    puts "compare: data inputs at [lindex $input_slews 0] ps (max) and 0 ps (min), from $view_lib"
+  }
   # A view holds one clock-to-output table per arc, from the late path, and
   # early analysis reads the same table. Its user derates the view's early
   # delays by 10% in place of the cells' 5% (integration notes, timing
