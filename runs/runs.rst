@@ -734,3 +734,15 @@ out paths inside the tiles.
      - 9 passed, 21 min 50 s
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - tile-signoff-8
+     - 3ce63e5 (run 13 tile, views at an 80 ps input slew)
+     - every check of the tile, ``--record``, beside run 16's tree
+     - PASS: 28 passed, rebuilt 8 of 8
+     - as tile-signoff-7 (the record file unchanged); the committed views equal the rebuilt ones
+     - ``signoff.csv``
+   * - handoff-compare-5
+     - 3ce63e5 (run 13 tile, views at an 80 ps input slew)
+     - ``make handoff-compare`` for the tile alone (SS and FF), with the data inputs driven at the views' stated slew
+     - passes 8 of 8 tile items
+     - input classes 0.0 ps apart at SS and FF; register-to-output hold 9.4 ps (SS) and 6.8 ps (FF)
+     - ``top_run_16.rst``
