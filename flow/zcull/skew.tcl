@@ -20,7 +20,14 @@
 #   gets its leaf and delay buffers one flavour slower (SLVT to LVT, LVT to
 #   RVT), which sets the tile's clock later;
 # - a top register that still misses hold at FF gets the buffers between its
-#   clock pin and the nearest clock gate, and that gate, one flavour faster.
+#   clock pin and the nearest clock gate, and that gate, one flavour faster;
+# - a top register that launches a setup miss at SS, into a top register or
+#   clock gate, gets the same cells of its own clock one flavour faster,
+#   which sets the launch earlier. Run 16 reached the end of global route
+#   with one such miss (-23.4 ps): fifo_level[5], behind u_fifo's band gate
+#   and the port registers' delay buffers (919 ps at SS), into the enable
+#   of the SRAM band gate, which hangs on the north trunk's root (182 ps),
+#   on a path whose data cells were all SLVT but the register.
 # Hold is taken up to a target of 5 ps, for the sign-off's own extraction.
 # A swap is undone if it takes the worst setup at SS, or the worst hold at
 # FF in either mode, below zero and below its figure before the swap. Shift
@@ -181,6 +188,30 @@ for {set round 0} {$round < 4} {incr round} {
     lappend done $key
     if {[try_swap $cells $faster]} {
       utl::info FLW 82 "round $round: the clock of $name one flavour faster ([llength $cells] cells)"
+      incr changed
+    }
+  }
+  # Top registers that launch a setup miss into the top
+  set launches {}
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    if {[tile_of [$path pin]] ne ""} {
+      continue
+    }
+    set start [lindex [[$path path] pins] 0]
+    if {[$start is_top_level_port] || [tile_of $start] ne "" || ![get_property $start is_clock]} {
+      continue
+    }
+    lappend launches [get_full_name $start]
+  }
+  foreach name [lsort -unique $launches] {
+    set cells [capture_clock_cells [get_pins $name]]
+    set key [join [lsort [lmap cell $cells {get_full_name $cell}]]]
+    if {$key eq "" || $key in $done} {
+      continue
+    }
+    lappend done $key
+    if {[try_swap $cells $faster]} {
+      utl::info FLW 84 "round $round: the clock of $name one flavour faster, launching earlier ([llength $cells] cells)"
       incr changed
     }
   }
