@@ -114,15 +114,25 @@ report_worst_slack -min
 # inside an incremental route or before a new global route (trials on run
 # 14's tree). An estimate from the placement first, then the new global
 # route and its estimate, let the repair run (third trial).
+# Each move's gain is read before the pin moves, and the new connection
+# adds wire: in run 16 two moves of the record gate were to take its group
+# from 72.3 ps after the mean to 4.4 ps, and the routes then put 189 of its
+# registers 30.9 to 56.5 ps after it (sign-off's limit is 50 ps). The lift
+# is therefore read again on the new routes and repeated, up to three
+# passes, while a move is left to make.
 report_port_registers $reports/groute_port_registers_routed.txt
-set lifted [lift_port_gates 15.0]
-utl::info FLW 73 "$lifted clock gate pins moved up their buffer chains"
-if {$lifted} {
+for {set pass 0} {$pass < 3} {incr pass} {
+  set lifted [lift_port_gates 15.0]
+  utl::info FLW 73 "pass $pass: $lifted clock gate pins moved up their buffer chains"
+  if {!$lifted} {
+    break
+  }
   estimate_parasitics -placement
   global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion_lifted.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  report_port_registers $reports/groute_port_registers_lifted_$pass.txt
 }
 report_port_registers $reports/groute_port_registers_lifted.txt
 
