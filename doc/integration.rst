@@ -66,6 +66,11 @@ The tile has the same set under the name ``zcull_tile``. Note the following:
   clock-to-output arcs hold one table each, from the late path: read the
   view with an early cell derate of 0.90 on its cell, in place of the 0.95
   of standard cells, as the top does for its tiles (section 10).
+- The tile's views measure their setup arcs at 80 ps of input slew and
+  their hold arcs at an ideal edge, and every data input carries
+  ``max_transition : 80.0``: keep the tile's data inputs within 80 ps
+  (section 10). The top's views measure their arcs with the SDC's driving
+  cell (``BUFx2_ASAP7_75t_R``) on every data input.
 - The kit has one extraction rule set, so the three SPEF files of a level
   are the same extraction. A tile's SPEF is read into each copy with
   ``read_spef -path u_tile_N``.
@@ -301,20 +306,27 @@ the view the more pessimistic). The top's clock-to-output arcs hold some
 take more off them than their early paths lose; this reading is not yet
 checked path by path.
 
-A third property is open: the views' setup and hold arcs are scalars,
-measured at an ideal input slew, since the views are written with no
-driving cell on any input. Written again at SS from run 13's tile with an
-input transition on every input but ``clk`` (view-slew-13), the 383
-inputs' setup arcs rise by 18.4 to 23.3 ps at 60 ps of slew and by 38.5 to
-57.4 ps at 150 ps, and their hold arcs fall by as much. At the top, the
-broadcast trunks reach the middle tiles' pins at 55 to 60 ps of slew at SS
-and the end tiles' at 124 to 160 ps, so timing through the views is
-optimistic on the tiles' inputs: flat timing misses setup by 39.8 ps at the
-trunks' ends (own-checks-7) where the views meet by 5.2 ps. A user who
-times the block through its own views must keep the slew at its inputs
-near zero, add the figures above to the setup arcs, or time it flat. The
-handoff-compare-4 figures of run 15's views are those of the table above
-within 0.4 ps.
+A third property concerns the tile's input slew. The views' setup and hold
+arcs are scalars, measured at the input slew of the session that writes
+them. Written at an ideal edge, as up to run 15, the 383 inputs' setup arcs
+were 18.4 to 23.3 ps kinder than the tile at 60 ps of slew and 38.5 to
+57.4 ps at 150 ps (view-slew-13), and flat timing missed setup by 39.8 ps
+at the broadcast trunks' ends (own-checks-7), which reached the end tiles'
+pins at 124 to 160 ps at SS, where the views met by 5.2 ps. Since 3ce63e5
+the tile's views are written with ``set_input_transition -max 80`` on every
+data input (``flow/zcull_tile/abstract.tcl``): the setup arcs are measured
+at 80 ps, 23.8 to 31.4 ps above the ideal-edge arcs at SS, and the hold
+arcs stay at an ideal edge, since a slower edge lowers the hold
+requirement. Every data input of the tile's views carries
+``max_transition : 80.0``, so that the level above is held to the slew at
+which the arcs hold; the top's repair and sign-off read it (1,120 tile pins
+were over it on run 15's layout). A user of the tile must keep its data
+inputs within 80 ps. The comparison drives a view's data inputs at the
+slew that the view states (``max_transition`` on its inputs, 80 ps at the
+maximum and 0 at the minimum) on both sides; the tile's classes then agree
+within 0.0 ps on its inputs and within 9.4 ps on its outputs at SS and FF
+(handoff-compare-5, run 13's tile). The top's views keep the driving cell
+of its SDC on every data input.
 
 The comparison was seen to fail on a bad input: the views of the other
 corner (``tests/cases/handoff_view_corner.tcl``, ``make handoff-bad``) fail
