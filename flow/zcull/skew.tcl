@@ -141,6 +141,64 @@ set hold_target 5.0
 set slower {SL L R}
 set faster {R L SL}
 report_figures before
+
+# ---------------------------------------------------------------- data slew
+# The tiles' data inputs are held to 80 ps (their views' max_transition),
+# and run 16's global routes left two of them at 83 and 86 ps at SS. The
+# driver of each data net whose slew is over a limit at SS goes one
+# flavour faster, which sharpens its edge and keeps its layout; the swap is
+# undone as the others are. Clock nets are left to the rounds below.
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -corner SS
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      if {[get_property $inst ref_name] ne "zcull_tile" && ![regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
+        lappend drivers [get_full_name $inst]
+      }
+    }
+  }
+  # All at once first; if that is undone, one at a time, at most 20, since
+  # each trial retimes both corners and modes.
+  set drivers [lsort -unique $drivers]
+  set changed 0
+  if {[llength $drivers] && [try_swap [get_cells $drivers] $faster]} {
+    set changed [llength $drivers]
+  } else {
+    foreach name [lrange $drivers 0 19] {
+      if {[try_swap [get_cells $name] $faster]} {
+        incr changed
+      }
+    }
+  }
+  utl::info FLW 85 "slew round $round: [llength $drivers] drivers of nets over their slew limit, $changed one flavour faster"
+  incr slew_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+report_figures "after the slew swaps"
 set swaps 0
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
