@@ -44,11 +44,14 @@ foreach corner {SS FF} {
   read_spef -corner $corner $block_dir/route.spef
 }
 
+# Hold at FF in both modes, and at SS in functional mode: run 16 routed
+# with its worst functional hold at SS (-0.8 ps, a FIFO bank's write data),
+# which sign-off checks as well.
 proc mode_hold {} {
   set_case_analysis 1 [get_ports scan_en]
   set shift [sta::worst_slack -corner FF -min]
   set_case_analysis 0 [get_ports scan_en]
-  return [expr {min($shift, [sta::worst_slack -corner FF -min])}]
+  return [expr {min($shift, [sta::worst_slack -corner FF -min], [sta::worst_slack -corner SS -min])}]
 }
 
 proc figures {} {
@@ -57,7 +60,7 @@ proc figures {} {
 
 proc report_figures {tag} {
   lassign [figures] setup hold
-  utl::info FLW 80 [format "%s: setup %.2f ps at SS, hold %.2f ps at FF (both modes)" $tag $setup $hold]
+  utl::info FLW 80 [format "%s: setup %.2f ps at SS, hold %.2f ps (FF both modes, SS functional)" $tag $setup $hold]
 }
 
 # One flavour along the order, or "" at its end.
@@ -249,12 +252,10 @@ for {set round 0} {$round < 4} {incr round} {
       incr changed
     }
   }
-  # Top registers that launch a setup miss into the top
+  # Top registers that launch a setup miss, into the top or into a tile
+  # whose clock is already at its slowest (run 16: bc_data_0 into tile 0)
   set launches {}
   foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    if {[tile_of [$path pin]] ne ""} {
-      continue
-    }
     set start [lindex [[$path path] pins] 0]
     if {[$start is_top_level_port] || [tile_of $start] ne "" || ![get_property $start is_clock]} {
       continue
@@ -270,6 +271,31 @@ for {set round 0} {$round < 4} {incr round} {
     lappend done $key
     if {[try_swap $cells $faster]} {
       utl::info FLW 84 "round $round: the clock of $name one flavour faster, launching earlier ([llength $cells] cells)"
+      incr changed
+    }
+  }
+  # Data cells of a functional hold miss at SS one flavour slower, as the
+  # threshold swaps do at FF (flow/common/eco.tcl)
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -corner SS -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
+        continue
+      }
+      if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend cells [get_full_name $inst]
+    }
+  }
+  foreach name [lsort -unique $cells] {
+    if {[try_swap [get_cells $name] $slower]} {
+      utl::info FLW 86 "round $round: $name one flavour slower (hold at SS)"
       incr changed
     }
   }
