@@ -256,11 +256,16 @@ for {set round 0} {$round < 4} {incr round} {
   # whose clock is already at its slowest (run 16: bc_data_0 into tile 0)
   set launches {}
   foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set start [lindex [[$path path] pins] 0]
-    if {[$start is_top_level_port] || [tile_of $start] ne "" || ![get_property $start is_clock]} {
+    # The startpoint is the launching register's output pin.
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port] || [tile_of $start] ne ""} {
       continue
     }
-    lappend launches [get_full_name $start]
+    set clock_pin [get_pins -quiet -of_objects [$start instance] -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    lappend launches [get_full_name $clock_pin]
   }
   foreach name [lsort -unique $launches] {
     set cells [capture_clock_cells [get_pins $name]]
