@@ -280,7 +280,9 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   # Data cells of a functional hold miss at SS one flavour slower, as the
-  # threshold swaps do at FF (flow/common/eco.tcl)
+  # threshold swaps do at FF (flow/common/eco.tcl), the launching register
+  # among them: run 16's miss into FIFO bank 0 ran from record_data[9]
+  # through one inverter already at RVT.
   set cells {}
   foreach path [find_timing_paths -path_delay min -corner SS -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
     foreach pin [[$path path] pins] {
@@ -289,7 +291,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
       set inst [$pin instance]
       set master [get_property $inst ref_name]
-      if {[regexp {^(DFF|SDF|ICG)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
+      if {[regexp {^ICG} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [get_name $inst]]} {
         continue
       }
       if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"} {
