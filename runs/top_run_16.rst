@@ -12,8 +12,8 @@ layout unchanged) and on tile views written again at an 80 ps input slew.
 Synthesis of the top is run 15's (its inputs did not change). Floorplan,
 placement and the tree ran at 28e48dc; the first global route (run 16a,
 at 3ce63e5) was stopped 11 minutes into detailed routing, and global route
-ran again at f8328e6, then routing; the ECO, skew and finish stages at the
-commit named in section 5.
+ran again at f8328e6, then routing; the ECO, skew and finish stages at
+54b5730, and the hand-off views at c60f73c.
 
 1 Changes and their causes
 ==========================
@@ -92,3 +92,79 @@ The global routes left two tile inputs over the views' 80 ps
 the tile clock feeds' inputs (``tile_clock_east/A``, 264.3 ps, and the
 ``u_tile_N_clock`` inputs, 223 to 229 ps) over the SDC's 200 ps, as in
 run 15, whose routed layout met both.
+
+4 Routing
+=========
+
+Detailed routing took 8,523 s (router 2 h 19 min on eight threads, peak
+24.7 GB); its passes went 16,322, 2,707, 1,910, 64, 16, 15, 15, then 0
+(run 15: 11,616 to 0 in seven passes, 7,264 s).
+
+5 ECO and skew stage
+====================
+
+On the flow's own extraction the routed top read setup -70.2 ps at SS and
+hold -0.8 ps at SS (+0.8 ps at FF). The threshold swaps took 704 cells to
+SLVT and left the worst path where it was: ``bc_data_0[255]`` into
+``u_tile_0/bc_data[255]``, at the west trunk's end, through an inverter and
+six SLVT repeaters (BUFx3 and BUFx4f, 37 to 84 ps a stage) with the launch
+register at 752.7 ps and tile 0's clock pin at 282.5 ps at SS. Every tile
+input met its 80 ps but ``u_tile_0/bc_data[165]`` (81.1 ps, its driver
+already SLVT).
+
+The skew stage ran at 54b5730 and, in order:
+
+- one slew driver one flavour faster (the 81.1 ps pin's other driver; the
+  pin stays over);
+- ``u_tile_0``'s and ``u_tile_7``'s clock buffers one flavour slower, for
+  setup into them: -70.2 to -37.3 ps;
+- ``cu_value[57]``'s clock branch one flavour faster, for hold;
+- the clock branches of ``bc_data_0[241]``, ``[242]``, ``[255]`` and
+  ``[257]`` one flavour faster (4 or 5 cells each), launching earlier:
+  -37.3 to +2.4 ps (a fifth, on ``[2xx]``'s leaf 9, was undone);
+- ``record_data[9]`` one flavour slower, for hold at SS: -0.8 to +3.1 ps.
+
+The finish then read setup +2.4 ps at SS (``bc_data_0[255]`` into tile 0),
+hold +5.1 ps at FF and +3.1 ps at SS, and one pin over its slew limit
+(``u_tile_0/bc_data[165]``, 81.1 ps against 80). The first skew-stage
+runs of this routed database found no launch to swap (the rule read the
+path's first pin, the endpoint, as its start; fixed in c3c767f) and did
+not read hold at SS (912f0e3). The layout picture is ``top_route_16.png``.
+
+6 Sign-off
+==========
+
+The hand-off views of run 16 were built and committed (c60f73c) before the
+sign-off run, so that the ``rebuilt`` check compares them (8 of 8 pass).
+``signoff run signoff/zcull.toml -j 8 --record`` (top-signoff-8, at
+c60f73c, own ``--out``, beside the own checks) ends in **SIGNOFF FAIL**:
+29 checks pass and one fails, ``electrical``, on one pin in each mode:
+``u_tile_0/bc_data[165]`` at 81.1 ps at SS against the 80 ps that the
+tile's views now state. Its figures:
+
+======  =============  =============  ==============
+corner  setup, func    hold, func     port skew
+======  =============  =============  ==============
+SS      +2.4 ps        +3.1 ps        38.0 ps
+TT      +140.5 ps      +10.5 ps       32.6 ps
+FF      +189.2 ps      +5.1 ps        39.3 ps
+======  =============  =============  ==============
+
+The worst setup path at SS is ``bc_data_0[255]`` into tile 0 (through the
+views at 80 ps), the worst hold at SS ``record_data[25]`` into FIFO bank
+0's write data, at FF ``cmd_addr[6]`` into ``u_fine_4``. Shift mode meets
+both at every corner. Clock slew is 49.6 ps at TT (limit 60); IR drop
+1.052% on VDD (7.36 mV) and 1.043% on VSS; DRC clean on 323 of 1,615
+windows; LVS, routing, grid, macros, equivalence and gate-level simulation
+pass; mutants 29 of 30 and 18 of 20; power 179.1 mW; die 156,430 um2.
+The figures are in ``runs/signoff.csv``.
+
+After the run, the pin's two items were entered in ``signoff/pending``
+with their figure and cause. The pin's driver went to SLVT in the skew
+stage; a stronger driver or a repeater needs new wiring on the routed
+database, and the routed repair stage has not yet routed to its end.
+
+Against run 15 (top-signoff-7c), whose views were written at an ideal
+input slew: setup +5.2 to +2.4 ps, now through views that hold the trunks'
+slews, and flat timing agrees (section 7); hold at FF +3.1 to +5.1 ps;
+port skew 36.3 to 38.0 ps at SS; clock slew 58.6 to 49.6 ps at TT.
