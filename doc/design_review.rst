@@ -169,8 +169,10 @@ or the figure that keeps it open. The run records hold the figures.
        (skew stage); hold +3.1 ps at FF, +12.6 ps at TT, +21.0 ps at SS in
        both modes (top-signoff-7a, top-release-7a); flat timing meets hold
        on every path across the tiles' edges (+7.6 ps at FF,
-       own-checks-7). The routed repair stage has still not routed to the
-       end and stays off.
+       own-checks-7). Run 16: +3.1 ps at SS, +5.1 ps at FF
+       (top-signoff-8), +22.6 ps at FF across the tiles' edges in flat
+       timing (own-checks-8). The routed repair stage has still not routed
+       to the end and stays off.
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
@@ -203,7 +205,12 @@ or the figure that keeps it open. The run records hold the figures.
        arcs and are read with a 10% early derate, within 11.1 ps of flat
        port by port on the tile (compare-derate-13); flat setup still
        misses by 34.3 ps at the trunks' ends, whose slow edges the views'
-       scalar arcs do not see (own-checks-6), open.
+       scalar arcs do not see (own-checks-6). Run 16: the tile's views
+       measure their setup arcs at 80 ps of input slew and limit every
+       data input to it (28e48dc); the top repaired the trunks to that
+       limit, and flat setup meets (+8.5 ps at SS, own-checks-8) where the
+       views give +2.4 ps (top-signoff-8). One tile pin stays over the
+       limit (81.1 ps, ``signoff/pending``), open.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

@@ -336,17 +336,15 @@ views.
 11 Open items
 =============
 
-The items below are open at run 15 (``runs/top_run_15.rst``). Each stands
+The items below are open at run 16 (``runs/top_run_16.rst``). Each stands
 in the sign-off's pending list or the run record with its figure.
 
-- The clean-clone ``make signoff`` of both levels and release 1.0. Both
-  levels' sign-offs pass, ``--record`` and ``--release`` (tile-signoff-7,
-  tile-release-7, top-signoff-7c, top-release-7b).
-- Flat setup -39.8 ps at SS at the broadcast trunks' ends into tiles 0 and
-  7 (own-checks-7), which the views do not show (section 10, third
-  property).
-- Flat hold -14.7 ps at FF at the ``rst_n`` port, under port budgets that
-  the flat session counts from both levels' registers; the top alone meets
-  it.
+- The top's sign-off fails on one pin: ``u_tile_0/bc_data[165]`` reaches
+  81.1 ps at SS against the 80 ps that the tile's views state
+  (top-signoff-8); every other check passes. The clean-clone ``make
+  signoff`` of both levels and release 1.0 are not done.
+- Flat hold -16.0 ps at FF at the ``tri_data[6]`` port (own-checks-8),
+  under port budgets that the flat session counts from both levels'
+  registers; the top alone meets it. Flat setup meets (+8.5 ps at SS).
 - The views against flat timing, 6 of 20 items (handoff-compare-4,
   section 10).

@@ -746,3 +746,21 @@ out paths inside the tiles.
      - passes 8 of 8 tile items
      - input classes 0.0 ps apart at SS and FF; register-to-output hold 9.4 ps (SS) and 6.8 ps (FF)
      - ``top_run_16.rst``
+   * - run 16a (top)
+     - 28e48dc (floorplan to tree), 3ce63e5 (global route)
+     - ``make finish-top`` on run 13's tile and its views at 80 ps: floorplan, placement, tree, global route with one lift pass
+     - stopped 11 minutes into detailed routing
+     - global route's end: setup -23.4 ps (SS), hold +19.5 ps (FF); 189 of the record gate's 413 registers 30.9 to 56.5 ps after the mean on the lifted routes
+     - ``top_run_16.rst``
+   * - run 16 (top)
+     - f8328e6 (global route and routing), 54b5730 (ECO, skew stage, finish)
+     - global route from run 16a's tree with the lift repeated (three passes), routing, threshold swaps, skew stage with the slew, launch and SS hold rules
+     - routed, 0 violations after 8 router passes (2 h 19 min, peak 24.7 GB)
+     - flow figures: routed setup -70.2 ps (SS), +2.4 ps after the skew stage; hold +3.1 ps (SS), +5.1 ps (FF); port registers -42.7 to +21.0 ps about the mean on the global routes; one tile pin at 81.1 ps
+     - ``top_run_16.rst``, ``top_route_16.png``
+   * - top-signoff-8
+     - c60f73c (run 16)
+     - every check of the top, ``--record``, beside the own checks
+     - FAIL: 29 passed; electrical (``u_tile_0/bc_data[165]`` 81.1 ps against 80, both modes; entered in ``signoff/pending`` after the run)
+     - setup +2.4 ps (SS), hold +3.1 ps (SS), +10.5 ps (TT), +5.1 ps (FF), both modes; port skew 38.0 ps (SS); clock slew 49.6 ps (TT); IR 1.05%; DRC (323 of 1,615 windows) and LVS clean; mutants 29 of 30 and 18 of 20; power 179.1 mW
+     - ``top_run_16.rst``, ``signoff.csv``

@@ -8,59 +8,60 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after detailed routing, run 15](runs/top_route_15.png)
+![Top level after detailed routing, run 16](runs/top_route_16.png)
 
-The design is **not signed off**, though both levels' whole `signoff` runs
-now end in SIGNOFF PASS. The tile's does at commit d9623a3
-(tile-signoff-7, on run 13's tile database), and its release run passes
-(tile-release-7); a clean-clone `make finish-tile` rebuilt that tile
-exactly (clean-tile-14). The top was laid out again in run 15 (ef4fd1b,
-skew stage and finish at 1081199, views at 01579b8), and its whole
-`signoff` run (top-signoff-7c, `--record`, at 68a413e) ends in
-**SIGNOFF PASS**: 30 checks pass, setup +5.2 ps at SS and hold +3.1 ps at
-FF at every mode and corner, port skew 36.3 ps at SS, clock slew 58.6 ps
-at TT, IR drop 1.05%, DRC and LVS clean, mutants, levels and goals. What
-stands between that and a signed-off design: the project's own flat timing
-across the levels (own-checks-7) misses setup by 39.8 ps at the broadcast
-trunks' ends, where the sign-off, which times the tiles through their
-views, reads +5.2 ps. The tile's views are written at an ideal input slew,
-and their setup arcs rise by about 20 ps at the middle tiles' 60 ps and
-by 40 to 55 ps at the trunk ends' 124 to 160 ps (view-slew-13), so the
-top's sign-off is optimistic on the tiles' inputs. The top's release run
-(`--release`, top-release-7b, at a5f021c) ends in SIGNOFF PASS with 31
-checks, as the tile's does (tile-release-7). The clean-clone `make signoff`
-of both levels is not yet done, and release 1.0 is not made. The records are `runs/top_run_15.rst`
-and `runs/runs.rst`.
+The design is **not signed off**. The tile's whole `signoff` run ends in
+SIGNOFF PASS (tile-signoff-8, at 3ce63e5, run 13's tile database with its
+views written again at an 80 ps input slew; tile-release-7 passes on the
+same layout), and a clean-clone `make finish-tile` rebuilt that tile
+exactly (clean-tile-14). The top was laid out again in run 16 (floorplan to
+tree at 28e48dc, global route and routing at f8328e6, ECO and skew stage at
+54b5730) on those views, whose setup arcs now hold the slew at the tiles'
+inputs and whose data inputs carry an 80 ps limit. Its whole `signoff` run
+(top-signoff-8, `--record`, at c60f73c) ends in **SIGNOFF FAIL** on one
+item in each mode: `u_tile_0/bc_data[165]` reaches 81.1 ps at SS against
+the views' 80 ps (listed in `signoff/pending`). The other 29 checks pass:
+setup +2.4 ps at SS and hold +3.1 ps (SS) and +5.1 ps (FF) in both modes,
+port skew 38.0 ps, clock slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS
+clean, mutants, levels and goals. The project's flat timing across the
+levels now meets setup (+8.5 ps at SS, where run 15 missed by 39.8 ps
+through views written at an ideal input slew) and misses hold on one port
+path (-16.0 ps at FF) under the port budget that the flat session counts
+from both levels' registers. Run 15 (top-signoff-7c, top-release-7b) had
+passed through the earlier views, which were optimistic on the tiles'
+inputs by up to 57 ps. The clean-clone `make signoff` of both levels is not
+yet done, and release 1.0 is not made. The records are
+`runs/top_run_16.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +5.2 ps routed after 184 SLVT swaps and the clock-flavour swaps, by `signoff` through the tiles' views (optimistic on the tiles' inputs, see above); flat -39.8 ps | top-signoff-7c (run 15, 68a413e) |
-| hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
-| hold, top | >= 0 | +3.1 ps at FF, +12.6 ps at TT, +21.0 ps at SS, both modes, by `signoff` (-32.7 ps at FF in run 14) | top-signoff-7c (run 15, 68a413e) |
-| static IR drop, top | 1.5% | 1.05% (7.34 mV, the worse rail) by `signoff` | top-signoff-7c (run 15) |
-| static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-7 (d9623a3, run 13 tile) |
+| clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +2.4 ps routed after 704 SLVT swaps and the skew stage, by `signoff` through the tiles' views at 80 ps of input slew; flat +8.5 ps (own check) | top-signoff-8 (run 16, c60f73c) |
+| hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
+| hold, top | >= 0 | +3.1 ps at SS, +10.5 ps at TT, +5.1 ps at FF, both modes, by `signoff` | top-signoff-8 (run 16, c60f73c) |
+| static IR drop, top | 1.5% | 1.05% (7.36 mV, VDD) by `signoff` | top-signoff-8 (run 16) |
+| static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-8 (run 13 tile) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-7 (run 15) |
-| port skew, top | 50 ps | 36.3 ps at SS, 34.9 ps at TT, 35.4 ps at FF, by `signoff` (52.9 ps at SS in run 14) | top-signoff-7c (run 15) |
-| clock slew, top, at TT | 60 ps | 58.6 ps, met | top-signoff-7c (run 15) |
-| data slew, top, at SS | 200 ps | met | top-signoff-7c (run 15) |
-| flat timing, both levels | WNS >= 0 | func setup -39.8 ps at SS (bc_data into tiles 7 and 0, the views' ideal input slew); hold -14.7 ps at FF at the `rst_n` port under the flat session's budgets; every path across the tiles' edges meets hold (+7.6 ps at FF) (own check, both routed netlists) | own-checks-7 (run 15) |
+| port skew, top | 50 ps | 38.0 ps at SS, 32.6 ps at TT, 39.3 ps at FF, by `signoff` | top-signoff-8 (run 16) |
+| clock slew, top, at TT | 60 ps | 49.6 ps, met | top-signoff-8 (run 16) |
+| data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | **missed on one pin**: `u_tile_0/bc_data[165]` at 81.1 ps, both modes; every other pin met (listed in `signoff/pending`) | top-signoff-8 (run 16) |
+| flat timing, both levels | WNS >= 0 | setup +8.5 ps at SS and met at FF, both modes; **hold -16.0 ps at FF** at the `tri_data[6]` port under the flat session's budgets (the top alone meets it); every path across the tiles' edges meets hold (+22.6 ps at FF) (own check, both routed netlists) | own-checks-8 (run 16) |
 | scan shift, all chains | pass | 16 of 16 top chains (15 of 2,560 flops, one of 2,558) and the tile's chains on the final netlists; four-state pass | own-checks-7 (run 15) |
-| DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-7c (run 15) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-7c (run 15) |
-| latency, uncontended | <= 40 clocks | 34 | top-signoff-7c (run 15) |
+| DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-8 (run 16) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-8 (run 16) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-8 (run 16) |
 | tile utilization | 60% | 59.03% routed, without fill | own-checks-7 (run 15, run 13 tile) |
 | channels between tiles | <= 12 um | 10.152 um | own-checks-7 (run 15) |
-| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-7, top-signoff-6 |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-8, top-signoff-8 |
 | SLVT share | <= 28% of cells | tile 15.98%, top 2.22%, block 14.85% | own-checks-7 (run 15) |
 | flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-7 (run 15) |
 | idle power / full load | <= 15% | 4.23%: 6.791 mW against 160.526 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-7 (run 15) |
 | one-quadrant power / full load | <= 40% | 29.86%: 47.927 mW (same) | own-checks-7 (run 15) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-7 (run 13 tile) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 36,524 at global route | top-signoff-7c, run 15 |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-7c (run 15) |
-| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-7 |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-7c; tile-signoff-7 |
+| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 38,487 at global route | top-signoff-8, run 16 |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-8 (run 16) |
+| bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-8 |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-8; tile-signoff-8 |
 
 ## Status
 
@@ -98,16 +99,29 @@ swaps after routing, ef4fd1b and 1081199) and port skew (port registers
 balanced about the mean of all flops, and the late port gates lifted on the
 global routes, ef4fd1b).
 
+Run 16 closed flat setup at the broadcast trunks' ends (-39.8 ps in run
+15, +8.5 ps now): the tile's views measure their setup arcs at 80 ps of
+input slew and hold every data input to it (28e48dc), and the top was laid
+out again on them, with the port gates' lift read again on the new routes
+(f8328e6) and the skew stage taught slew, launch-side and SS-hold swaps
+(6f2ecf5 to 54b5730).
+
 Open, each listed in `signoff/pending` or in the run record with its figure:
 
-- flat setup -39.8 ps at the broadcast trunks' ends into tiles 0 and 7,
-  where the views read +5.2 ps: the tile's views are written at an ideal
-  input slew (view-slew-13). Views written at a stated input slew with that
-  slew as a limit at the tiles' inputs, or broadcast register stages near
-  the tiles, and a top laid out again on them, are the next step;
-- flat hold -14.7 ps at FF at the `rst_n` port, under the port budgets
-  that the flat session counts from both levels' registers;
-- the views against flat timing by class (handoff-compare-4, 6 of 20 items);
+- one tile pin over the views' 80 ps slew limit (`u_tile_0/bc_data[165]`,
+  81.1 ps at SS, top-signoff-8), the only failing item of the top's
+  sign-off; its driver is at SLVT, and a stronger one needs new wiring,
+  which the routed repair stage has not yet completed;
+- flat hold -16.0 ps at FF at the `tri_data[6]` port, under the port
+  budgets that the flat session counts from both levels' registers (the
+  tiles' registers arrive earlier than the top's, so the flat reference
+  lies earlier than the top's sign-off's);
+- the SRAM band gate (`u_fifo.u_band_gate.u_icg_sram`) hangs on the north
+  trunk's root, ahead of the FIFO banks' clock delay buffers, so its
+  enable, computed behind the band's own gate, has the period less about
+  700 ps (+31.3 ps in run 16); the delay belongs ahead of the gate;
+- the views against flat timing by class (handoff-compare-4, 6 of 20
+  items, run 15's views);
 - the clean-clone `make signoff` of both levels (the tile alone was
   rebuilt from a clean clone, clean-tile-14) and release 1.0.
 
