@@ -284,27 +284,29 @@ within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
 pessimistic), against 37.2 ps before (compare-derate-13,
 handoff-compare-2).
 
-The committed views of run 14 give the figures below (handoff-compare-3,
+The committed views of run 16 give the figures below (handoff-compare-6,
 worst port of each class, in ps, positive where the view is the more
-optimistic).
+optimistic; the tile's inputs driven at the 80 ps that its views state).
 
 =================================  =========  =========  =========  =========
 class                              tile, SS   tile, FF   top, SS    top, FF
 =================================  =========  =========  =========  =========
-setup, input to register           11.1       3.5        -15.6      -7.7
-setup, input to clock gate         \-         \-         -3.4       -1.9
-setup, register to output          0.7        0.7        3.8        4.2
-hold, input to register            -10.1      -3.3       14.2       6.9
-hold, register to output           -9.4       -6.8       -27.4      -19.1
+setup, input to register           0.0        0.0        -14.8      -7.3
+setup, input to clock gate         \-         \-         -3.1       -1.6
+setup, register to output          0.7        0.7        2.4        2.3
+hold, input to register            0.0        0.0        15.6       6.9
+hold, register to output           -9.4       -6.8       -24.1      -16.4
 =================================  =========  =========  =========  =========
 
-Six items fail the 10 ps: the tile's inputs at SS (11.1 and 10.1 ps), the
-top's inputs at SS (``scan_in[5]``, 15.6 and 14.2 ps) and the top's
-register-to-output hold at both corners (``upd_credit``, 27.4 and 19.1 ps,
-the view the more pessimistic). The top's clock-to-output arcs hold some
-700 ps of tree at SS, and a 10% early derate on the whole arc appears to
-take more off them than their early paths lose; this reading is not yet
-checked path by path.
+Four items fail the 10 ps, all the top's: its inputs at SS
+(``scan_in[5]``, 14.8 ps with the view the more pessimistic on setup and
+15.6 ps with the view the kinder on hold) and its register-to-output hold
+at both corners (``tri_ready`` 24.1 ps at SS, ``upd_credit`` 16.4 ps at
+FF, the view the more pessimistic). The top's clock-to-output arcs hold
+some 700 ps of tree at SS, and a 10% early derate on the whole arc appears
+to take more off them than their early paths lose; this reading is not yet
+checked path by path. Run 15's views (handoff-compare-4) failed the same
+four and the tile's inputs at SS (11.1 and 10.1 ps, at an ideal edge).
 
 A third property concerns the tile's input slew. The views' setup and hold
 arcs are scalars, measured at the input slew of the session that writes
@@ -346,5 +348,5 @@ in the sign-off's pending list or the run record with its figure.
 - Flat hold -16.0 ps at FF at the ``tri_data[6]`` port (own-checks-8),
   under port budgets that the flat session counts from both levels'
   registers; the top alone meets it. Flat setup meets (+8.5 ps at SS).
-- The views against flat timing, 6 of 20 items (handoff-compare-4,
-  section 10).
+- The views against flat timing, 4 of 20 items, all the top's
+  (handoff-compare-6, run 16's views; section 10).

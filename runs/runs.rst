@@ -764,3 +764,15 @@ out paths inside the tiles.
      - FAIL: 29 passed; electrical (``u_tile_0/bc_data[165]`` 81.1 ps against 80, both modes; entered in ``signoff/pending`` after the run)
      - setup +2.4 ps (SS), hold +3.1 ps (SS), +10.5 ps (TT), +5.1 ps (FF), both modes; port skew 38.0 ps (SS); clock slew 49.6 ps (TT); IR 1.05%; DRC (323 of 1,615 windows) and LVS clean; mutants 29 of 30 and 18 of 20; power 179.1 mW
      - ``top_run_16.rst``, ``signoff.csv``
+   * - own-checks-8
+     - c60f73c (run 16)
+     - the project's own checks on both routed levels, beside top-signoff-8
+     - all pass but flat timing
+     - flat setup +8.5 ps (SS), hold -16.0 ps (FF, ``tri_data[6]`` port under the flat session's budgets), every path across the tiles' edges meets hold (+22.6 ps at FF); full load 160.985 mW, one quadrant 30.05%, idle 4.23%; drop 9.61 mV VDD, 11.95 mV VSS; SLVT 15.04%, gated 99.75%, tile 59.03%, channels 10.152 um; 16 chains shift
+     - ``top_run_16.rst``
+   * - handoff-compare-6
+     - c60f73c (views of run 16)
+     - ``make handoff-compare``
+     - fails 4 of 20 items, all the top's
+     - tile: all 8 pass (inputs 0.0 ps); top inputs at SS 14.8 and 15.6 ps (``scan_in[5]``); top register-to-output hold 24.1 ps (SS, ``tri_ready``), 16.4 ps (FF, ``upd_credit``)
+     - ``top_run_16.rst``

@@ -168,3 +168,75 @@ Against run 15 (top-signoff-7c), whose views were written at an ideal
 input slew: setup +5.2 to +2.4 ps, now through views that hold the trunks'
 slews, and flat timing agrees (section 7); hold at FF +3.1 to +5.1 ps;
 port skew 36.3 to 38.0 ps at SS; clock slew 58.6 to 49.6 ps at TT.
+
+7 Own checks and views
+======================
+
+Own-checks-8 ran on both routed netlists of run 16 (the tile's is run
+13's), beside top-signoff-8.
+
+=================  ========================================================
+check              result
+=================  ========================================================
+scan shift         pass: the tile's chains and the top's 16 chains
+four-state         pass
+shares             SLVT 15.98% tile, 5.05% top, 15.04% block (limit 28%);
+                   gated flops 99.93% tile, 99.01% top, 99.75% block
+utilization        tile 59.03% (50 to 65%), channels 10.152 um (at most 12)
+power ratios       full load 160.985 mW, one quadrant 48.372 mW (30.05%),
+                   idle 6.816 mW (4.23%)
+drop as the        9.61 mV VDD (1.37%), 11.95 mV VSS (1.71%), limit 14 mV
+levels add
+flat timing        fails on one item. Setup meets: +8.5 ps at SS (run 15:
+                   -39.8 ps), +184.0 ps at FF; shift mode passes at SS and
+                   FF; every path across the tiles' edges meets hold
+                   (+87.5 ps at SS, +22.6 ps at FF). Hold misses by
+                   16.0 ps at FF at the ``tri_data[6]`` port into
+                   ``record_data[6]``, a port path whose budget the flat
+                   session counts from the mean of both levels' registers
+                   (run 15: -14.7 ps at ``rst_n``)
+=================  ========================================================
+
+Flat setup at SS (+8.5 ps) now lies 6.1 ps above the top's sign-off
+through the views (+2.4 ps), the views the more pessimistic, where in run
+15 flat timing was 45.0 ps below it.
+
+``make handoff-compare`` on run 16's views (handoff-compare-6) passes the
+tile's 8 items (inputs 0.0 ps apart, register-to-output hold 9.4 ps at SS)
+and fails 4 of the top's 12: its inputs at SS (``scan_in[5]``, setup
+14.8 ps with the view the more pessimistic, hold 15.6 ps with the view the
+kinder) and its register-to-output hold (``tri_ready`` 24.1 ps at SS,
+``upd_credit`` 16.4 ps at FF, the view the more pessimistic). Run 15's
+views failed the same four and the tile's two input items.
+
+8 The flat port budget
+======================
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival. The top's sign-off and its hand-off SDC take the mean of the
+top's registers; the flat session takes the mean of both levels'
+registers. On run 15's layout the tiles' registers arrived at 395 to
+437 ps at FF on average by tile, against the top's 445 ps (a flat session
+of ``build/probe9``, not committed), so the flat reference lies earlier
+and an input port's earliest data arrives earlier against the same
+capture: the top's port paths lose that difference of hold in flat timing
+alone (-16.0 ps at ``tri_data[6]``). Closing it at the cause means
+bringing the tiles' registers to the top's mean, that is, the tiles'
+clock pins later by some 30 to 50 ps; that helps setup into the tiles and
+costs setup out of them, and was not tried in this run.
+
+9 Open after run 16
+===================
+
+- ``u_tile_0/bc_data[165]`` at 81.1 ps at SS against the views' 80 ps:
+  its driver is a BUFx24 at SLVT, and the edge is slow on the wire; a
+  repeater needs new wiring (``signoff/pending``). Global route had shown
+  two pins over the limit (83.3 and 86.4 ps) after its slew repair, which
+  holds the drivers' pins to the limit but let these loads' far ends
+  exceed it.
+- The flat port hold at FF (section 8).
+- The SRAM band gate's enable (+31.3 ps at SS after the skew stage, -23.4
+  to -2.5 ps at global route): the gate hangs on the north trunk's root,
+  ahead of the FIFO banks' 14 and 15 delay buffers.
+- The views against flat timing, 4 of 20 items (handoff-compare-6).
+- The clean-clone ``make signoff`` of both levels; release 1.0.

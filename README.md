@@ -41,23 +41,23 @@ yet done, and release 1.0 is not made. The records are
 | hold, top | >= 0 | +3.1 ps at SS, +10.5 ps at TT, +5.1 ps at FF, both modes, by `signoff` | top-signoff-8 (run 16, c60f73c) |
 | static IR drop, top | 1.5% | 1.05% (7.36 mV, VDD) by `signoff` | top-signoff-8 (run 16) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-8 (run 13 tile) |
-| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.94 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-7 (run 15) |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.95 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-8 (run 16) |
 | port skew, top | 50 ps | 38.0 ps at SS, 32.6 ps at TT, 39.3 ps at FF, by `signoff` | top-signoff-8 (run 16) |
 | clock slew, top, at TT | 60 ps | 49.6 ps, met | top-signoff-8 (run 16) |
 | data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | **missed on one pin**: `u_tile_0/bc_data[165]` at 81.1 ps, both modes; every other pin met (listed in `signoff/pending`) | top-signoff-8 (run 16) |
 | flat timing, both levels | WNS >= 0 | setup +8.5 ps at SS and met at FF, both modes; **hold -16.0 ps at FF** at the `tri_data[6]` port under the flat session's budgets (the top alone meets it); every path across the tiles' edges meets hold (+22.6 ps at FF) (own check, both routed netlists) | own-checks-8 (run 16) |
-| scan shift, all chains | pass | 16 of 16 top chains (15 of 2,560 flops, one of 2,558) and the tile's chains on the final netlists; four-state pass | own-checks-7 (run 15) |
+| scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-8 (run 16) |
 | DRC and LVS, top | clean | DRC clean on the 323 of 1,615 windows that `signoff` runs the deck on; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-8 (run 16) |
 | throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-8 (run 16) |
 | latency, uncontended | <= 40 clocks | 34 | top-signoff-8 (run 16) |
-| tile utilization | 60% | 59.03% routed, without fill | own-checks-7 (run 15, run 13 tile) |
-| channels between tiles | <= 12 um | 10.152 um | own-checks-7 (run 15) |
+| tile utilization | 60% | 59.03% routed, without fill | own-checks-8 (run 16, run 13 tile) |
+| channels between tiles | <= 12 um | 10.152 um | own-checks-8 (run 16) |
 | die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-8, top-signoff-8 |
-| SLVT share | <= 28% of cells | tile 15.98%, top 2.22%, block 14.85% | own-checks-7 (run 15) |
-| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-7 (run 15) |
-| idle power / full load | <= 15% | 4.23%: 6.791 mW against 160.526 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-7 (run 15) |
-| one-quadrant power / full load | <= 40% | 29.86%: 47.927 mW (same) | own-checks-7 (run 15) |
-| tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-7 (run 13 tile) |
+| SLVT share | <= 28% of cells | tile 15.98%, top 5.05%, block 15.04% | own-checks-8 (run 16) |
+| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-8 (run 16) |
+| idle power / full load | <= 15% | 4.23%: 6.816 mW against 160.985 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-8 (run 16) |
+| one-quadrant power / full load | <= 40% | 30.05%: 48.372 mW (same) | own-checks-8 (run 16) |
+| tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-8 (run 13 tile) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 38,487 at global route | top-signoff-8, run 16 |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-8 (run 16) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-8 |
@@ -120,8 +120,10 @@ Open, each listed in `signoff/pending` or in the run record with its figure:
   trunk's root, ahead of the FIFO banks' clock delay buffers, so its
   enable, computed behind the band's own gate, has the period less about
   700 ps (+31.3 ps in run 16); the delay belongs ahead of the gate;
-- the views against flat timing by class (handoff-compare-4, 6 of 20
-  items, run 15's views);
+- the views against flat timing by class (handoff-compare-6, 4 of 20
+  items, all the top's: its inputs at SS, 14.8 and 15.6 ps at
+  `scan_in[5]`, and its register-to-output hold, 24.1 ps at SS and
+  16.4 ps at FF, the view the more pessimistic; the tile's 8 pass);
 - the clean-clone `make signoff` of both levels (the tile alone was
   rebuilt from a clean clone, clean-tile-14) and release 1.0.
 
