@@ -776,3 +776,9 @@ out paths inside the tiles.
      - fails 4 of 20 items, all the top's
      - tile: all 8 pass (inputs 0.0 ps); top inputs at SS 14.8 and 15.6 ps (``scan_in[5]``); top register-to-output hold 24.1 ps (SS, ``tri_ready``), 16.4 ps (FF, ``upd_credit``)
      - ``top_run_16.rst``
+   * - ci-4b100bc
+     - 4b100bc
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), with run 16's flow, views and pending rows
+     - 9 passed, about 22 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table
