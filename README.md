@@ -12,8 +12,8 @@ level (`zcull`) with fifteen SRAM macros.
 
 The design is **not signed off**. The tile's whole `signoff` run ends in
 SIGNOFF PASS (tile-signoff-8, at 3ce63e5, run 13's tile database with its
-views written again at an 80 ps input slew; tile-release-7 passes on the
-same layout), and a clean-clone `make finish-tile` rebuilt that tile
+views written again at an 80 ps input slew; tile-release-7 passed on the
+same layout with the earlier views), and a clean-clone `make finish-tile` rebuilt that tile
 exactly (clean-tile-14). The top was laid out again in run 16 (floorplan to
 tree at 28e48dc, global route and routing at f8328e6, ECO and skew stage at
 54b5730) on those views, whose setup arcs now hold the slew at the tiles'
