@@ -172,7 +172,8 @@ or the figure that keeps it open. The run records hold the figures.
        own-checks-7). Run 16: +3.1 ps at SS, +5.1 ps at FF
        (top-signoff-8), +22.6 ps at FF across the tiles' edges in flat
        timing (own-checks-8). The routed repair stage has still not routed
-       to the end and stays off.
+       to the end and stays off: in runs 17a and 17b its router stopped in
+       its third pass on the same untouched flop's SE pin (DRT-1231).
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
@@ -210,7 +211,11 @@ or the figure that keeps it open. The run records hold the figures.
        data input to it (28e48dc); the top repaired the trunks to that
        limit, and flat setup meets (+8.5 ps at SS, own-checks-8) where the
        views give +2.4 ps (top-signoff-8). One tile pin stays over the
-       limit (81.1 ps, ``signoff/pending``), open.
+       limit (81.1 ps, ``signoff/pending``), open: a repeater on its net
+       in the routed repair stage did not route (runs 17a and 17b). Flat
+       hold misses by 16.0 ps at FF on a port path, because the tree
+       balances the tiles at SS alone and their registers arrive 48.8 ps
+       before the top's at FF (own-checks-8), open.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

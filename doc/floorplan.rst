@@ -841,19 +841,67 @@ in section 5.2.
 10.10 Routed repair
 -------------------
 
-Detailed routing moves the clock arrivals of the register tree by up to
-60 ps from their global-route estimate. In top-route-9 this left the chain
-hops 80 ps short of hold at SS and a tile's valid input 60 ps short of setup
-after the threshold swaps. The repair stage (``flow/zcull/repair.tcl``)
-therefore reads the routed extraction and repairs setup, then hold with
-``scan_en`` freed, then setup once more by sizing alone. New cells are
-legalized in place, every net on a new, resized or moved cell loses its
-wires, and the router routes those nets again. The stage routes, so it runs
-on the router's cores and thread count. In make-signoff-2 the router
-stopped in its third pass on a flop's SI pin that had lost its access point
-(DRT-1231), on a net that the repair had not touched, so the stage runs
-only with ``TOP_REPAIR=1`` until such nets are routed again too; by
-default the finish takes the threshold swaps' database.
+Until run 16 the routed repair stage (``flow/zcull/repair.tcl``) ran
+``repair_design`` and setup and hold repair on the routed extraction. In
+make-signoff-2 the router then stopped in its third pass on a flop's SI pin
+that had lost its access point (DRT-1231), on a net that the repair had not
+touched, and the finish took the clock-flavour swaps' database instead.
+Run 16 signed off with two open items that only new wiring mends
+(top-signoff-8, own-checks-8):
+
+- ``u_tile_0/bc_data[165]`` at 81.1 ps at SS against the 80 ps that the
+  tile's views state on their data inputs. Its driver, a BUFx24 already at
+  SLVT, stands 81 um from the pin, and the routed wire (22 fF) sets the
+  edge. ``repair_design`` judges the net by its placement estimate, by
+  which it meets its limit.
+- Flat hold at FF on the input ports, -16.0 ps at worst. The tree
+  (section 6.1) sets each tile's registers at its neighbours' mean
+  arrival at SS. The top's clock runs through long wires, whose delay
+  scales less from SS to FF than the tiles' cells do, so at FF the tiles'
+  33,104 registers arrived at 354.9 ps on average against the top's 7,854
+  at 403.7 ps. The flat session counts the port budgets from the mean of
+  both, 364.3 ps, which lies 39.4 ps ahead of the top's own mean; 382 input
+  paths meet hold at the top with 23.4 to 50 ps. Hold buffers on those
+  inputs would take their setup at SS, 32.9 ps at the least.
+
+The stage now starts from the clock-flavour swaps' database and the routed
+extraction, and makes two kinds of change only:
+
+- one repeater (BUFx12f, SLVT) on each data net whose slew at SS lies over
+  its limit less 5%, halfway between the driver and the loads that are
+  over; the limit of a tile input is read from the tile's SS view;
+- delay buffers (BUFx4, LVT) ahead of each tile's leaf clock buffer,
+  beside it, until the tile's clock pin arrives about 35 ps later at FF
+  (at most four). At four fifths of the registers, that moves the flat
+  mean by about 28 ps. On run 16 the tiles' inputs kept 75.2 ps of hold at
+  FF and their outputs 150.7 ps of setup at SS, against about 35 and 70 ps
+  taken.
+
+New cells are legalized with every other cell locked. The nets of every
+new cell lose their wires, and the router routes them again in a session
+of its own; a stop on a pin without access point clears the nets around
+that cell for the next attempt, at most four. Until run 16 the nets of
+untouched pins whose shapes crossed the edge of one of the router's
+third-pass windows lost their wires too. On run 16 that added 1,044 nets
+to the 40 that the changes touch; the router's first pass left 3,430
+violations across the die, and its third pass still stopped on a pin
+without access point (an untouched flop's SE pin, whose net had kept its
+wires), after 75 minutes (run 17a). With only the changed cells' nets
+routed again (run 17b), the first pass still left 1,580 violations and the
+second 1,531, and the third stopped on the same SE pin
+(``u_merger_1.g_quadrant[2].read[4]``), in the south band with no new
+cell within 20 um, and on an SI pin of the same merger. The stop came on
+the same pin in both attempts, whichever nets were routed again, so the
+retry, which clears the nets around the failing cell, was not expected to
+mend it and was stopped at its start. Until the stage
+routes to its end, the finish takes the clock-flavour swaps' database
+(``TOP_REPAIR=0``). The stage
+writes its own extraction and the figures before the change, after it on
+estimates, and routed (``reports/repair_*.txt``), with hold in shift mode
+as well.
+
+The tree should carry the tiles' lag itself, by balancing each tile at FF
+as well as at SS; until the tree is built again, this stage holds it.
 
 10.11 Checks
 ------------

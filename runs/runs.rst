@@ -782,3 +782,21 @@ out paths inside the tiles.
      - 9 passed, about 22 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - tile-release-10
+     - 103a037 (run 13 tile, views at an 80 ps input slew)
+     - ``signoff run signoff/zcull_tile.toml --release`` (own ``--out``, four cores)
+     - PASS: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+     - setup +8.5 ps, hold +5.1 ps, power 11.762 mW, die 9,585.1 um2, as tile-signoff-8
+     - this table
+   * - run 17a (top)
+     - 103a037 with the routed repair stage of this run's commit, on run 16's clock-flavour swaps
+     - routed repair stage: two repeaters, 28 tile clock delay buffers, and the nets of 1,044 untouched pins at the router's third-pass window edges routed again with the 40 changed nets
+     - stopped: the router's first pass left 3,430 violations, its second 1,619, and its third stopped after 75 minutes with DRT-1231 on an untouched flop's SE pin (``u_merger_1.g_quadrant[2].read[4]``) whose net had kept its wires; stopped by hand at the start of the second attempt, and the stage changed to route only the changed nets
+     - on estimates before routing: setup +31.3 ps (SS), hold +3.1 ps (SS), +5.1 ps (FF), shift hold +19.7 ps (FF), no pin over its slew limit
+     - ``top_run_17.rst``
+   * - run 17b (top)
+     - the routed repair stage of this run's commit, on run 16's clock-flavour swaps
+     - routed repair stage as run 17a, with only the 40 nets of the 30 new cells routed again
+     - stopped: the router's passes left 1,580 and 1,531 violations, and its third stopped after 74 minutes with DRT-1231 on the same SE pin and on ``u_merger_1.g_quadrant[3].entry[79]``'s SI pin; stopped by hand at the start of the second attempt; the finish keeps the clock-flavour swaps' database (``TOP_REPAIR=0``), so run 16's final database stands
+     - as run 17a before routing
+     - ``top_run_17.rst``

@@ -1,7 +1,20 @@
 # ============================================================================
 # repair.tcl
-# Top hold, setup and slew repair on the routed database
+# Top repeaters on the data nets over their slew limit, and the tile
+# clocks' lag at FF, on the routed database
 # ============================================================================
+
+# Run 16 signed off with one pin over its limit: u_tile_0/bc_data[165] at
+# 81.1 ps at SS against the 80 ps that the tile's views state on their data
+# inputs (top-signoff-8). Its driver, a BUFx24 already at SLVT, stands 81 um
+# from the pin, and the routed wire (22 fF) sets the edge, so neither a
+# flavour swap (skew.tcl) nor a larger cell mends it. This stage reads the
+# routed extraction after the clock-flavour swaps and puts one repeater on
+# each data net whose slew at SS lies over its limit less the margin below,
+# halfway between the driver and the loads that are over. repair_design is
+# not used here: it judges a net by its placement estimate, by which this
+# net meets its limit. The stage then sets each tile's clock later at FF
+# (see tile clocks at FF below), and routes the changed nets again.
 
 # The sign-off judges hold at TT as well as at SS and FF, so this stage loads
 # all three corners itself. backend.tcl fixes SS and FF, so its layer
@@ -12,6 +25,8 @@ source flow/zcull/setup.tcl
 set route_layers     M2-M7
 set clock_layers     M4-M7
 set clock_wire_layer M5
+# Delay buffer of the tile clocks' balance, as in backend.tcl
+set balance_buffer   BUFx4_ASAP7_75t_L
 
 set ::clock_tree_built 1
 
@@ -21,7 +36,7 @@ set route_attempt [expr {[info exists ::env(REPAIR_ROUTE_ATTEMPT)] ? $::env(REPA
 if {$route_attempt > 0} {
   load_stage $block_dir repair_unrouted $sdc_func
 } else {
-  load_stage $block_dir eco $sdc_func
+  load_stage $block_dir skew $sdc_func
 }
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
@@ -46,6 +61,9 @@ proc write_timing_figures {file} {
     close $slew_handle
     puts $handle [format "%-24s %10.1f" setup_ws_${corner}_ps [sta::worst_slack -corner $corner -max]]
     puts $handle [format "%-24s %10.1f" hold_ws_${corner}_ps [sta::worst_slack -corner $corner -min]]
+    set_case_analysis 1 [get_ports scan_en]
+    puts $handle [format "%-24s %10.1f" shift_hold_ws_${corner}_ps [sta::worst_slack -corner $corner -min]]
+    set_case_analysis 0 [get_ports scan_en]
     puts $handle [format "%-24s %10.1f" hold_tns_${corner}_ps [sta::total_negative_slack -corner $corner -min]]
     puts $handle [format "%-24s %10d" electrical_${corner} [regexp -all {VIOLATED} $text]]
   }
@@ -54,8 +72,8 @@ proc write_timing_figures {file} {
 
 if {$route_attempt == 0} {
   # ---------------------------------------------------------------- extracted parasitics
-  # The threshold swaps of the previous stage kept every wire, so the routed
-  # extraction still holds.
+  # The threshold and clock-flavour swaps of the previous stages kept every
+  # wire, so the routed extraction still holds.
   foreach corner $top_corners {
     read_spef -corner $corner $block_dir/route.spef
   }
@@ -67,24 +85,133 @@ if {$route_attempt == 0} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
-  # ---------------------------------------------------------------- repair
-  # Margins: slew to 10% under the 200 ps limit and hold to 10 ps, because
-  # the new buffers' nets are timed on estimates until they are routed, and
-  # the closing notes of the sign-off command (asap7) saw an ECO's reroute
-  # move slack by up to 7 ps. Setup has no margin: the flow's extraction gave
-  # the sign-off's +7.1 ps exactly (top-signoff-3).
-  # Setup goes ahead of hold, because hold first took setup from -60 to
-  # -92 ps in the trial on run 9; scan_en is freed for hold, as at global
-  # route, so that the shift paths are repaired too.
+  # ---------------------------------------------------------------- repeaters
+  # The limit of a tile input is the max_transition that the tile's SS view
+  # states on its data inputs; every other pin's is the sign-off's, which
+  # report_check_types lists. The margin of 5% covers a new repeater's
+  # neighbours: the flow's extraction gave the sign-off's 81.12 ps on run 16.
+  set slew_margin 0.05
+  set handle [open $::env(TILE_DIR)/zcull_tile_SS.lib]
+  set view [read $handle]
+  close $handle
+  if {![regexp {\n\s*max_transition : ([0-9.]+);} $view -> tile_slew_limit]} {
+    utl::error FLW 65 "no max_transition on a data input of the tile's SS view"
+  }
+  set loads [dict create]
+  foreach tile [get_cells -filter "ref_name == zcull_tile"] {
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > (1.0 - $slew_margin) * $tile_slew_limit} {
+        dict lappend loads [get_full_name $net] [get_full_name $pin]
+      }
+    }
+  }
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -corner SS
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {![dict exists $loads $net_name] || $name ni [dict get $loads $net_name]} {
+        dict lappend loads $net_name $name
+      }
+    }
+  }
+
+  # Each repeater stands at the midpoint between the driver and the mean of
+  # the loads that are over, and drives those loads alone.
+  proc pin_centre {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set repeater_cell BUFx12f_ASAP7_75t_SL
+  set units [$block getDefUnits]
+  set repeaters 0
+  set report [open $reports/repair_repeaters.txt w]
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
-    -skip_buffer_removal -skip_gate_cloning
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  foreach name [lsort [dict keys $loads]] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 66 "net $name has [llength $driver] drivers"
+    }
+    set load_pins [get_pins [lsort -unique [dict get $loads $name]]]
+    lassign [pin_centre $driver] x0 y0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $load_pins {
+      lassign [pin_centre $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $load_pins]
+    set x [expr {($x0 + $sum_x / $count) / 2.0 / $units}]
+    set y [expr {($y0 + $sum_y / $count) / 2.0 / $units}]
+    set slews [lmap pin $load_pins {format %.1f [get_property $pin slew_max]}]
+    insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load_pins \
+      -location [list $x $y] -buffer_name repeater_$repeaters -net_name repeater_net_$repeaters
+    puts $report [format "%-28s %-14s %3d loads at %s ps, repeater at (%.1f, %.1f) um" \
+      $name [get_full_name $driver] $count [join $slews /] $x $y]
+    incr repeaters
+  }
+  close $report
+  utl::info FLW 67 "$repeaters repeaters on nets over their slew limit less [expr {int($slew_margin * 100)}]%"
+
+  # ---------------------------------------------------------------- tile clocks at FF
+  # The tree (clock.tcl) sets each tile's registers at its neighbours' mean
+  # clock arrival at SS. The top's clock runs through long wires, whose
+  # delay scales less from SS to FF than the tiles' cells do, so at FF the
+  # tiles' 33,104 registers arrived at 354.9 ps on average against the
+  # top's 7,854 at 403.7 ps (own-checks-8, run 16). The flat session counts
+  # the port budgets from the mean of both, 364.3 ps, 39.4 ps ahead of the
+  # top's own mean, and 382 input paths that meet hold at the top with
+  # 23.4 to 50 ps missed it flat by up to 16.0 ps. Hold buffers on those
+  # inputs would take their setup at SS, 32.9 ps at the least. Each tile's
+  # clock therefore gets delay buffers ahead of its leaf buffer until its
+  # pin arrives tile_clock_lag ps later at FF: at four fifths of the
+  # registers, 35 ps moves the flat mean by 28 ps. On run 16 the tiles'
+  # inputs kept 75.2 ps of hold at FF and their outputs 150.7 ps of setup at
+  # SS, against about 35 and 70 ps taken.
+  set tile_clock_lag 35.0
+  set tile_delays 0
+  set lags [open $reports/repair_tile_clocks.txt w]
+  foreach tile [lsort [lmap cell [get_cells -filter "ref_name == zcull_tile"] {get_full_name $cell}]] {
+    set leaf [$block findInst ${tile}_clock]
+    if {$leaf eq "NULL"} {
+      utl::error FLW 68 "no leaf clock buffer ${tile}_clock"
+    }
+    set start [clock_pin_latency $tile/clk FF]
+    set start_ss [clock_pin_latency $tile/clk SS]
+    for {set step 0} {$step < 4} {incr step} {
+      set lag [expr {[clock_pin_latency $tile/clk FF] - $start}]
+      if {$lag > $tile_clock_lag - 5.0} {
+        break
+      }
+      insert_clock_delay [[$leaf findITerm A] getNet] [list [$leaf findITerm A]] $balance_buffer \
+        ${tile}_clock_lag_$step
+      # beside the leaf, so that the wire to the leaf stays on the routed
+      # net ahead of the new buffer, whose extraction holds
+      [$block findInst ${tile}_clock_lag_$step] setLocation {*}[$leaf getLocation]
+      incr tile_delays
+    }
+    set lag [expr {[clock_pin_latency $tile/clk FF] - $start}]
+    set lag_ss [expr {[clock_pin_latency $tile/clk SS] - $start_ss}]
+    puts $lags [format "%-10s %d delay buffers, clock pin +%.1f ps at FF, +%.1f ps at SS" $tile $step $lag $lag_ss]
+    utl::info FLW 69 [format "%s: clock pin %.1f ps later at FF, %.1f ps at SS, after %d delay buffers" $tile $lag $lag_ss $step]
+  }
+  close $lags
 
   # ---------------------------------------------------------------- placement of new cells
   # Every cell that kept its master is locked, so that only new and resized
@@ -141,68 +268,15 @@ if {$route_attempt == 0} {
     }
   }
 
-  # ---------------------------------------------------------------- pins on worker edges
-  # The router stopped twice in its third pass (DRT-1231) on a pin of an
-  # untouched flop whose shapes reached across the left edge of one of that
-  # pass's worker windows by 2 and 26 nm, while its access point lay on the
-  # other side (fine_rsp_data[288]/SI in make-signoff-2, fine_rsp_data[384]/SE
-  # in the trial on run 10). That pass's windows are 7 gcells wide and offset
-  # by -5 gcells. A routed net with a pin that crosses such an edge by less
-  # than the sliver below, with its access point on the other side, loses
-  # its wires too.
-  set window_gcells 7
-  set window_offset -5
-  set sliver        [expr {int(0.030 * [$block getDefUnits])}]
-  set grid_x [[$block getGCellGrid] getGridX]
-  set edges {}
-  for {set index [expr {$window_gcells + $window_offset}]} {$index < [llength $grid_x]} {incr index $window_gcells} {
-    lappend edges [lindex $grid_x $index]
-  }
-
-  proc sliver_edge {low high point edges sliver} {
-    foreach edge $edges {
-      if {$edge <= $low} {
-        continue
-      }
-      if {$edge >= $high} {
-        return 0
-      }
-      if {($edge - $low < $sliver && $point >= $edge) || ($high - $edge < $sliver && $point < $edge)} {
-        return 1
-      }
-    }
-    return 0
-  }
-
-  set edge_pins 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} {
-        continue
-      }
-      set points [$iterm getPrefAccessPoints]
-      if {[llength $points] != 1} {
-        continue
-      }
-      set point_x [lindex [[lindex $points 0] getPoint] 0]
-      set cell [$inst getBBox]
-      if {[$inst getOrient] in {MY R180}} {
-        set point_x [expr {[$cell xMax] - $point_x}]
-      } else {
-        set point_x [expr {[$cell xMin] + $point_x}]
-      }
-      set box [$iterm getBBox]
-      if {[sliver_edge [$box xMin] [$box xMax] $point_x $edges $sliver]} {
-        dict set reroute [$net getName] $net
-        incr edge_pins
-      }
-    }
-  }
-
+  # Until run 16 the nets of untouched pins whose shapes crossed the edge of
+  # one of the router's third-pass windows by a sliver lost their wires too,
+  # against the stop on a pin without access point (DRT-1231) seen in
+  # make-signoff-2. On run 16 that added 1,044 nets to the 40 that the
+  # changes touched; the router's first pass then left 3,430 violations
+  # across the die, and its third pass still stopped with DRT-1231, on an
+  # untouched flop's SE pin whose net had kept its wires. Only the changed
+  # cells' nets are routed again now, so that the router has few
+  # violations to repair and few untouched nets to rip up.
   foreach name [lsort [dict keys $reroute]] {
     set wire [[dict get $reroute $name] getWire]
     if {$wire ne "NULL"} {
@@ -213,10 +287,9 @@ if {$route_attempt == 0} {
   puts $touched [format "%-24s %10d" new_cells $new_cells]
   puts $touched [format "%-24s %10d" resized_cells $resized_cells]
   puts $touched [format "%-24s %10d" moved_cells $moved_cells]
-  puts $touched [format "%-24s %10d" edge_pins $edge_pins]
   puts $touched [format "%-24s %10d" nets_routed_again [dict size $reroute]]
   close $touched
-  utl::info FLW 60 "$new_cells cells added, $resized_cells resized, $moved_cells moved, $edge_pins pins on worker edges, [dict size $reroute] nets to route again"
+  utl::info FLW 60 "$new_cells cells added, $resized_cells resized, $moved_cells moved, [dict size $reroute] nets to route again"
 
   global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
   global_connect

@@ -113,15 +113,17 @@ eco-top: route-top
 	  $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/common/eco.tcl -- \
 	  $(TOP_STAGE_RUN) flow/common/eco.tcl
 
-# Slew, setup and hold repair on the extracted parasitics at SS, TT and FF,
-# with the nets of every changed cell routed again, and those of untouched
-# pins that reach across the edges of the router's third-pass windows. Each
-# route attempt runs in a session of its own (logs/repair_route_N.log), and
-# a stop on a pin without access point (DRT-1231) clears the nets around
-# that cell for the next. It routes, so it runs on the router's cores and
-# threads, and it writes the extraction of its own result. No attempt has
-# routed to the end yet, so the finish takes the clock-flavour swaps'
-# database (skew-top) unless TOP_REPAIR=1.
+# Repeaters on the data nets over their slew limit and the tile clocks'
+# lag at FF, on the extracted parasitics at SS, TT and FF, after the
+# clock-flavour swaps (flow/zcull/repair.tcl), with the nets of every new
+# cell routed again. Each route attempt runs in a session of its own
+# (logs/repair_route_N.log), and a stop on a pin without access point
+# (DRT-1231) clears the nets around that cell for the next. It routes,
+# so it runs on the router's cores and threads, and it writes the
+# extraction of its own result. On run 16 its router stopped in its third
+# pass on a pin without access point, the same untouched flop's SE pin in
+# both attempts (run 17a and 17b, top_run_17.rst), so the finish takes the
+# clock-flavour swaps' database (skew-top) unless TOP_REPAIR=1.
 TOP_REPAIR   ?= 0
 FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,skew)
 
@@ -132,9 +134,9 @@ skew-top: eco-top
 	  $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/skew.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/skew.tcl
 
-repair-top: eco-top
+repair-top: skew-top
 	@$(STAGE) $(TOP_DIR)/repair.odb $(TOP_DIR)/logs/repair.log \
-	  $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/repair.tcl -- \
+	  $(TOP_DIR)/skew.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/repair.tcl -- \
 	  $(TOP_ROUTE_RUN) flow/zcull/repair.tcl
 
 # The SRAM views have no layout in the kit, so they stay empty cells of the

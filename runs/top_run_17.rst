@@ -1,0 +1,103 @@
+.. ============================================================================
+.. top_run_17.rst
+.. Run 17: the routed repair stage on run 16, repeaters and the tiles' lag
+.. ============================================================================
+
+==========================================================================
+Run 17: repeaters and the tiles' clock lag on the routed top
+==========================================================================
+
+Run 17 starts from run 16's routed top after its threshold and
+clock-flavour swaps (``skew.odb``, with run 16's routed extraction) and
+runs the routed repair stage (``flow/zcull/repair.tcl``) on it. Every
+earlier stage is run 16's: their inputs did not change, and ``make`` read
+them as up to date. The tile is run 13's, with its views at an 80 ps input
+slew.
+
+1 Changes and their causes
+==========================
+
+=============================  ===========================================  ==========================
+change                         cause (run and figure)                       commit
+=============================  ===========================================  ==========================
+one repeater (BUFx12f, SLVT)   ``u_tile_0/bc_data[165]`` at 81.1 ps at SS   this run's
+on each data net over its      against the views' 80 ps (top-signoff-8):
+slew limit less 5%, halfway    its BUFx24 driver, already SLVT, stands
+from driver to loads           81 um from the pin, and the routed wire
+                               (22 fF) sets the edge
+delay buffers (BUFx4, LVT)     flat hold -16.0 ps at FF on the input        this run's
+ahead of each tile's leaf      ports (own-checks-8): at FF the tiles'
+clock buffer, until its pin    33,104 registers arrived at 354.9 ps on
+arrives about 35 ps later at   average and the top's 7,854 at 403.7 ps, so
+FF (at most four)              the flat budgets' reference (364.3 ps) lay
+                               39.4 ps ahead of the top's; hold buffers on
+                               the inputs would take their setup at SS
+                               (32.9 ps at the least)
+only the changed cells' nets   run 17a: with the 1,044 nets of untouched    this run's
+routed again                   pins at the router's window edges added,
+                               the router left 3,430 violations after its
+                               first pass and stopped in its third with
+                               DRT-1231
+the finish takes the repair    the repair stage now makes only these        this run's
+stage's database               changes; ``TOP_REPAIR=0`` takes the
+                               clock-flavour swaps' database
+=============================  ===========================================  ==========================
+
+2 Repair stage
+==============
+
+On run 16's routed extraction after the swaps, the stage found two data
+nets over 95% of their limit: ``net17239`` (``u_tile_0/bc_data[165]``,
+81.1 ps) and ``net31428`` (``u_tile_7/bc_data[130]``, 79.0 ps), and put a
+repeater halfway along each, at (95.8, 151.1) and (791.0, 153.5) um. It
+then put three or four delay buffers ahead of each tile's leaf clock
+buffer (28 in all). Its figures on estimates, before routing, were setup
++31.3 ps at SS (run 16: +2.4 ps, tile 0's inputs gaining from its later
+clock), hold +3.1 ps at SS, +10.5 ps at TT and +5.1 ps at FF, hold in
+shift mode +19.7 ps at FF, and no pin over its slew limit. The lag that
+the stage reads before routing (13.5 to 34.9 ps at FF, 50.5 to 68.6 ps at
+SS) leaves out the new nets' wires, which have no parasitics until they
+are routed.
+
+3 Routing the changed nets
+==========================
+
+Each attempt routes in a session of its own (``logs/repair_route_N.log``),
+on eight threads, from the unrouted database that the stage writes.
+
+Run 17a routed the 40 nets of the new cells together with the 1,044 nets
+of untouched pins whose shapes crossed the edge of one of the router's
+third-pass windows, the guard that the stage had carried since
+make-signoff-2. The router's passes left 3,430 and 1,619 violations, and
+its third pass stopped after 75 minutes with DRT-1231: no access point on
+``u_merger_1.g_quadrant[2].read[4]``'s SE pin, an untouched flop in the
+south band whose net had kept its wires and with no new cell within
+20 um. The guard was then taken out of the stage.
+
+Run 17b routed the 40 nets alone. The first pass, which walks the whole
+die, took 34 minutes and left 1,580 violations, the second 1,531, and the
+third stopped after 74 minutes on the same SE pin and on
+``u_merger_1.g_quadrant[3].entry[79]``'s SI pin. The stage's retry clears
+the nets around the failing cell and routes again; since the stop came on
+the same pin whichever nets were routed, the retry was stopped at its
+start. Both runs were stopped by hand.
+
+The violations of the first passes lie across the die, far from the 40
+nets, on a database whose wires the router had left clean (run 16, 0
+violations). Between the router and this stage, the threshold and
+clock-flavour swaps changed the masters of 704 and more cells with the
+same footprints; whether the router reads their pins' access again and
+finds the routed wires off its new points was not established.
+
+4 What stands
+=============
+
+The finish keeps the clock-flavour swaps' database (``TOP_REPAIR=0``), so
+run 16's final database, its views and its sign-off (top-signoff-8, one
+pin at 81.1 ps) and own checks (own-checks-8, flat hold -16.0 ps at FF)
+stand. Both misses stay in ``signoff/pending`` with their three attempts.
+The causes point ahead of routing: global route ended run 16 with
+``u_tile_0/bc_data[287]`` at 86.4 ps on its estimates, after the hold
+rounds that follow its last slew pass, and the tree balances each tile at
+SS alone. A slew pass at the end of global route and a tree that balances
+the tiles at FF as well, in a run from the tree, are the next steps.

@@ -12,9 +12,9 @@ level (`zcull`) with fifteen SRAM macros.
 
 The design is **not signed off**. The tile's whole `signoff` run ends in
 SIGNOFF PASS (tile-signoff-8, at 3ce63e5, run 13's tile database with its
-views written again at an 80 ps input slew; tile-release-7 passed on the
-same layout with the earlier views), and a clean-clone `make finish-tile` rebuilt that tile
-exactly (clean-tile-14). The top was laid out again in run 16 (floorplan to
+views written again at an 80 ps input slew), and so does its release run
+on the same layout and views (tile-release-10, at 103a037, 29 passed); a
+clean-clone `make finish-tile` rebuilt that tile exactly (clean-tile-14). The top was laid out again in run 16 (floorplan to
 tree at 28e48dc, global route and routing at f8328e6, ECO and skew stage at
 54b5730) on those views, whose setup arcs now hold the slew at the tiles'
 inputs and whose data inputs carry an 80 ps limit. Its whole `signoff` run
@@ -29,9 +29,13 @@ through views written at an ideal input slew) and misses hold on one port
 path (-16.0 ps at FF) under the port budget that the flat session counts
 from both levels' registers. Run 15 (top-signoff-7c, top-release-7b) had
 passed through the earlier views, which were optimistic on the tiles'
-inputs by up to 57 ps. The clean-clone `make signoff` of both levels is not
-yet done, and release 1.0 is not made. The records are
-`runs/top_run_16.rst` and `runs/runs.rst`.
+inputs by up to 57 ps. Two runs of the routed repair stage on run 16
+(runs 17a and 17b), with a repeater on that pin's net and the tiles'
+clocks set later at FF for the flat port hold, stopped in the router on a
+pin without access point, so run 16's database and figures stand. The
+clean-clone `make signoff` of both levels is not yet done, and release 1.0
+is not made. The records are `runs/top_run_16.rst`, `runs/top_run_17.rst`
+and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -110,12 +114,22 @@ Open, each listed in `signoff/pending` or in the run record with its figure:
 
 - one tile pin over the views' 80 ps slew limit (`u_tile_0/bc_data[165]`,
   81.1 ps at SS, top-signoff-8), the only failing item of the top's
-  sign-off; its driver is at SLVT, and a stronger one needs new wiring,
-  which the routed repair stage has not yet completed;
+  sign-off. Its BUFx24 driver stands 81 um from the pin and the routed
+  wire sets the edge. Three attempts: the driver at SLVT (run 16), and a
+  repeater halfway in the routed repair stage twice (runs 17a and 17b),
+  whose router stopped both times in its third pass on the same untouched
+  flop's SE pin (DRT-1231). Global route ended run 16 with another such
+  pin at 86.4 ps on its estimates after its hold rounds, so the next step
+  is a last slew pass there;
 - flat hold -16.0 ps at FF at the `tri_data[6]` port, under the port
-  budgets that the flat session counts from both levels' registers (the
-  tiles' registers arrive earlier than the top's, so the flat reference
-  lies earlier than the top's sign-off's);
+  budgets that the flat session counts from both levels' registers: at FF
+  the tiles' registers arrive at 354.9 ps on average and the top's at
+  403.7 ps, because the tree balances each tile at SS alone, so the flat
+  reference lies 39.4 ps ahead of the top's. Hold buffers on the inputs
+  were set aside (their setup at SS is 32.9 ps at the least); the tiles'
+  clocks set about 35 ps later at FF in the routed repair stage (runs 17a
+  and 17b) did not route. A tree that balances the tiles at FF as well is
+  the next step;
 - the SRAM band gate (`u_fifo.u_band_gate.u_icg_sram`) hangs on the north
   trunk's root, ahead of the FIFO banks' clock delay buffers, so its
   enable, computed behind the band's own gate, has the period less about
@@ -160,8 +174,10 @@ ECO stage `make eco-tile`),
 `make abstract-tile` (its LEF and Liberty, one corner a session),
 `make place-top`, `make cts-top`, `make groute-top`, `make route-top`,
 `make finish-top` (through its ECO stages `make eco-top`, threshold swaps,
-and `make repair-top`, setup and hold repair with the changed nets routed
-again, which the finish takes only with `TOP_REPAIR=1`),
+`make skew-top`, clock-flavour swaps, and `make repair-top`, repeaters on
+the nets over their slew limit and the tiles' clock lag at FF with the
+changed nets routed again, which the finish takes only with
+`TOP_REPAIR=1`, since its router has not yet routed to the end),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
