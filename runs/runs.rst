@@ -800,3 +800,9 @@ out paths inside the tiles.
      - stopped: the router's passes left 1,580 and 1,531 violations, and its third stopped after 74 minutes with DRT-1231 on the same SE pin and on ``u_merger_1.g_quadrant[3].entry[79]``'s SI pin; stopped by hand at the start of the second attempt; the finish keeps the clock-flavour swaps' database (``TOP_REPAIR=0``), so run 16's final database stands
      - as run 17a before routing
      - ``top_run_17.rst``
+   * - run 17c (top, probe)
+     - scratch copy of the routed repair stage of e7e4cbc, on run 16's routed database before the swaps
+     - the same changes (three repeaters: one more net at 77.1 ps before the swaps; 28 delay buffers), routed from the router's database
+     - stopped by hand in the router's first pass: 71 and 662 violations at 20% and 30% of the die, against 70 and 661 in run 17b
+     - the swaps are not what the router finds wrong
+     - ``top_run_17.rst``, section 4

@@ -96,8 +96,40 @@ The finish keeps the clock-flavour swaps' database (``TOP_REPAIR=0``), so
 run 16's final database, its views and its sign-off (top-signoff-8, one
 pin at 81.1 ps) and own checks (own-checks-8, flat hold -16.0 ps at FF)
 stand. Both misses stay in ``signoff/pending`` with their three attempts.
-The causes point ahead of routing: global route ended run 16 with
-``u_tile_0/bc_data[287]`` at 86.4 ps on its estimates, after the hold
-rounds that follow its last slew pass, and the tree balances each tile at
-SS alone. A slew pass at the end of global route and a tree that balances
-the tiles at FF as well, in a run from the tree, are the next steps.
+
+Global route ended run 16 with ``u_tile_0/bc_data[287]`` at 86.4 ps on its
+estimates, after the hold rounds that follow its last slew pass, so a last
+slew pass there would meet the slew miss ahead of routing.
+
+The tiles' lag cannot be set ahead of routing as the flow now estimates
+the clock. Read on run 16's databases (scratch sessions, not part of the
+flow), the tiles' latest registers, at the FF view's tree path
+(232.3 ps), arrive after the top's mean at FF on the estimates:
+
+===============  ==================  ==================  ========================
+stage            top's mean at FF    tiles' clock pins   tiles' latest
+                                     at FF               registers at FF
+===============  ==================  ==================  ========================
+tree             466.4 ps            244 to 256 ps       476.7 to 488.4 ps (1)
+global route     490.0 ps            240 to 280 ps       472.8 to 512.5 ps (4)
+routed (flat)    403.7 ps            about 162 ps        (mean 354.9 ps)
+===============  ==================  ==================  ========================
+
+(1): after one delay buffer on tiles 1, 2, 5 and 6, which alone arrived
+before the mean. (4): tiles 0, 1, 4 and 7 read; the routed tile pin is tile 4's, from the
+flat session's worst hold path (own-checks-8).
+
+Against the routed extraction, the clock wires' estimate is 86 ps slow at
+FF on the top's registers and about 118 ps slow on the tiles' clock pins,
+whose hand-drawn branches are the longest clock wires. A balance on the
+estimates would therefore add one delay buffer to four tiles, about 10 ps
+at FF, where routing shows a gap of 48.8 ps. The lag has to be set on routed
+parasitics, as the repair stage does, or the clock wires' estimate brought
+to the extraction first.
+
+A third probe ran the repair stage on the router's own database, before
+the threshold and clock-flavour swaps (run 17c, scratch copy of the
+stage). Its first pass reached 71 and 662 violations at 20% and 30% of the
+die, against 70 and 661 in run 17b, so the swaps are not what the router
+finds wrong; it was stopped there. What the router finds across the die
+on its own finished database was not established.
