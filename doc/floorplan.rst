@@ -893,7 +893,10 @@ second 1,531, and the third stopped on the same SE pin
 cell within 20 um, and on an SI pin of the same merger. The stop came on
 the same pin in both attempts, whichever nets were routed again, so the
 retry, which clears the nets around the failing cell, was not expected to
-mend it and was stopped at its start. Until the stage
+mend it and was stopped at its start. Run again on its own finished
+database with nothing changed (run 17d), the router read 1,520 violations
+in its first pass, so the ECO routes meet the router's reading of the
+routed database rather than their own changes. Until the stage
 routes to its end, the finish takes the clock-flavour swaps' database
 (``TOP_REPAIR=0``). The stage
 writes its own extraction and the figures before the change, after it on

@@ -806,3 +806,15 @@ out paths inside the tiles.
      - stopped by hand in the router's first pass: 71 and 662 violations at 20% and 30% of the die, against 70 and 661 in run 17b
      - the swaps are not what the router finds wrong
      - ``top_run_17.rst``, section 4
+   * - ci-d01327f
+     - d01327f
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), beside run 17d
+     - 9 passed, 24 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table
+   * - run 17d (top, probe)
+     - scratch session of ``detailed_route`` on run 16's routed database
+     - the router on its own finished database, nothing changed and no wire taken off
+     - first pass: 1,520 violations across the die (run 17b: 1,580)
+     - the repair stage's routes meet violations that the router reads on its own finished database
+     - ``top_run_17.rst``, section 4

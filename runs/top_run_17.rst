@@ -131,5 +131,15 @@ A third probe ran the repair stage on the router's own database, before
 the threshold and clock-flavour swaps (run 17c, scratch copy of the
 stage). Its first pass reached 71 and 662 violations at 20% and 30% of the
 die, against 70 and 661 in run 17b, so the swaps are not what the router
-finds wrong; it was stopped there. What the router finds across the die
-on its own finished database was not established.
+finds wrong; it was stopped there.
+
+A fourth probe ran the router on run 16's routed database with nothing
+changed and no wire taken off (run 17d, a scratch session of
+``detailed_route``). Its first pass left 1,520 violations across the die,
+against 1,580 in run 17b. So the violations that the repair stage's
+routes met are the router's reading of its own finished database, which
+it had left with none (run 16, 0 violations after eight passes) and
+whose GDS the sign-off's deck found clean on the windows that it ran.
+While it works them off, the router rips up untouched nets, and the third
+pass then stops on a pin without access point. What the router finds
+there was not established in this session.
