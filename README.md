@@ -118,7 +118,9 @@ Open, each listed in `signoff/pending` or in the run record with its figure:
   wire sets the edge. Three attempts: the driver at SLVT (run 16), and a
   repeater halfway in the routed repair stage twice (runs 17a and 17b),
   whose router stopped both times in its third pass on the same untouched
-  flop's SE pin (DRT-1231). Global route ended run 16 with another such
+  flop's SE pin (DRT-1231); the router reads about 1,500 violations on its
+  own finished database even with nothing changed (run 17d), and rips up
+  untouched nets while it works them off. Global route ended run 16 with another such
   pin at 86.4 ps on its estimates after its hold rounds, so the next step
   is a last slew pass there;
 - flat hold -16.0 ps at FF at the `tri_data[6]` port, under the port
@@ -128,8 +130,10 @@ Open, each listed in `signoff/pending` or in the run record with its figure:
   reference lies 39.4 ps ahead of the top's. Hold buffers on the inputs
   were set aside (their setup at SS is 32.9 ps at the least); the tiles'
   clocks set about 35 ps later at FF in the routed repair stage (runs 17a
-  and 17b) did not route. A tree that balances the tiles at FF as well is
-  the next step;
+  and 17b) did not route. On the flow's estimates the tiles arrive after
+  the top's mean at FF (the clock wires' estimate is 86 to 118 ps slow at
+  FF against the extraction), so the tree and global route cannot set the
+  lag until that estimate is brought to the extraction;
 - the SRAM band gate (`u_fifo.u_band_gate.u_icg_sram`) hangs on the north
   trunk's root, ahead of the FIFO banks' clock delay buffers, so its
   enable, computed behind the band's own gate, has the period less about
