@@ -120,14 +120,13 @@ Open, each listed in `signoff/pending` or in the run record with its figure:
   whose router stopped both times in its third pass on the same untouched
   flop's SE pin (DRT-1231); the router reads about 1,500 violations on its
   own finished database even with nothing changed (run 17d), and rips up
-  untouched nets while it works them off. Global route ended run 16 with another such
-  pin at 86.4 ps on its estimates after its hold rounds, so the next step
-  is a last slew pass there;
+  untouched nets while it works them off. Global route ended run 16 with
+  another such pin at 86.4 ps on its estimates after its hold rounds, so
+  the next step is a last slew pass there;
 - flat hold -16.0 ps at FF at the `tri_data[6]` port, under the port
   budgets that the flat session counts from both levels' registers: at FF
   the tiles' registers arrive at 354.9 ps on average and the top's at
-  403.7 ps, because the tree balances each tile at SS alone, so the flat
-  reference lies 39.4 ps ahead of the top's. Hold buffers on the inputs
+  403.7 ps, so the flat reference lies 39.4 ps ahead of the top's. Hold buffers on the inputs
   were set aside (their setup at SS is 32.9 ps at the least); the tiles'
   clocks set about 35 ps later at FF in the routed repair stage (runs 17a
   and 17b) did not route. On the flow's estimates the tiles arrive after
