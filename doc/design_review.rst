@@ -213,9 +213,10 @@ or the figure that keeps it open. The run records hold the figures.
        views give +2.4 ps (top-signoff-8). One tile pin stays over the
        limit (81.1 ps, ``signoff/pending``), open: a repeater on its net
        in the routed repair stage did not route (runs 17a and 17b). Flat
-       hold misses by 16.0 ps at FF on a port path, because the tree
-       balances the tiles at SS alone and their registers arrive 48.8 ps
-       before the top's at FF (own-checks-8), open.
+       hold misses by 16.0 ps at FF on a port path: routed, the tiles'
+       registers arrive 48.8 ps before the top's at FF (own-checks-8),
+       while the flow's clock estimate, 86 to 118 ps slow at FF, shows
+       them after it (``top_run_17.rst``, section 4), open.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.
