@@ -216,7 +216,7 @@ or the figure that keeps it open. The run records hold the figures.
        hold misses by 16.0 ps at FF on a port path: routed, the tiles'
        registers arrive 48.8 ps before the top's at FF (own-checks-8),
        while the flow's clock estimate, 86 to 118 ps slow at FF, shows
-       them after it (``top_run_17.rst``, section 4), open.
+       them after it (run 17's record, section 4), open.
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.
