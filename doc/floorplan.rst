@@ -896,7 +896,17 @@ retry, which clears the nets around the failing cell, was not expected to
 mend it and was stopped at its start. Run again on its own finished
 database with nothing changed (run 17d), the router read 1,520 violations
 in its first pass, so the ECO routes meet the router's reading of the
-routed database rather than their own changes. Until the stage
+routed database rather than their own changes. Every one of those
+violations was a metal spacing on M1 or M2 between a clock net of the tree
+and a neighbouring shape: the tree's non-default rule (double spacing)
+read against the wires that the router had left at the pins. The stage's
+route now takes that rule off, and judges every net by the layers' own
+rules, which the sign-off's deck checks; so run 17 routed to its end in
+one attempt (60 violations after the first pass, 0 after the second). The
+delay buffers gave more lag than the estimate: tile 3's inputs missed hold
+at FF by 12.0 ps, and a trim stage (``flow/zcull/trim.tcl``) sets the
+clock buffers of a tile whose inputs miss hold at FF one flavour faster,
+with every wire kept. Before run 17, until the stage
 routes to its end, the finish takes the clock-flavour swaps' database
 (``TOP_REPAIR=0``). The stage
 writes its own extraction and the figures before the change, after it on

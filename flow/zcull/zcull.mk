@@ -86,7 +86,7 @@ TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-top groute-top route-top eco-top skew-top repair-top finish-top
+.PHONY: cts-top groute-top route-top eco-top skew-top repair-top trim-top finish-top
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
@@ -120,12 +120,14 @@ eco-top: route-top
 # (logs/repair_route_N.log), and a stop on a pin without access point
 # (DRT-1231) clears the nets around that cell for the next. It routes,
 # so it runs on the router's cores and threads, and it writes the
-# extraction of its own result. On run 16 its router stopped in its third
-# pass on a pin without access point, the same untouched flop's SE pin in
-# both attempts (run 17a and 17b, top_run_17.rst), so the finish takes the
-# clock-flavour swaps' database (skew-top) unless TOP_REPAIR=1.
-TOP_REPAIR   ?= 0
-FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),repair,skew)
+# extraction of its own result. Its route takes the tree's non-default
+# rule off, under which the router read 1,520 spacing violations on its
+# own finished database (run 17d); so it routed run 17 to its end. The
+# trim stage (flow/zcull/trim.tcl) then sets the clocks of tiles whose
+# inputs miss hold at FF one flavour faster. TOP_REPAIR=0 lets the finish
+# take the clock-flavour swaps' database instead.
+TOP_REPAIR   ?= 1
+FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),trim,skew)
 
 # Clock-flavour swaps at the tiles' boundary, after the threshold swaps
 # (flow/zcull/skew.tcl)
@@ -138,6 +140,11 @@ repair-top: skew-top
 	@$(STAGE) $(TOP_DIR)/repair.odb $(TOP_DIR)/logs/repair.log \
 	  $(TOP_DIR)/skew.odb $(TOP_DIR)/route.spef $(TOP_BACKEND) flow/zcull/repair.tcl -- \
 	  $(TOP_ROUTE_RUN) flow/zcull/repair.tcl
+
+trim-top: repair-top
+	@$(STAGE) $(TOP_DIR)/trim.odb $(TOP_DIR)/logs/trim.log \
+	  $(TOP_DIR)/repair.odb $(TOP_DIR)/repair.spef $(TOP_BACKEND) flow/zcull/trim.tcl -- \
+	  $(TOP_STAGE_RUN) flow/zcull/trim.tcl
 
 # The SRAM views have no layout in the kit, so they stay empty cells of the
 # top's GDS.

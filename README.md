@@ -32,9 +32,15 @@ passed through the earlier views, which were optimistic on the tiles'
 inputs by up to 57 ps. Two runs of the routed repair stage on run 16
 (runs 17a and 17b), with a repeater on that pin's net and the tiles'
 clocks set later at FF for the flat port hold, stopped in the router on a
-pin without access point, so run 16's database and figures stand. The
-clean-clone `make signoff` of both levels is not yet done, and release 1.0
-is not made. The records are `runs/top_run_16.rst`, `runs/top_run_17.rst`
+pin without access point. The router read 1,520 spacing violations
+between the tree's clock nets and their neighbours on its own finished
+database (run 17d), so the stage's route now takes the tree's non-default
+rule off, and run 17 routed to its end with 0 violations; a trim stage
+then set tile 3's clock buffers one flavour faster for hold. Its flow
+figures are setup +31.3 ps at SS, hold +0.05 ps at FF and no pin over its
+slew limit; its sign-off had not been run at this commit, so the table
+keeps run 16's signed-off figures. The clean-clone `make signoff` of both
+levels is not yet done, and release 1.0 is not made. The records are `runs/top_run_16.rst`, `runs/top_run_17.rst`
 and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
@@ -177,10 +183,11 @@ ECO stage `make eco-tile`),
 `make abstract-tile` (its LEF and Liberty, one corner a session),
 `make place-top`, `make cts-top`, `make groute-top`, `make route-top`,
 `make finish-top` (through its ECO stages `make eco-top`, threshold swaps,
-`make skew-top`, clock-flavour swaps, and `make repair-top`, repeaters on
+`make skew-top`, clock-flavour swaps, `make repair-top`, repeaters on
 the nets over their slew limit and the tiles' clock lag at FF with the
-changed nets routed again, which the finish takes only with
-`TOP_REPAIR=1`, since its router has not yet routed to the end),
+changed nets routed again, and `make trim-top`, the lag trimmed by
+flavour swaps where a tile's inputs miss hold; `TOP_REPAIR=0` leaves the
+last two out),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
