@@ -89,13 +89,12 @@ clock-flavour swaps changed the masters of 704 and more cells with the
 same footprints; whether the router reads their pins' access again and
 finds the routed wires off its new points was not established.
 
-4 What stands
-=============
+4 Probes
+========
 
-The finish keeps the clock-flavour swaps' database (``TOP_REPAIR=0``), so
-run 16's final database, its views and its sign-off (top-signoff-8, one
-pin at 81.1 ps) and own checks (own-checks-8, flat hold -16.0 ps at FF)
-stand. Both misses stay in ``signoff/pending`` with their three attempts.
+After runs 17a and 17b the finish kept the clock-flavour swaps' database
+(``TOP_REPAIR=0``), and both misses went into ``signoff/pending`` with
+their attempts (d01327f).
 
 Global route ended run 16 with ``u_tile_0/bc_data[287]`` at 86.4 ps on its
 estimates, after the hold rounds that follow its last slew pass, so a last
@@ -142,4 +141,39 @@ it had left with none (run 16, 0 violations after eight passes) and
 whose GDS the sign-off's deck found clean on the windows that it ran.
 While it works them off, the router rips up untouched nets, and the third
 pass then stops on a pin without access point. What the router finds
-there was not established in this session.
+there was not established by this probe; its report (``-output_drc``,
+after its second pass, still 1,520) holds 1,520 violations, every one a
+metal spacing on M1 or M2 between a clock net of the tree (for example
+``clknet_0_u_fine_0.request_clk``) and a neighbouring shape: VSS rails,
+signal wires, clock gate pins. The tree's nets carry a non-default rule of
+double spacing, which the router reads against the wires that it had left
+at the pins.
+
+5 Run 17: the route under the layers' own rules
+===============================================
+
+The repair stage's route now takes the non-default rule off every net
+(530 nets) before it routes, and judges each net by the layers' own rules,
+which the sign-off's deck checks (d0836c5). With the same 30 new cells and
+40 nets as run 17b, the router left 60 violations after its first pass and
+0 after its second, in one attempt (28 minutes, peak 25.0 GB; the stage
+2,104 s). No antenna violation.
+
+On its own extraction the stage read setup +31.3 ps at SS, +134.9 ps at
+TT and +186.2 ps at FF, no pin over its slew limit at any corner, and hold
++3.0 ps at SS, -0.3 ps at TT and -12.0 ps at FF: 46 endpoints at FF, every
+one an input of tile 3 (``bc_data``, ``cu_value``). Routed, the delay
+buffers gave more lag than the stage's estimate, which leaves out the new
+nets' wires; the tiles' clock pins came to 224.0 to 276.5 ps at FF, tile
+3's the latest (its estimate: +25.4 ps).
+
+6 Trim stage
+============
+
+``flow/zcull/trim.tcl`` (7c5c3be) reads the repair stage's database and
+extraction, and sets the leaf, delay and lag buffers of each tile whose
+inputs miss hold at FF one flavour faster, with every wire kept, undoing a
+swap that takes setup at SS below zero. On run 17 it swapped tile 3's six
+clock buffers to SLVT in one round: hold at FF went from -12.0 to
++0.05 ps, setup stayed at +31.3 ps at SS. The finish (324 s) then read
+setup +31.3 ps, hold +0.05 ps and no electrical violation.
