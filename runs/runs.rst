@@ -818,3 +818,21 @@ out paths inside the tiles.
      - first pass: 1,520 violations across the die (run 17b: 1,580)
      - the repair stage's routes meet violations that the router reads on its own finished database
      - ``top_run_17.rst``, section 4
+   * - run 17 (top)
+     - d0836c5 (repair stage), 7c5c3be (trim stage and finish), on run 16's stages to the clock-flavour swaps
+     - routed repair stage with the tree's non-default rule off for its route, then the trim stage, finish and hand-off views (02f0f56)
+     - routed in one attempt, 60 then 0 violations (28 min, peak 25.0 GB); tile 3's clock buffers to SLVT in the trim
+     - flow figures: setup +31.3 ps (SS), hold +3.0 ps (SS) and +0.05 ps (FF) after the trim (-12.0 ps before it, tile 3's inputs), no pin over its slew limit
+     - ``top_run_17.rst``
+   * - top-signoff-9
+     - d9a8d0d (run 17, views of 02f0f56)
+     - every check of the top, ``--record``, beside the own checks
+     - PASS: 30 passed; not applicable: frozen, antenna, faults, record
+     - setup +31.3 ps (SS), +139.4 ps (TT), +189.2 ps (FF); hold +3.0 ps (SS), +10.4 ps (TT), +0.05 ps (FF), both modes; port skew 39.2 ps; clock slew 49.6 ps (TT); IR 1.05% (7.37 mV); DRC and LVS clean; rebuilt 8 of 8; mutants 29 of 30 and 18 of 20; power 179.2 mW; die 156,430 um2
+     - ``top_run_17.rst``, ``signoff.csv``
+   * - own-checks-9
+     - d9a8d0d (run 17)
+     - the project's own checks on both routed levels, beside top-signoff-9
+     - flat timing passes in both modes at SS and FF; scan shift (tile and top), four-state, shares, utilization and the drop as the levels add pass; power ratios had not finished when this row was written
+     - flat hold +3.0 ps (SS), +2.7 ps (FF), setup +8.5 ps (SS), +178.2 ps (FF); across the tiles' edges hold +38.5 ps (SS), +2.7 ps (FF); SLVT 15.04% (top 5.07%), gated 99.75%, tile 59.03%; drop 9.61 mV VDD, 11.95 mV VSS
+     - ``top_run_17.rst``
