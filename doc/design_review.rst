@@ -173,7 +173,11 @@ or the figure that keeps it open. The run records hold the figures.
        (top-signoff-8), +22.6 ps at FF across the tiles' edges in flat
        timing (own-checks-8). The routed repair stage has still not routed
        to the end and stays off: in runs 17a and 17b its router stopped in
-       its third pass on the same untouched flop's SE pin (DRT-1231).
+       its third pass on the same untouched flop's SE pin (DRT-1231). Run
+       17: with the tree's non-default rule taken off for its route, the
+       stage routed in one attempt (60, then 0 violations), and a trim
+       stage mends hold at the tiles' inputs by flavour swaps; hold
+       +0.05 ps at FF, +3.0 ps at SS (top-signoff-9).
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
@@ -211,12 +215,14 @@ or the figure that keeps it open. The run records hold the figures.
        data input to it (28e48dc); the top repaired the trunks to that
        limit, and flat setup meets (+8.5 ps at SS, own-checks-8) where the
        views give +2.4 ps (top-signoff-8). One tile pin stays over the
-       limit (81.1 ps, ``signoff/pending``), open: a repeater on its net
-       in the routed repair stage did not route (runs 17a and 17b). Flat
-       hold misses by 16.0 ps at FF on a port path: routed, the tiles'
-       registers arrive 48.8 ps before the top's at FF (own-checks-8),
-       while the flow's clock estimate, 86 to 118 ps slow at FF, shows
-       them after it (run 17's record, section 4), open.
+       limit (81.1 ps), and flat hold missed by 16.0 ps at FF on a port
+       path: routed, the tiles' registers arrived 48.8 ps before the
+       top's at FF (own-checks-8), while the flow's clock estimate, 86 to
+       118 ps slow at FF, shows them after it (run 17's record, section
+       4). Run 17: a repeater on the pin's net and the tiles' clocks set
+       later at FF in the routed repair stage; every pin within its limit
+       (top-signoff-9), and flat timing passes in both modes at SS and FF
+       (hold +2.7 ps at FF, own-checks-9).
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

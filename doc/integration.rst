@@ -338,21 +338,17 @@ views.
 11 Open items
 =============
 
-The items below are open at run 16 (``runs/top_run_16.rst``); run 17's
-attempts on the routed top did not route, and left run 16's database and
-views as they are (``runs/top_run_17.rst``). Each item stands in the
-sign-off's pending list or the run record with its figure.
+The items below are open at run 17 (``runs/top_run_17.rst``), whose top
+signs off (top-signoff-9) and whose flat timing passes (own-checks-9).
+Each stands in the run record with its figure.
 
-- The top's sign-off fails on one pin: ``u_tile_0/bc_data[165]`` reaches
-  81.1 ps at SS against the 80 ps that the tile's views state
-  (top-signoff-8); every other check passes. The clean-clone ``make
-  signoff`` of both levels and release 1.0 are not done.
-- Flat hold -16.0 ps at FF at the ``tri_data[6]`` port (own-checks-8),
-  under port budgets that the flat session counts from both levels'
-  registers; the top alone meets it. At FF the tiles' registers arrive
-  48.8 ps before the top's, so an integrator who counts the input budgets
-  from the mean of all the block's registers at FF finds the inputs' hold
-  up to 16.0 ps short; counted from the top's registers, as the hand-off
-  SDC does, they meet it. Flat setup meets (+8.5 ps at SS).
+- Hold at FF is met by 0.05 ps at the top (tile 3's inputs) and by 2.7 ps
+  across the tiles' edges in flat timing. The tiles' clocks were set later
+  at FF on the routed top, which moved the mean of all the block's
+  registers toward the top's own: an integrator who counts the input
+  budgets from that mean now finds the inputs' hold met (own-checks-9).
+  The clean-clone ``make signoff`` of both levels and release 1.0 are not
+  done.
 - The views against flat timing, 4 of 20 items, all the top's
-  (handoff-compare-6, run 16's views; section 10).
+  (handoff-compare-6, run 16's views; section 10); not yet run on run
+  17's views.

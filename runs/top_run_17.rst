@@ -177,3 +177,57 @@ swap that takes setup at SS below zero. On run 17 it swapped tile 3's six
 clock buffers to SLVT in one round: hold at FF went from -12.0 to
 +0.05 ps, setup stayed at +31.3 ps at SS. The finish (324 s) then read
 setup +31.3 ps, hold +0.05 ps and no electrical violation.
+
+7 Sign-off
+==========
+
+The hand-off views of run 17's top were built and committed first
+(02f0f56; the tile's are unchanged). A first ``--record`` run at 7c5c3be
+was stopped after its timing checks, since ``electrical`` failed only on
+the two pending rows of run 16's pin, under which nothing failed any more;
+the rows were removed (d9a8d0d, with the flat timing row). ``signoff run
+signoff/zcull.toml -j 8 --record`` (top-signoff-9, at d9a8d0d, own
+``--out``, beside the own checks) ends in **SIGNOFF PASS**: 30 checks pass;
+frozen, antenna, faults and record are not applicable.
+
+======  =============  =============  ==============
+corner  setup, func    hold, func     hold, shift
+======  =============  =============  ==============
+SS      +31.3 ps       +3.0 ps        +3.0 ps
+TT      +139.4 ps      +10.4 ps       +10.4 ps
+FF      +189.2 ps      +0.05 ps       +0.05 ps
+======  =============  =============  ==============
+
+Port skew 39.2 ps (limit 50), clock slew 49.6 ps at TT (limit 60), IR drop
+1.052% (7.37 mV), every pin within its slew limit, DRC and LVS clean,
+rebuilt 8 of 8, mutants 29 of 30 and 18 of 20, power 179.2 mW, die
+156,430 um2. The figures are in ``runs/signoff.csv``. Hold at FF is met by
+0.05 ps, at tile 3's inputs after the trim: the margin is thin, and the
+flow's extraction gave the same figure.
+
+8 Own checks
+============
+
+Own-checks-9 ran on both routed netlists of run 17 (the tile's is run
+13's), beside top-signoff-9.
+
+=================  ========================================================
+check              result
+=================  ========================================================
+flat timing        passes in both modes at SS and FF: setup +8.5 ps (SS),
+                   +178.2 ps (FF); hold +3.0 ps (SS), +2.7 ps (FF), where
+                   run 16 missed by 16.0 ps at FF; across the tiles' edges
+                   hold +38.5 ps (SS), +2.7 ps (FF)
+scan shift         pass: the tile's chains and the top's 16 chains
+four-state         pass
+shares             SLVT 15.98% tile, 5.07% top, 15.04% block (limit 28%);
+                   gated flops 99.93% tile, 99.01% top, 99.75% block
+utilization        tile 59.03% (50 to 65%)
+drop as the        9.61 mV VDD, 11.95 mV VSS (limit 14 mV)
+levels add
+power ratios       not finished when this record was written; run 16's
+                   figures (own-checks-8) stand
+=================  ========================================================
+
+The views against flat timing (``make handoff-compare``) were not run on
+run 17's views.
