@@ -833,6 +833,6 @@ out paths inside the tiles.
    * - own-checks-9
      - d9a8d0d (run 17)
      - the project's own checks on both routed levels, beside top-signoff-9
-     - flat timing passes in both modes at SS and FF; scan shift (tile and top), four-state, shares, utilization and the drop as the levels add pass; power ratios had not finished when this row was written
-     - flat hold +3.0 ps (SS), +2.7 ps (FF), setup +8.5 ps (SS), +178.2 ps (FF); across the tiles' edges hold +38.5 ps (SS), +2.7 ps (FF); SLVT 15.04% (top 5.07%), gated 99.75%, tile 59.03%; drop 9.61 mV VDD, 11.95 mV VSS
+     - all pass: flat timing in both modes at SS and FF, scan shift (tile and top), four-state, shares, utilization, the drop as the levels add, power ratios
+     - flat hold +3.0 ps (SS), +2.7 ps (FF), setup +8.5 ps (SS), +178.2 ps (FF); across the tiles' edges hold +38.5 ps (SS), +2.7 ps (FF); SLVT 15.04% (top 5.07%), gated 99.75%, tile 59.03%; drop 9.61 mV VDD, 11.95 mV VSS; full load 161.061 mW, one quadrant 48.448 mW (30.08%), idle 6.892 mW (4.28%)
      - ``top_run_17.rst``

@@ -225,8 +225,8 @@ shares             SLVT 15.98% tile, 5.07% top, 15.04% block (limit 28%);
 utilization        tile 59.03% (50 to 65%)
 drop as the        9.61 mV VDD, 11.95 mV VSS (limit 14 mV)
 levels add
-power ratios       not finished when this record was written; run 16's
-                   figures (own-checks-8) stand
+power ratios       full load 161.061 mW, one quadrant 48.448 mW (30.08%),
+                   idle 6.892 mW (4.28%)
 =================  ========================================================
 
 The views against flat timing (``make handoff-compare``) were not run on

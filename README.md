@@ -26,9 +26,10 @@ and the trim stage (7c5c3be). Setup +31.3 ps at SS, hold +0.05 ps at FF,
 slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS clean, every pin within its
 slew limit. The project's flat timing across the levels now passes in both
 modes at SS and FF (own-checks-9: hold +2.7 ps at FF, where run 16 missed
-by 16.0 ps). Not yet done: the top's release run on run 17, the power
-ratios and the views-against-flat comparison on run 17's netlists, the
-clean-clone `make signoff` of both levels, and release 1.0. The records are
+by 16.0 ps), and every other own check passes (own-checks-9). Not yet
+done: the top's release run on run 17, the views-against-flat comparison
+on run 17's views, the clean-clone `make signoff` of both levels, and
+release 1.0. The records are
 `runs/top_run_17.rst`, `runs/top_run_16.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
@@ -53,8 +54,8 @@ clean-clone `make signoff` of both levels, and release 1.0. The records are
 | die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-8, top-signoff-9 |
 | SLVT share | <= 28% of cells | tile 15.98%, top 5.07%, block 15.04% | own-checks-9 (run 17) |
 | flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-9 (run 17) |
-| idle power / full load | <= 15% | 4.23%: 6.816 mW against 160.985 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-8 (run 16) |
-| one-quadrant power / full load | <= 40% | 30.05%: 48.372 mW (same) | own-checks-8 (run 16) |
+| idle power / full load | <= 15% | 4.28%: 6.892 mW against 161.061 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-9 (run 17) |
+| one-quadrant power / full load | <= 40% | 30.08%: 48.448 mW (same) | own-checks-9 (run 17) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-8 (run 13 tile) |
 | top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 38,517 placed after run 17's repair | top-signoff-9, run 17 |
 | bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-9 (run 17) |
@@ -129,8 +130,7 @@ empty):
   yet run on run 17's views;
 - hold at FF is met by 0.05 ps (top-signoff-9), and across the tiles'
   edges in flat timing by 2.7 ps: tile 3's inputs, after the trim;
-- the power ratios on run 17's netlists (run 16's stand in the table) and
-  the top's release run on run 17;
+- the top's release run on run 17;
 - the clean-clone `make signoff` of both levels (the tile alone was
   rebuilt from a clean clone, clean-tile-14) and release 1.0.
 
