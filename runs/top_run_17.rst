@@ -205,6 +205,15 @@ rebuilt 8 of 8, mutants 29 of 30 and 18 of 20, power 179.2 mW, die
 0.05 ps, at tile 3's inputs after the trim: the margin is thin, and the
 flow's extraction gave the same figure.
 
+The worst paths, from the finish's extracted timing (``reports/final_*``):
+
+- setup at SS, +31.3 ps: ``fifo_level[5]`` into the enable of the SRAM
+  band gate ``u_fifo.u_band_gate.u_icg_sram``, the open item of the gate
+  that hangs on the north trunk's root (run 16: +31.3 ps on the same
+  path, behind the trunk paths into tile 0 that the tiles' lag relieved);
+- hold at FF, +0.05 ps: ``bc_data_0[147]`` into ``u_tile_3``, whose clock
+  pin arrives at 264.5 ps at FF through its SLVT leaf buffer.
+
 8 Own checks
 ============
 
