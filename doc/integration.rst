@@ -350,5 +350,5 @@ Each stands in the run record with its figure.
   The clean-clone ``make signoff`` of both levels and release 1.0 are not
   done.
 - The views against flat timing, 4 of 20 items, all the top's
-  (handoff-compare-6, run 16's views; section 10); not yet run on run
-  17's views.
+  (handoff-compare-6, run 16's views; section 10); run 17's views fail
+  the same 4 within 0.1 ps (handoff-compare-7).

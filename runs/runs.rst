@@ -836,3 +836,9 @@ out paths inside the tiles.
      - all pass: flat timing in both modes at SS and FF, scan shift (tile and top), four-state, shares, utilization, the drop as the levels add, power ratios
      - flat hold +3.0 ps (SS), +2.7 ps (FF), setup +8.5 ps (SS), +178.2 ps (FF); across the tiles' edges hold +38.5 ps (SS), +2.7 ps (FF); SLVT 15.04% (top 5.07%), gated 99.75%, tile 59.03%; drop 9.61 mV VDD, 11.95 mV VSS; full load 161.061 mW, one quadrant 48.448 mW (30.08%), idle 6.892 mW (4.28%)
      - ``top_run_17.rst``
+   * - handoff-compare-7
+     - f0399d9 (views of run 17, 02f0f56)
+     - ``make handoff-compare``
+     - fails 4 of 20 items, all the top's, as handoff-compare-6 within 0.1 ps
+     - tile: all 8 pass; top inputs at SS 14.8 and 15.7 ps (``scan_in[5]``); top register-to-output hold 24.2 ps (SS, ``tri_ready``), 16.4 ps (FF, ``upd_credit``)
+     - ``top_run_17.rst``

@@ -238,5 +238,8 @@ power ratios       full load 161.061 mW, one quadrant 48.448 mW (30.08%),
                    idle 6.892 mW (4.28%)
 =================  ========================================================
 
-The views against flat timing (``make handoff-compare``) were not run on
-run 17's views.
+The views against flat timing (handoff-compare-7, ``make
+handoff-compare`` on run 17's views) fail the same 4 of 20 items as on run
+16's, within 0.1 ps: the top's inputs at SS (14.8 and 15.7 ps at
+``scan_in[5]``) and its register-to-output hold (24.2 ps at SS, 16.4 ps
+at FF); the tile's 8 pass.

@@ -27,9 +27,9 @@ slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS clean, every pin within its
 slew limit. The project's flat timing across the levels now passes in both
 modes at SS and FF (own-checks-9: hold +2.7 ps at FF, where run 16 missed
 by 16.0 ps), and every other own check passes (own-checks-9). Not yet
-done: the top's release run on run 17, the views-against-flat comparison
-on run 17's views, the clean-clone `make signoff` of both levels, and
-release 1.0. The records are
+done: the top's release run on run 17, the top's views within 10 ps of
+flat timing (4 of 20 items miss, handoff-compare-7), the clean-clone
+`make signoff` of both levels, and release 1.0. The records are
 `runs/top_run_17.rst`, `runs/top_run_16.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
@@ -126,8 +126,8 @@ empty):
 - the views against flat timing by class (handoff-compare-6, on run 16's
   views: 4 of 20 items, all the top's: its inputs at SS, 14.8 and 15.6 ps
   at `scan_in[5]`, and its register-to-output hold, 24.1 ps at SS and
-  16.4 ps at FF, the view the more pessimistic; the tile's 8 pass); not
-  yet run on run 17's views;
+  16.4 ps at FF, the view the more pessimistic; the tile's 8 pass); run
+  17's views fail the same 4 within 0.1 ps (handoff-compare-7);
 - hold at FF is met by 0.05 ps (top-signoff-9), and across the tiles'
   edges in flat timing by 2.7 ps: tile 3's inputs, after the trim;
 - the top's release run on run 17;
