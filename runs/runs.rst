@@ -842,3 +842,9 @@ out paths inside the tiles.
      - fails 4 of 20 items, all the top's, as handoff-compare-6 within 0.1 ps
      - tile: all 8 pass; top inputs at SS 14.8 and 15.7 ps (``scan_in[5]``); top register-to-output hold 24.2 ps (SS, ``tri_ready``), 16.4 ps (FF, ``upd_credit``)
      - ``top_run_17.rst``
+   * - ci-492702a
+     - 492702a
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), with run 17's flow, views and the empty pending list
+     - 9 passed, 22 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table
