@@ -162,10 +162,15 @@ set status [catch {
   }
   # A view holds one clock-to-output table per arc, from the late path, and
   # early analysis reads the same table. Its user derates the view's early
-  # delays by 10% in place of the cells' 5% (integration notes, timing
-  # views), as the top does for its tiles, and so does this side.
+  # delays in place of the cells' 5% (integration notes, timing views), as
+  # the top does for its tiles, and so does this side: by 10% on the tile,
+  # whose early paths out were 5% below the flat early derate
+  # (handoff-compare-2), and by 8.5% on the top, whose flat early paths out
+  # came at 0.917 to 0.929 of its views' tables at SS and 0.921 to 0.931 at
+  # FF (handoff-compare-7, rounded down so that no output reads kinder).
   if {$side_name eq "view"} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$level]
+    set early [dict get {zcull_tile 0.90 zcull 0.915} $level]
+    set_timing_derate -early $early -cell_delay [get_lib_cells */$level]
   }
   set_propagated_clock [all_clocks]
 

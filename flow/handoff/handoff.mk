@@ -76,7 +76,7 @@ handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 	  $(STAGE) $(HANDOFF_DIR)/zcull/zcull_$$corner.lib $(HANDOFF_DIR)/logs/zcull_abstract_$$corner.log \
 	    $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_DIR)/zcull/zcull_$$corner.spef \
 	    $(HANDOFF_DIR)/zcull_tile/zcull_tile_$$corner.lib constraints/zcull.func.sdc \
-	    $(COMMON_TCL) flow/zcull/abstract.tcl flow/common/view_derate.tcl -- \
+	    $(COMMON_TCL) flow/zcull/abstract.tcl flow/common/view_derate.tcl flow/handoff/view_slew.tcl -- \
 	    $(HANDOFF_ENV) BLOCK_DIR=$(HANDOFF_TOP_DIR) VIEW_DIR=$(HANDOFF_DIR)/zcull VIEW_CORNER=$$corner \
 	    $(HANDOFF_OR) flow/zcull/abstract.tcl || exit 1; \
 	done
