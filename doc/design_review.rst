@@ -222,7 +222,12 @@ or the figure that keeps it open. The run records hold the figures.
        4). Run 17: a repeater on the pin's net and the tiles' clocks set
        later at FF in the routed repair stage; every pin within its limit
        (top-signoff-9), and flat timing passes in both modes at SS and FF
-       (hold +2.7 ps at FF, own-checks-9).
+       (hold +2.7 ps at FF, own-checks-9). The top's views against flat
+       timing: run 17's views missed 4 of 20 items (handoff-compare-7);
+       written without the SDC's input drivers and read with the top's
+       own early derate of 0.915 (7264475), 19 of 20 pass, and the top's
+       register-to-output hold at SS misses by 1.9 ps (11.9 ps at
+       ``tri_ready``, the view the more pessimistic; handoff-compare-8).
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

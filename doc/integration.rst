@@ -64,13 +64,15 @@ The tile has the same set under the name ``zcull_tile``. Note the following:
   final database and its SPEF, with no driving cell on ``clk``. Its setup
   and hold arcs carry the block's own derates (section 10). Its
   clock-to-output arcs hold one table each, from the late path: read the
-  view with an early cell derate of 0.90 on its cell, in place of the 0.95
-  of standard cells, as the top does for its tiles (section 10).
-- The tile's views measure their setup arcs at 80 ps of input slew and
-  their hold arcs at an ideal edge, and every data input carries
-  ``max_transition : 80.0``: keep the tile's data inputs within 80 ps
-  (section 10). The top's views measure their arcs with the SDC's driving
-  cell (``BUFx2_ASAP7_75t_R``) on every data input.
+  view with an early cell derate on its cell in place of the 0.95 of
+  standard cells, 0.90 on the tile's views, as the top does for its tiles,
+  and 0.915 on the top's (section 10).
+- Each view measures its setup arcs at one input slew and its hold arcs at
+  an ideal edge, with no driving cell, and every data input carries that
+  slew as its ``max_transition``: 80 ps on the tile's views and 40 ps on
+  the top's. Keep the data inputs within it (section 10); the top's SDC
+  driving cell (``BUFx2_ASAP7_75t_R``) gives at most 38.6 ps at SS on the
+  top's largest data input load.
 - The kit has one extraction rule set, so the three SPEF files of a level
   are the same extraction. A tile's SPEF is read into each copy with
   ``read_spef -path u_tile_N``.
@@ -274,9 +276,13 @@ Two properties of the views, found by this comparison, matter to a user:
   33.3 ps at SS and 18.1 ps at FF on the tile.
 - Each clock-to-output arc has one table, from the late path, and early
   analysis reads it as well, 5% above the flat early path (24 to 28 ps at
-  SS on the tile). The user must derate the view's early delays by 10%, in
-  place of 5%; the top's SDC does so for its tiles, and the comparison's
-  view side does so too.
+  SS on the tile). The user must derate the tile's views' early delays by
+  10%, in place of 5%; the top's SDC does so for its tiles, and the
+  comparison's view side does so too. On the top's views the flat early
+  paths out come at 0.917 to 0.929 of the views' tables at SS and 0.921 to
+  0.931 at FF (handoff-compare-7): their early derate is 0.915, the
+  smallest ratio rounded down, so that no output reads kinder than its
+  layout.
 
 With both, the tile's views of run 13's database agree with its layout
 within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
@@ -284,29 +290,38 @@ within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
 pessimistic), against 37.2 ps before (compare-derate-13,
 handoff-compare-2).
 
-The committed views of run 16 give the figures below (handoff-compare-6,
-worst port of each class, in ps, positive where the view is the more
-optimistic; the tile's inputs driven at the 80 ps that its views state).
+The committed views of run 17, written at 7264475, give the figures below
+(handoff-compare-8, worst port of each class, in ps, positive where the
+view is the more optimistic; each level's data inputs driven at the slew
+that its views state, 80 ps on the tile and 40 ps on the top).
 
 =================================  =========  =========  =========  =========
 class                              tile, SS   tile, FF   top, SS    top, FF
 =================================  =========  =========  =========  =========
-setup, input to register           0.0        0.0        -14.8      -7.3
-setup, input to clock gate         \-         \-         -3.1       -1.6
-setup, register to output          0.7        0.7        2.4        2.3
-hold, input to register            0.0        0.0        15.6       6.9
-hold, register to output           -9.4       -6.8       -24.1      -16.4
+setup, input to register           0.0        0.0        0.1        0.0
+setup, input to clock gate         \-         \-         0.3        0.4
+setup, register to output          0.7        0.7        2.5        2.3
+hold, input to register            0.0        0.0        0.0        0.0
+hold, register to output           -9.4       -6.8       -11.9      -8.4
 =================================  =========  =========  =========  =========
 
-Four items fail the 10 ps, all the top's: its inputs at SS
-(``scan_in[5]``, 14.8 ps with the view the more pessimistic on setup and
-15.6 ps with the view the kinder on hold) and its register-to-output hold
-at both corners (``tri_ready`` 24.1 ps at SS, ``upd_credit`` 16.4 ps at
-FF, the view the more pessimistic). The top's clock-to-output arcs hold
-some 700 ps of tree at SS, and a 10% early derate on the whole arc appears
-to take more off them than their early paths lose; this reading is not yet
-checked path by path. Run 15's views (handoff-compare-4) failed the same
-four and the tile's inputs at SS (11.1 and 10.1 ps, at an ideal edge).
+One item fails the 10 ps: the top's register-to-output hold at SS,
+``tri_ready`` 11.9 ps with the view the more pessimistic. The top's early
+paths out spread over 0.917 to 0.929 of the views' tables at SS, 9.6 ps at
+these arcs of some 800 ps, so that no single early derate on the whole
+view holds every output within 10 ps without making another read kinder
+than its layout (0.92 would read ``bin_data[99]`` 2.2 ps kind). Three
+attempts stand behind the figure: the tile's 10% on the top's views (24.2
+ps, handoff-compare-7), the views written without input drivers (the
+inputs' classes from 15.7 to 0.1 ps) and the top's own early derate of
+0.915 (handoff-compare-8).
+
+Until 7264475 the top's views were written with the SDC's driving cell on
+every data input, and ``write_timing_model`` counted that cell into each
+input's scalar setup and hold arcs (15.3 ps at ``scan_in[5]`` at SS), which
+a user counts again with its own driver: run 17's views were 14.8 ps
+the more pessimistic on setup and 15.7 ps the kinder on hold there
+(handoff-compare-7). They are now written as the tile's are.
 
 A third property concerns the tile's input slew. The views' setup and hold
 arcs are scalars, measured at the input slew of the session that writes
@@ -327,8 +342,8 @@ inputs within 80 ps. The comparison drives a view's data inputs at the
 slew that the view states (``max_transition`` on its inputs, 80 ps at the
 maximum and 0 at the minimum) on both sides; the tile's classes then agree
 within 0.0 ps on its inputs and within 9.4 ps on its outputs at SS and FF
-(handoff-compare-5, run 13's tile). The top's views keep the driving cell
-of its SDC on every data input.
+(handoff-compare-5, run 13's tile). Since 7264475 the top's views are
+written the same way at 40 ps (``flow/zcull/abstract.tcl``).
 
 The comparison was seen to fail on a bad input: the views of the other
 corner (``tests/cases/handoff_view_corner.tcl``, ``make handoff-bad``) fail
@@ -349,6 +364,7 @@ Each stands in the run record with its figure.
   budgets from that mean now finds the inputs' hold met (own-checks-9).
   The clean-clone ``make signoff`` of both levels and release 1.0 are not
   done.
-- The views against flat timing, 4 of 20 items, all the top's
-  (handoff-compare-6, run 16's views; section 10); run 17's views fail
-  the same 4 within 0.1 ps (handoff-compare-7).
+- The views against flat timing: 19 of 20 items pass on the views of
+  7264475 (handoff-compare-8); the top's register-to-output hold at SS
+  agrees within 11.9 ps (``tri_ready``, the view the more pessimistic),
+  against 10 ps (section 10).

@@ -848,3 +848,15 @@ out paths inside the tiles.
      - 9 passed, 22 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - top-release-11
+     - 0d72e64 (run 17, views of 02f0f56)
+     - every check of the top, ``--release``
+     - PASS: 31 passed; not applicable: frozen, antenna, faults
+     - every figure equal to top-signoff-9's (setup +31.3 ps at SS, hold +0.05 ps at FF, port skew 39.2 ps, clock slew 49.6 ps at TT, IR 1.05%, DRC and LVS clean, rebuilt 8 of 8), the RTL simulation's time aside
+     - this table
+   * - handoff-compare-8
+     - 7264475 (run 17's databases; the top's views written without the SDC's input drivers at 40 ps, read with an early derate of 0.915)
+     - ``make handoff-compare``
+     - fails 1 of 20 items: the top's register-to-output hold at SS, 11.9 ps (``tri_ready``, the view the more pessimistic)
+     - tile: all 8 pass, as before; top inputs within 0.1 ps at SS and FF (from 14.8 and 15.7 ps); top register-to-output hold 11.9 ps (SS), 8.4 ps (FF); setup register to output 2.5 ps (SS), 2.3 ps (FF)
+     - integration document, section 10
