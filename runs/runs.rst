@@ -860,3 +860,15 @@ out paths inside the tiles.
      - fails 1 of 20 items: the top's register-to-output hold at SS, 11.9 ps (``tri_ready``, the view the more pessimistic)
      - tile: all 8 pass, as before; top inputs within 0.1 ps at SS and FF (from 14.8 and 15.7 ps); top register-to-output hold 11.9 ps (SS), 8.4 ps (FF); setup register to output 2.5 ps (SS), 2.3 ps (FF)
      - integration document, section 10
+   * - top-release-12
+     - 94ebe10 (run 17, the top's views of 7264475)
+     - every check of the top, ``--release``
+     - PASS: 31 passed; not applicable: frozen, antenna, faults
+     - every figure equal to top-signoff-9's and top-release-11's, the RTL simulation's time aside; rebuilt 8 of 8 on the views of 7264475
+     - this table
+   * - tile-release-12
+     - 94ebe10 (run 13's tile)
+     - every check of the tile, ``--release``; a first attempt beside top-release-12 and clean-15's tile route was stopped when that route ran out of memory, and this run began again alone
+     - PASS: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+     - every figure equal to tile-release-10's, the RTL simulation's time aside
+     - this table

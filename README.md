@@ -10,27 +10,28 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after detailed routing and the routed repair stage, run 17](runs/top_route_17.png)
 
-Both levels are signed off by `signoff` at their targets; release 1.0 is
-not yet made. The tile's whole run ends in SIGNOFF PASS (tile-signoff-8,
-at 3ce63e5, run 13's tile database with its views written at an 80 ps
-input slew), and so does its release run on the same layout and views
-(tile-release-10, at 103a037, 29 passed); a clean-clone `make finish-tile`
-rebuilt that tile exactly (clean-tile-14). The top's whole run ends in
-**SIGNOFF PASS** (top-signoff-9, `--record`, at d9a8d0d, 30 passed) on
-run 17: run 16's layout (floorplan to tree at 28e48dc, global route and
-routing at f8328e6, threshold and clock-flavour swaps at 54b5730) with
-the routed repair stage (d0836c5: two repeaters, the tiles' clocks set
-later at FF, the changed nets routed with the tree's non-default rule off)
-and the trim stage (7c5c3be). Setup +31.3 ps at SS, hold +0.05 ps at FF,
-+3.0 ps at SS and +10.4 ps at TT in both modes, port skew 39.2 ps, clock
-slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS clean, every pin within its
-slew limit. The project's flat timing across the levels now passes in both
-modes at SS and FF (own-checks-9: hold +2.7 ps at FF, where run 16 missed
-by 16.0 ps), and every other own check passes (own-checks-9). Not yet
-done: the top's release run on run 17, the top's views within 10 ps of
-flat timing (4 of 20 items miss, handoff-compare-7), the clean-clone
-`make signoff` of both levels, and release 1.0. The records are
-`runs/top_run_17.rst`, `runs/top_run_16.rst` and `runs/runs.rst`.
+Both levels are signed off by `signoff` at their targets, and both pass
+their release runs at the release candidate 94ebe10: the top's
+(top-release-12, `--release`, 31 passed) on run 17, and the tile's
+(tile-release-12) on run 13's tile. Run 17 is run 16's layout (floorplan
+to tree at 28e48dc, global route and routing at f8328e6, threshold and
+clock-flavour swaps at 54b5730) with the routed repair stage (d0836c5:
+two repeaters, the tiles' clocks set later at FF, the changed nets routed
+with the tree's non-default rule off) and the trim stage (7c5c3be). Its
+record run is top-signoff-9 (`--record`, d9a8d0d, 30 passed), whose
+figures the release runs repeat: setup +31.3 ps at SS, hold +0.05 ps at
+FF, +3.0 ps at SS and +10.4 ps at TT in both modes, port skew 39.2 ps,
+clock slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS clean, every pin
+within its slew limit. The project's flat timing across the levels passes
+in both modes at SS and FF (own-checks-9: hold +2.7 ps at FF), and every
+other own check passes (own-checks-9). The top's views, written again at
+7264475 without the SDC's input drivers, agree with flat timing on 19 of
+20 items (handoff-compare-8). Not yet done: the clean-clone `make signoff`
+of the release candidate (clean-15: started, the tile's stages equal to
+run 13's so far; it outlasts a session and resumes from its stage stamps),
+the top's register-to-output hold view at SS (11.9 ps against 10 ps), and
+with them release 1.0 and its tag. The records are `runs/top_run_17.rst`
+and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -123,16 +124,24 @@ empty):
   trunk's root, ahead of the FIFO banks' clock delay buffers, so its
   enable, computed behind the band's own gate, has the period less about
   700 ps (+31.3 ps in run 16); the delay belongs ahead of the gate;
-- the views against flat timing by class (handoff-compare-6, on run 16's
-  views: 4 of 20 items, all the top's: its inputs at SS, 14.8 and 15.6 ps
-  at `scan_in[5]`, and its register-to-output hold, 24.1 ps at SS and
-  16.4 ps at FF, the view the more pessimistic; the tile's 8 pass); run
-  17's views fail the same 4 within 0.1 ps (handoff-compare-7);
+- the views against flat timing by class: the top's register-to-output
+  hold at SS agrees within 11.9 ps (`tri_ready`, the view the more
+  pessimistic) against 10 ps, on the views of 7264475 (handoff-compare-8,
+  19 of 20 items pass). Its early paths out spread over 0.917 to 0.929 of
+  the views' tables at SS, so that no one early derate holds every output
+  within 10 ps without reading another kinder than its layout. Three
+  attempts: the tile's 10% derate (24.2 ps, handoff-compare-7), the views
+  written without input drivers (the inputs from 15.7 to 0.1 ps), the
+  top's own derate of 0.915 (handoff-compare-8);
 - hold at FF is met by 0.05 ps (top-signoff-9), and across the tiles'
   edges in flat timing by 2.7 ps: tile 3's inputs, after the trim;
-- the top's release run on run 17;
-- the clean-clone `make signoff` of both levels (the tile alone was
-  rebuilt from a clean clone, clean-tile-14) and release 1.0.
+- `flow/zcull/trim.tcl`'s `faster_flavour` repeats the flavour order of
+  `flow/zcull/skew.tcl`'s `next_flavour`; a shared procedure would change
+  both stages' inputs and lay the top out again from the skew stage, so it
+  waits for the next layout of the top;
+- the clean-clone `make signoff` of both levels (clean-15, in progress;
+  the tile alone was rebuilt from a clean clone before, clean-tile-14) and
+  release 1.0.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
@@ -177,7 +186,9 @@ shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
 levels to GDS, the hand-off views, the tile's sign-off and then the top's,
 with the own checks beside them, outside CI, with their logs in
-`build/logs/`),
+`build/logs/`; about nine hours on this machine by run 17's stage times, and it wants the whole
+machine: the tile's route holds 14 GB and the top's 25 GB, and a tile route
+beside two sign-off runs was stopped out of memory in clean-15),
 `make handoff` (the views of both levels from their final databases, their
 comparison with flat timing, the power figures and a manifest; `make
 handoff-copy` puts the text views under `handoff/`),
