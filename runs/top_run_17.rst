@@ -243,3 +243,31 @@ handoff-compare`` on run 17's views) fail the same 4 of 20 items as on run
 16's, within 0.1 ps: the top's inputs at SS (14.8 and 15.7 ps at
 ``scan_in[5]``) and its register-to-output hold (24.2 ps at SS, 16.4 ps
 at FF); the tile's 8 pass.
+
+9 Views again and release runs
+==============================
+
+The top's views were written again from run 17's database at 7264475,
+without the SDC's driving cells on the data inputs. ``write_timing_model``
+had counted each input's driving cell into that input's scalar setup and
+hold arcs, 15.3 ps at ``scan_in[5]`` at SS (a probe session in the view
+writer's setting, the arcs with and without the driver), which the user
+then counts again; written as the tile's are, with setup arcs at 40 ps of
+input slew and hold arcs at an ideal edge, the top's input classes agree
+with flat timing within 0.1 ps at SS and FF (handoff-compare-8). The
+comparison reads the top's views with the top's own early derate, 0.915,
+the smallest ratio of its flat early paths out to its views' tables
+(0.917 at SS, 0.921 at FF, handoff-compare-7) rounded down. The
+register-to-output hold class then agrees within 8.4 ps at FF and 11.9 ps
+at SS (``tri_ready``, the view the more pessimistic), the one item of 20
+that fails; the ratios spread over 0.917 to 0.929 at SS.
+
+=================  =========  =================================================
+run                commit     result
+=================  =========  =================================================
+top-release-11     0d72e64    SIGNOFF PASS, 31 passed; figures as top-signoff-9
+top-release-12     94ebe10    SIGNOFF PASS, 31 passed; figures as top-signoff-9,
+                              rebuilt 8 of 8 on the views of 7264475
+tile-release-12    94ebe10    SIGNOFF PASS, 29 passed; figures as
+                              tile-release-10
+=================  =========  =================================================
