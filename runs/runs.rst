@@ -872,3 +872,9 @@ out paths inside the tiles.
      - PASS: 29 passed; not applicable: frozen, macros, antenna, levels, faults
      - every figure equal to tile-release-10's, the RTL simulation's time aside
      - this table
+   * - ci-0ad7097
+     - 0ad7097
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), beside clean-15's top placement and tree
+     - 9 passed, 25 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table
