@@ -160,13 +160,16 @@ proc port_register_arrivals {} {
       }
     }
   }
+  # Sorted by name: a pin object's handle spells its address, which differs
+  # from one session to the next, and sorted on handles the registers were
+  # balanced in another order in each build (clean-15 left run 17's tree at
+  # the second round).
   set arrivals {}
-  foreach pin [lsort -unique $pins] {
-    set name [get_full_name $pin]
+  foreach name [lsort -unique [lmap pin $pins {get_full_name $pin}]] {
     if {[string match u_tile_* $name]} {
       continue
     }
-    lappend arrivals [list $name [get_property $pin arrival_max_rise]]
+    lappend arrivals [list $name [get_property [get_pins $name] arrival_max_rise]]
   }
   return $arrivals
 }

@@ -149,9 +149,12 @@ proc unstitch_top_chains {scan_master_pattern} {
       }
     }
   }
+  # By name, not by handle: a handle spells the net's address, which differs
+  # between sessions, and a net that an earlier prune destroyed is then
+  # looked up as NULL rather than through a stale handle.
   set removed 0
-  foreach net [lsort -unique $nets] {
-    incr removed [prune_unloaded_buffers $net]
+  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+    incr removed [prune_unloaded_buffers [$block findNet $name]]
   }
   utl::info FLW 48 "[llength $nets] scan nets cut, $removed buffers without a load removed"
 }
