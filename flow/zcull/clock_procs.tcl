@@ -428,3 +428,19 @@ proc balance_port_registers {threshold rounds delay_master fast_master prefix {s
   }
   return $added
 }
+
+# ---------------------------------------------------------------- flavours
+# One flavour along the order (for example {R L SL}, faster; {SL L R},
+# slower), or "" at its end. The skew and trim stages swap by it; the
+# flavours share one layout.
+proc next_flavour {master order} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [lsearch $order $flavour]
+  if {$index < 0 || $index + 1 >= [llength $order]} {
+    return ""
+  }
+  set target [get_lib_cells -quiet */$base[lindex $order [expr {$index + 1}]]]
+  return [expr {[llength $target] ? [lindex $target 0] : ""}]
+}

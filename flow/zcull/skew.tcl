@@ -63,19 +63,6 @@ proc report_figures {tag} {
   utl::info FLW 80 [format "%s: setup %.2f ps at SS, hold %.2f ps (FF both modes, SS functional)" $tag $setup $hold]
 }
 
-# One flavour along the order, or "" at its end.
-proc next_flavour {master order} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
-    return ""
-  }
-  set index [lsearch $order $flavour]
-  if {$index < 0 || $index + 1 >= [llength $order]} {
-    return ""
-  }
-  set target [get_lib_cells -quiet */$base[lindex $order [expr {$index + 1}]]]
-  return [expr {[llength $target] ? [lindex $target 0] : ""}]
-}
-
 # Swaps a set of cells along the order; undoes all of them if a figure falls
 # below zero and below where it stood. Returns 1 if the swap stands.
 proc try_swap {cells order} {

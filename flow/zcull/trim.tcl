@@ -31,15 +31,6 @@ proc trim_hold {} {
   return [expr {min($shift, [sta::worst_slack -corner FF -min])}]
 }
 
-# One flavour faster, or "" for SLVT (as skew.tcl's next_flavour)
-proc faster_flavour {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavour]} {
-    return ""
-  }
-  set target [get_lib_cells -quiet */$base[dict get {R L L SL} $flavour]]
-  return [expr {[llength $target] ? [lindex $target 0] : ""}]
-}
-
 # Tiles with an input that misses hold at FF, in either mode
 proc late_tiles {target} {
   set tiles {}
@@ -66,7 +57,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach tile $tiles {
     set undo {}
     foreach inst [get_cells -quiet [list ${tile}_clock ${tile}_clock_delay_* ${tile}_clock_lag_*]] {
-      set target [faster_flavour [get_property $inst ref_name]]
+      set target [next_flavour [get_property $inst ref_name] {R L SL}]
       if {$target ne ""} {
         lappend undo [list $inst [lindex [get_lib_cells */[get_property $inst ref_name]] 0]]
         replace_cell $inst $target
