@@ -156,7 +156,13 @@ or the figure that keeps it open. The run records hold the figures.
        skew 52.9 ps at SS against 50 ps (top-signoff-6); the south band's
        sigma 28.1 ps. Run 15: port registers balanced about the mean of
        all flops and the late port gates lifted on the global routes; port
-       skew met at SS, TT and FF (top-release-7a).
+       skew met at SS, TT and FF (top-release-7a). A clean-clone build of
+       94ebe10 (clean-15) gave run 17's placement byte for byte and a
+       different tree: the port-register balancing of run 14 walked its
+       registers in the order of their object handles, which spell their
+       addresses and differ between sessions. Fixed in 363d3e0 (name
+       order); run 18 lays the top out with it, and two builds of it are
+       still to be shown equal.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.

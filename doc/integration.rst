@@ -363,7 +363,12 @@ Each stands in the run record with its figure.
   registers toward the top's own: an integrator who counts the input
   budgets from that mean now finds the inputs' hold met (own-checks-9).
   The clean-clone ``make signoff`` of both levels and release 1.0 are not
-  done.
+  done: a clean-clone build of 94ebe10, the commit at which both release
+  runs pass on run 17, rebuilt the tile and the top's placement exactly
+  and built a different tree (clean-15), since the tree stage balanced the
+  port registers in an order that followed their addresses. The flow now
+  takes them in name order (363d3e0), and run 18 lays the top out again
+  with it.
 - The views against flat timing: 19 of 20 items pass on the views of
   7264475 (handoff-compare-8); the top's register-to-output hold at SS
   agrees within 11.9 ps (``tri_ready``, the view the more pessimistic),

@@ -878,3 +878,15 @@ out paths inside the tiles.
      - 9 passed, 25 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - clean-15
+     - 0d72e64, fast-forwarded to 94ebe10 during the tile's global route (the commits between change only the top's view writer, the views' comparison and the committed top views, which no layout stage reads)
+     - ``make signoff`` from a clean clone into an empty build folder; the tile's route was stopped out of memory beside top-release-12 and tile-release-12, and ``make signoff`` was started again in the same folder, from its stage stamps; stopped by hand after the top's tree
+     - the tile of run 13 again: ``final.v``, the three Liberty views and the LEF equal by bytes, ``final.spef`` but for its date line, ``final.gds`` equal in cells and shapes (KLayout's layout comparison, seen to fail on a copy with one shape moved 5 nm); its databases differ in the order of some pin-access lists from global route on. The top's ``synth.v``, ``floorplan.odb``, ``gplace.odb`` and ``place.odb`` equal by bytes; its tree differs: the port registers' second balancing round found 220 late registers, run 17's 222
+     - the balancing walked the registers in the order of their object handles, which spell each pin's address (``_4914d15783550000_p_Pin`` in one session, ``_4964b81c40560000_p_Pin`` in the next); fixed in 363d3e0, so run 17 cannot be rebuilt from 94ebe10
+     - this table
+   * - run 18 (top)
+     - c02da2a (363d3e0: registers balanced and scan nets pruned in name order; c02da2a: one flavour procedure for the skew and trim stages)
+     - ``make finish-top`` from the floorplan, started at 14:37 and stopped with the session
+     - not finished
+     - \-
+     - this table

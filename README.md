@@ -11,7 +11,7 @@ level (`zcull`) with fifteen SRAM macros.
 ![Top level after detailed routing and the routed repair stage, run 17](runs/top_route_17.png)
 
 Both levels are signed off by `signoff` at their targets, and both pass
-their release runs at the release candidate 94ebe10: the top's
+their release runs at 94ebe10: the top's
 (top-release-12, `--release`, 31 passed) on run 17, and the tile's
 (tile-release-12) on run 13's tile. Run 17 is run 16's layout (floorplan
 to tree at 28e48dc, global route and routing at f8328e6, threshold and
@@ -26,12 +26,17 @@ within its slew limit. The project's flat timing across the levels passes
 in both modes at SS and FF (own-checks-9: hold +2.7 ps at FF), and every
 other own check passes (own-checks-9). The top's views, written again at
 7264475 without the SDC's input drivers, agree with flat timing on 19 of
-20 items (handoff-compare-8). Not yet done: the clean-clone `make signoff`
-of the release candidate (clean-15: started, the tile's stages equal to
-run 13's so far; it outlasts a session and resumes from its stage stamps),
-the top's register-to-output hold view at SS (11.9 ps against 10 ps), and
-with them release 1.0 and its tag. The records are `runs/top_run_17.rst`
-and `runs/runs.rst`.
+20 items (handoff-compare-8). Not done: release 1.0 and its tag. A
+clean-clone `make signoff` of 94ebe10 (clean-15) rebuilt the tile and the
+top's placement exactly but built a different clock tree, because the tree
+stage balanced the port registers in an order that followed their
+addresses, which differ between sessions: run 17 cannot be rebuilt from
+94ebe10. The flow now takes them in name order (363d3e0), and the top is
+being laid out again with it (run 18, from c02da2a, not finished); its
+sign-off, a second build of it from a clean clone, and the top's
+register-to-output hold view at SS (11.9 ps against 10 ps) stand between
+main and release 1.0. The figures below are run 17's, made by the flow of
+94ebe10. The records are `runs/top_run_17.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -135,13 +140,18 @@ empty):
   top's own derate of 0.915 (handoff-compare-8);
 - hold at FF is met by 0.05 ps (top-signoff-9), and across the tiles'
   edges in flat timing by 2.7 ps: tile 3's inputs, after the trim;
-- `flow/zcull/trim.tcl`'s `faster_flavour` repeats the flavour order of
-  `flow/zcull/skew.tcl`'s `next_flavour`; a shared procedure would change
-  both stages' inputs and lay the top out again from the skew stage, so it
-  waits for the next layout of the top;
-- the clean-clone `make signoff` of both levels (clean-15, in progress;
-  the tile alone was rebuilt from a clean clone before, clean-tile-14) and
-  release 1.0.
+- run 17 does not rebuild: clean-15, a clean-clone `make signoff` of
+  94ebe10, gave run 13's tile (netlist, views, LEF, SPEF and GDS equal)
+  and run 17's placement byte for byte, and then a different tree (the
+  port registers' second balancing round found 220 late registers, run
+  17's 222), since the balancing sorted the registers' object handles,
+  which spell their addresses. Fixed in 363d3e0; run 18 lays the top out
+  again with the fix (and with the skew and trim stages' shared flavour
+  procedure, c02da2a), and is not finished. Its sign-off, the own checks
+  and the views on it, and a clean-clone build that repeats it are open,
+  and with them release 1.0. `make signoff` takes about nine hours, more
+  than a session, so that build resumes from its stage stamps in a second
+  session.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
