@@ -75,7 +75,8 @@ test, protocol models, RTL of both levels at full size, the self-checking
 bench (twelve runs), coverage and mutants in CI, constraints for both modes
 at both levels, the tile from synthesis to GDS with a whole sign-off that
 passes, the top from synthesis to GDS with a whole sign-off that passes (runs 15 and 17),
-`make signoff` from a clean clone (make-signoff-2, run 10), the project's own
+`make signoff` from a clean clone (make-signoff-2, run 10; clean-15 did not
+repeat run 17, see below), the project's own
 checks, each shown failing once on a bad input, and the hand-off scripts
 (`make handoff`, run handoff-1 on run 10's databases).
 
