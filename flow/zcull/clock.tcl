@@ -451,7 +451,7 @@ if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percen
   utl::warn FLW 43 "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+mirror_except_clock_cells
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -444,3 +444,33 @@ proc next_flavour {master order} {
   set target [get_lib_cells -quiet */$base[lindex $order [expr {$index + 1}]]]
   return [expr {[llength $target] ? [lindex $target 0] : ""}]
 }
+
+# ---------------------------------------------------------------- mirroring
+# optimize_mirroring with every placed cell that drives a clock net held
+# FIRM, and released after. Two builds of run 18's tree from the same
+# inputs differed in one delay buffer's orientation and nothing else
+# (delaybuf_191_clk, MX in one and R180 in the other): a flip inside a
+# chain of delay buffers is a tie on wire length, which the mirroring broke
+# differently in each session. Returns the number of cells held.
+proc mirror_except_clock_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend held $inst
+        $inst setPlacementStatus FIRM
+        break
+      }
+    }
+  }
+  optimize_mirroring
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 99 "mirroring: [llength $held] clock-net drivers held"
+  return [llength $held]
+}
