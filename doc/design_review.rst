@@ -161,8 +161,11 @@ or the figure that keeps it open. The run records hold the figures.
        different tree: the port-register balancing of run 14 walked its
        registers in the order of their object handles, which spell their
        addresses and differ between sessions. Fixed in 363d3e0 (name
-       order); run 18 lays the top out with it, and two builds of it are
-       still to be shown equal.
+       order), and in f263e8e the clock cells are held during the tree
+       stage's mirroring, which broke a tie in a chain of delay buffers
+       differently in each session. Runs 18 and 18b: two builds of the
+       tree agree in every cell's master, place and orientation and every
+       net's pins. The stages after the tree are still to be built twice.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.

@@ -884,9 +884,21 @@ out paths inside the tiles.
      - the tile of run 13 again: ``final.v``, the three Liberty views and the LEF equal by bytes, ``final.spef`` but for its date line, ``final.gds`` equal in cells and shapes (KLayout's layout comparison, seen to fail on a copy with one shape moved 5 nm); its databases differ in the order of some pin-access lists from global route on. The top's ``synth.v``, ``floorplan.odb``, ``gplace.odb`` and ``place.odb`` equal by bytes; its tree differs: the port registers' second balancing round found 220 late registers, run 17's 222
      - the balancing walked the registers in the order of their object handles, which spell each pin's address (``_4914d15783550000_p_Pin`` in one session, ``_4964b81c40560000_p_Pin`` in the next); fixed in 363d3e0, so run 17 cannot be rebuilt from 94ebe10
      - this table
-   * - run 18 (top)
+   * - run 18a (top, first attempt) and run 18b-1 (tree built again)
      - c02da2a (363d3e0: registers balanced and scan nets pruned in name order; c02da2a: one flavour procedure for the skew and trim stages)
-     - ``make finish-top`` from the floorplan, started at 14:37 and stopped with the session
-     - not finished
-     - \-
+     - ``make finish-top`` in ``build/zcull`` and ``make cts-top`` in a folder of its own, side by side on cores of their own; 18a stopped in global route
+     - placement equal to run 17's by bytes; the two trees equal in every instance's master, place and orientation and every net's pins but one delay buffer's orientation (``delaybuf_191_clk``, MX against R180, after ``optimize_mirroring``); the port registers' rounds as clean-15's (220 late in the second)
+     - the handle order is gone; the mirroring breaks a tie in a chain of delay buffers differently in each session
+     - this table
+   * - run 18 (top) and run 18b (tree built again)
+     - f263e8e (the clock-net drivers held during the tree stage's mirroring)
+     - as above, from the placement; run 18 went on into global route at 16:07 and stopped with the session
+     - the two trees equal in every instance's master, place and orientation and every net's pins in order (a dump of each database); the two ``cts.odb`` files differ in 105 bytes of an internal table of the database, as the tile's did in clean-15, whose outputs came out equal
+     - two builds of the top's tree now agree; global route and the stages after it, the sign-off and a clean-clone build of run 18 are still to run
+     - this table
+   * - ci-f263e8e
+     - f263e8e
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), its OpenROAD sessions on cores 12 to 14, beside runs 18 and 18b
+     - 9 passed, 19 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table

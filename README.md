@@ -31,8 +31,10 @@ clean-clone `make signoff` of 94ebe10 (clean-15) rebuilt the tile and the
 top's placement exactly but built a different clock tree, because the tree
 stage balanced the port registers in an order that followed their
 addresses, which differ between sessions: run 17 cannot be rebuilt from
-94ebe10. The flow now takes them in name order (363d3e0), and the top is
-being laid out again with it (run 18, from c02da2a, not finished); its
+94ebe10. The flow now takes them in name order (363d3e0) and holds the
+clock cells during the tree stage's mirroring (f263e8e), and two builds of
+the top's tree then agree in every cell and net (runs 18 and 18b). The top
+is being laid out again with it (run 18, not finished); its
 sign-off, a second build of it from a clean clone, and the top's
 register-to-output hold view at SS (11.9 ps against 10 ps) stand between
 main and release 1.0. The figures below are run 17's, made by the flow of
@@ -146,9 +148,12 @@ empty):
   and run 17's placement byte for byte, and then a different tree (the
   port registers' second balancing round found 220 late registers, run
   17's 222), since the balancing sorted the registers' object handles,
-  which spell their addresses. Fixed in 363d3e0; run 18 lays the top out
-  again with the fix (and with the skew and trim stages' shared flavour
-  procedure, c02da2a), and is not finished. Its sign-off, the own checks
+  which spell their addresses. Fixed in 363d3e0, with the clock cells
+  held during the tree stage's mirroring, which broke a tie in a chain of
+  delay buffers differently in each session (f263e8e); two builds of the
+  top's tree now agree in every cell and net (runs 18 and 18b). Run 18
+  lays the top out again with both fixes (and with the skew and trim
+  stages' shared flavour procedure, c02da2a) and has reached global route. Its sign-off, the own checks
   and the views on it, and a clean-clone build that repeats it are open,
   and with them release 1.0. `make signoff` takes about nine hours, more
   than a session, so that build resumes from its stage stamps in a second
