@@ -34,7 +34,7 @@ addresses, which differ between sessions: run 17 cannot be rebuilt from
 94ebe10. The flow now takes them in name order (363d3e0) and holds the
 clock cells during the tree stage's mirroring (f263e8e), and two builds of
 the top's tree then agree in every cell and net (runs 18 and 18b). The top
-is being laid out again with it (run 18, not finished); its
+is being laid out again with both (run 18, not finished); its
 sign-off, a second build of it from a clean clone, and the top's
 register-to-output hold view at SS (11.9 ps against 10 ps) stand between
 main and release 1.0. The figures below are run 17's, made by the flow of
