@@ -5,6 +5,133 @@
 
 source flow/zcull/backend.tcl
 
+# ---------------------------------------------------------------- clock wires by layer
+# set_routing_layers -clock (M4 to M7, backend.tcl) held all but one of the
+# tree builder's branch nets in run 18's global route within 5 um of wire
+# on M2 and M3 (clknet_leaf_0_u_trunk_1.second_clk took 28.5 um); leaf
+# nets, which drive register, gate or macro clock pins, take the signal
+# layers from M2 by the router's rule.
+# The hand-built tile trunk (tile_clock_root_net), a branch net, lay on M4
+# and M6 after the first two global routes of run 18's stage and took
+# 180.7 um of M2 in the third, after the second lift pass; its west branch
+# buffer's input slewed 449.7 ps at SS on the estimate. That route gave the
+# same layers in four repeats, with the timing updated or the layers set
+# again just before it, so the cause lies inside the router and was not
+# found. The guides are therefore corrected after the last route.
+#
+# report_clock_layers lists every branch clock net with more than limit_um
+# of wire guides on M2 and M3 (the via stacks at its pins left out), and
+# returns their number.
+proc branch_clock_net {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+proc report_clock_layers {file limit_um} {
+  set out [open $file w]
+  puts $out [format "%-60s %10s %10s" "branch clock net" "guides um" "M2+M3 um"]
+  set count 0
+  set worst 0.0
+  set worst_net "none"
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![branch_clock_net $net]} {
+      continue
+    }
+    set total 0.0
+    set low 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+      set total [expr {$total + $length}]
+      if {[[$guide getLayer] getName] in {M2 M3} && [[$guide getViaLayer] getName] eq [[$guide getLayer] getName]} {
+        set low [expr {$low + $length}]
+      }
+    }
+    if {$low > $limit_um} {
+      puts $out [format "%-60s %10.1f %10.1f" [$net getName] $total $low]
+      incr count
+      if {$low > $worst} {
+        set worst $low
+        set worst_net [$net getName]
+      }
+    }
+  }
+  close $out
+  utl::info FLW 100 [format "%d branch clock nets with more than %.0f um on M2 and M3; worst %s, %.1f um" \
+    $count $limit_um $worst_net $worst]
+  return $count
+}
+
+# Each global route of a branch clock net longer than limit_um on M2 or M3
+# moves two layers up, to M4 or M5, the same gcells, with a via stack at
+# each end down to the layer that it left, so that the detailed router
+# takes the wire on the layers of the tree's estimate (M5's RC, backend.tcl).
+# Only the routing guides change: the global router's own routes, which the
+# estimates of this stage read, keep the lower layer, and the tiles' branch
+# is estimated later there than it routes. Returns the number of segments
+# moved.
+proc lift_clock_guides {limit_um} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDefUnits]
+  set up [dict create M2 {M3 M4} M3 {M4 M5}]
+  set moved 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {![branch_clock_net $net]} {
+      continue
+    }
+    set lifted 0
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      if {![dict exists $up $layer] || [[$guide getViaLayer] getName] ne $layer} {
+        continue
+      }
+      if {max([$box dx], [$box dy]) <= $limit_um * $dbu} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {[$box dx] >= [$box dy]} {
+        set ends [list [list $x0 $y0 [expr {$x0 + [$box dy]}] $y1] [list [expr {$x1 - [$box dy]}] $y0 $x1 $y1]]
+      } else {
+        set ends [list [list $x0 $y0 $x1 [expr {$y0 + [$box dx]}]] [list $x0 [expr {$y1 - [$box dx]}] $x1 $y1]]
+      }
+      lassign [dict get $up $layer] middle top
+      set lower [$tech findLayer $layer]
+      set middle_layer [$tech findLayer $middle]
+      set top_layer [$tech findLayer $top]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      foreach end $ends {
+        odb::dbGuide_create $net $lower $middle_layer [odb::new_Rect {*}$end] 0
+        odb::dbGuide_create $net $middle_layer $top_layer [odb::new_Rect {*}$end] 0
+        odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect {*}$end] 0
+      }
+      incr moved
+      set lifted 1
+    }
+    incr nets $lifted
+  }
+  utl::info FLW 101 "$moved clock guide segments on M2 and M3 moved up two layers, on $nets branch nets"
+  return $moved
+}
+
 # ---------------------------------------------------------------- port registers' gates
 # For each clock gate ahead of port registers, and each group buffer of a
 # band's free registers (clock_BAND_free_N, clock.tcl), their mean arrival
@@ -213,6 +340,13 @@ for {set round 0} {$round < 2} {incr round} {
 }
 check_placement -verbose
 global_connect
+
+# ---------------------------------------------------------------- clock wires on the clock layers
+# Branch clock nets keep off M2 and M3 (lift_clock_guides, above):
+# run 18's tile trunk took 180.7 um of M2 here.
+report_clock_layers $reports/groute_clock_layers_global.txt 5.0
+lift_clock_guides 5.0
+report_clock_layers $reports/groute_clock_layers.txt 5.0
 save_stage $block_dir groute
 
 # ---------------------------------------------------------------- reports
