@@ -165,7 +165,11 @@ or the figure that keeps it open. The run records hold the figures.
        stage's mirroring, which broke a tie in a chain of delay buffers
        differently in each session. Runs 18 and 18b: two builds of the
        tree agree in every cell's master, place and orientation and every
-       net's pins. The stages after the tree are still to be built twice.
+       net's pins, and clean-16, a clean clone, built it a third time
+       alike. Run 18's global route put 180.7 um of the hand-built tile
+       trunk on M2 (groute-probe-18); since 8b57657 that stage lifts such
+       guides of branch clock nets to M4 and M5 (run 19). The stages after
+       the tree are still to be built twice.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.

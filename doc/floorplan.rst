@@ -409,9 +409,20 @@ steps (``flow/zcull/clock.tcl``).
 - The top's chain segments are stitched again on the built tree, one leaf
   net at a time (section 10.7).
 
-Clock nets route on M4 to M7. Their wires are estimated at the M5 figure,
-which M4 to M7 match within 40% in resistance, where M2 and M3 have twice
-it.
+Branch clock nets, whose loads are all buffers or inverters, route on M4 to
+M7 (``set_routing_layers -clock``); leaf nets, which drive register, gate
+and macro clock pins, take the signal layers from M2 by the global router's
+rule. Clock wires are estimated at the M5 figure, which M4 to M7 match
+within 40% in resistance, where M2 and M3 have twice it. In run 18 the
+global router put 180.7 um of the hand-built tile trunk on M2 in one of its
+stage's routes, the same in four sessions, although the net is a branch
+net. Since 8b57657 the global route stage moves each branch net's wire
+guide on M2 or M3 longer than 5 um up two layers, with via stacks at its
+ends, after its last route, and lists the branch nets with such wire
+before and after the move (``groute_clock_layers_global.txt`` and
+``groute_clock_layers.txt``). The stage's own estimates read the router's
+routes, so a moved net is estimated on its lower layer within that stage
+and routes on the upper one.
 
 6.2 Repair margins
 ------------------

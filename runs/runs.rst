@@ -902,3 +902,21 @@ out paths inside the tiles.
      - 9 passed, 19 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - run 18 (top), global route and route
+     - f263e8e
+     - ``make finish-top`` in ``build/zcull`` from run 18's tree; global route 31 min (4 threads), then detailed routing stopped by hand after 37 min
+     - global route: setup -4.0 ps at SS, hold +18.3 ps at FF after two hold rounds (run 17: -2.5 and +20.0 ps), 38,892 cells, 58.0% utilization, no overflow after the lift passes' routes (groute-probe-18, the router's messages); the tile trunk (``tile_clock_root_net``) with 180.7 um of its west half on M2 (run 17: 0.0 um, on M4 and M6), and ``tile_clock_west/A`` at 449.7 ps of slew at SS on the estimate (run 17: 243.0 ps)
+     - the third full global route of the stage, after the second lift pass, took the trunk off the clock layers; routing it so would have put the tiles' west branch far over the clock slew limit, so the run was stopped and the cause read first (next rows)
+     - this table
+   * - groute-probe-18
+     - f263e8e
+     - four sessions of the global route stage from run 18's tree, each to the lift passes' last route: one with a layer report after each step, one with the router's messages, one with a full timing update and one with ``set_routing_layers`` set again before each route
+     - all four: the trunk on M4 and M6 after the first two routes and with 180.7 um of M2 after the third, the same in every session; an incremental route of the net after touching its pin changed nothing and the next repair stopped on EST-0104
+     - the route repeats exactly and the cause lies inside the global router, not in stale timing or layer settings; the tree builder's branch nets kept to M4 to M7 but one with 28.5 um (wire guides); fixed by lifting the guides after the last route (8b57657)
+     - this table
+   * - clean-16
+     - 8ff9d6b
+     - ``make synth-top finish-tile`` and ``make cts-top`` from a clean clone into an empty build folder (``/var/cache``), the tile on cores 0 to 3 and 12 to 14 beside run 18's global route and route
+     - the tile of run 13 a third time: ``synth.v``, ``final.v``, ``final.def``, the LEF and the three Liberty views equal by bytes, ``final.spef`` but for its date line, ``final.gds`` equal in cells and shapes (KLayout); the top's ``synth.v``, ``floorplan.odb``, ``gplace.odb`` and ``place.odb`` equal by bytes to run 18's, its tree equal in every instance and net (the database dump), ``cts.odb`` differing in 256 bytes of the internal table
+     - a third build of the top's tree agrees with runs 18 and 18b; global route onwards is to be built from 8b57657 in the same folder
+     - this table

@@ -33,8 +33,13 @@ stage balanced the port registers in an order that followed their
 addresses, which differ between sessions: run 17 cannot be rebuilt from
 94ebe10. The flow now takes them in name order (363d3e0) and holds the
 clock cells during the tree stage's mirroring (f263e8e), and two builds of
-the top's tree then agree in every cell and net (runs 18 and 18b). The top
-is being laid out again with both (run 18, not finished); its
+the top's tree then agree in every cell and net (runs 18 and 18b, and a
+clean clone's, clean-16, which also rebuilt run 13's tile exactly a third
+time). Run 18 was stopped in detailed routing: its global route had put
+180.7 um of the tiles' clock trunk on M2, off the clock layers, in a way
+that four sessions repeated exactly; the global route stage now lifts such
+guides of branch clock nets two layers (8b57657). The top is being laid
+out again from run 18's tree with that stage (run 19, not finished); its
 sign-off, a second build of it from a clean clone, and the top's
 register-to-output hold view at SS (11.9 ps against 10 ps) stand between
 main and release 1.0. The figures below are run 17's, made by the flow of
@@ -151,13 +156,25 @@ empty):
   which spell their addresses. Fixed in 363d3e0, with the clock cells
   held during the tree stage's mirroring, which broke a tie in a chain of
   delay buffers differently in each session (f263e8e); two builds of the
-  top's tree now agree in every cell and net (runs 18 and 18b). Run 18
-  lays the top out again with both fixes (and with the skew and trim
-  stages' shared flavour procedure, c02da2a) and has reached global route. Its sign-off, the own checks
-  and the views on it, and a clean-clone build that repeats it are open,
-  and with them release 1.0. `make signoff` takes about nine hours, more
+  top's tree now agree in every cell and net (runs 18, 18b and clean-16).
+  Run 18 was stopped in detailed routing, its tile trunk on M2 (see the
+  next item); run 19 lays the top out again from its tree with the global
+  route stage of 8b57657. Its sign-off, the own checks and the views on
+  it, and a clean-clone build that repeats it are open, and with them
+  release 1.0. `make signoff` takes about nine hours, more
   than a session, so that build resumes from its stage stamps in a second
-  session.
+  session;
+- the global router put the hand-built tile trunk (``tile_clock_root_net``)
+  on M2 for 180.7 um in the third route of run 18's global route stage,
+  although clock nets are given M4 to M7, and its west branch buffer's
+  input then slewed 449.7 ps at SS on the estimate; the cause inside the
+  router was not found (groute-probe-18). The stage now moves such guides
+  of branch clock nets up two layers after its last route (8b57657), but
+  its own estimates still read the router's M2 route, so the stage's
+  repairs saw the west tiles' clock later than it will route. The comment
+  over the clock layers in `flow/zcull/backend.tcl` still says that clock
+  nets route on M4 to M7; that file is an input of the tree stage, and is
+  to be corrected with the tree's next build.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
