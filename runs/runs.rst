@@ -918,5 +918,23 @@ out paths inside the tiles.
      - 8ff9d6b
      - ``make synth-top finish-tile`` and ``make cts-top`` from a clean clone into an empty build folder (``/var/cache``), the tile on cores 0 to 3 and 12 to 14 beside run 18's global route and route
      - the tile of run 13 a third time: ``synth.v``, ``final.v``, ``final.def``, the LEF and the three Liberty views equal by bytes, ``final.spef`` but for its date line, ``final.gds`` equal in cells and shapes (KLayout); the top's ``synth.v``, ``floorplan.odb``, ``gplace.odb`` and ``place.odb`` equal by bytes to run 18's, its tree equal in every instance and net (the database dump), ``cts.odb`` differing in 256 bytes of the internal table
-     - a third build of the top's tree agrees with runs 18 and 18b; global route onwards is to be built from 8b57657 in the same folder
+     - a third build of the top's tree agrees with runs 18 and 18b
+     - this table
+   * - run 19 (top), global route
+     - 8b57657 (branch clock nets' guides lifted off M2 and M3)
+     - ``make finish-top`` in ``build/zcull`` from run 18's tree (its stamp held), global route 26 min (4 threads, cores 8 to 11), then detailed routing from 19:27 (8 threads, cores 4 to 11)
+     - global route as run 18's: setup -4.0 ps at SS, hold +18.3 ps at FF; the lift moved 4 guide segments on 2 branch nets (``tile_clock_root_net``: 185.3 um of M2 and M3 wire guides to 5.7 um; ``clknet_leaf_0_u_trunk_1.second_clk``: 28.5 to 5.1 um), and no branch net keeps a wire guide over 5 um on M2 or M3
+     - the stage's estimates still read the trunk on M2 (``groute_electrical.txt``: ``tile_clock_west/A`` 449.7 ps at SS)
+     - this table
+   * - clean-16, global route
+     - 8b57657 (the clone fast-forwarded from 8ff9d6b; the commits between change the global route stage and the records)
+     - ``make groute-top`` in clean-16's folder, cores 0 to 3, beside run 19's detailed routing
+     - ``groute.odb`` equal to run 19's in every instance's master, place and orientation, every net's pins and every net's routing guides in order (a dump of each database); the files differ in size and in the order of internal tables
+     - two builds of the global route agree; detailed routing, which holds 25 GB, waits for run 19's to end
+     - this table
+   * - ci-eb91d53
+     - eb91d53
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), on cores 0 to 3 and 12 to 14, beside run 19's detailed routing
+     - 9 passed, 17 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
