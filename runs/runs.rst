@@ -938,3 +938,15 @@ out paths inside the tiles.
      - 9 passed, 17 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - run 19 (top), routing and the routed stages
+     - 8b57657
+     - detailed routing 1 h 52 min (8 threads, peak 25.1 GB), then the threshold swaps (``eco``), the clock-flavour swaps (``skew``) and the routed repair stage, in ``build/zcull``
+     - routed with 0 violations after the router's last pass (16,329 after its first; run 17: 16,322); the tile trunk on M4 (423.4 um of its 426.2 um); on the routed extraction setup -122.9 ps at SS and hold -22.6 ps before the swaps (run 17: -70.2 and -0.8 ps), -77.8 ps after 2,236 cells went SLVT; after the clock-flavour swaps -34.8 ps and -13.8 ps, with tile 0's clock buffers one flavour slower undone twice although setup would have gone to -1.8 ps, since hold moved by 0.01 ps; the repair stage delayed every tile's clock pin by 10.7 to 41.7 ps at FF (three or four buffers each)
+     - the stage's estimates at global route read the trunk on M2, so its repairs timed the west tiles' clock late; the worst setup paths end at tile 0's inputs (its clock one flavour slower took setup from -34.8 to -1.8 ps); finished figures and sign-off follow in the run's record
+     - ``runs/top_run_19.rst``
+   * - groute-probe-19
+     - 8b57657
+     - two sessions of run 18's global route stage to its third route, from copies of run 18's tree: (A) the hand-built clock buffers marked as the tree builder marks its own (source type TIMING), (B) the tree's non-default rule (double spacing) set on the tile trunk
+     - (A) the trunk with 180.7 um of M2, as before; (B) the trunk wholly on M4 and M5 (425.2 and 5.7 um)
+     - the router held the builder's nets, which carry that rule, on the clock layers, and a trunk without it not; the global route stage gives long branch nets the rule before its first route (next row)
+     - this table
