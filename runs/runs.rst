@@ -948,5 +948,17 @@ out paths inside the tiles.
      - 8b57657
      - two sessions of run 18's global route stage to its third route, from copies of run 18's tree: (A) the hand-built clock buffers marked as the tree builder marks its own (source type TIMING), (B) the tree's non-default rule (double spacing) set on the tile trunk
      - (A) the trunk with 180.7 um of M2, as before; (B) the trunk wholly on M4 and M5 (425.2 and 5.7 um)
-     - the router held the builder's nets, which carry that rule, on the clock layers, and a trunk without it not; the global route stage gives long branch nets the rule before its first route (next row)
+     - the router held the builder's nets, which carry that rule, on the clock layers, and a trunk without it not (next row)
      - this table
+   * - groute-trial-20
+     - e180437 (the tree's non-default rule on every branch clock net of 50 um or more without one, before the first route)
+     - the global route stage from run 18's tree in a folder of its own, cores 0 to 3, beside run 19's routed stages
+     - 40 nets took the rule; setup -21.6 ps at SS and hold +19.6 ps at FF after two hold rounds (run 19: -4.0 and +18.3 ps); the trunk on the clock layers, three branch nets with M2 and M3 wire guides over 5 um before the lift (worst 45.6 um) and after it 22.8 um at worst, in segments under 5 um each
+     - the estimate now sees the trunk as it routes, and setup at global route is 17.6 ps worse for it; not adopted, since run 19 closed setup on the routed extraction without it, and the change was taken out of the flow again
+     - this table
+   * - run 19 (top), finished
+     - 8b57657
+     - the routed repair stage (34 cells, 47 nets routed again in one attempt), the trim stage and the finish, in ``build/zcull``
+     - the finish stage's report on its own extraction: setup +25.3 ps at SS (``fifo_level[5]`` into the SRAM band gate's enable), hold +15.2 ps at SS and -0.9 ps at FF (input ``tri_data[6]`` into ``record_data[6]``, two HB4 cells on the path), no pin over its slew, load or fanout limit; the trim stage found no tile input under its hold target and changed nothing
+     - to be signed off; the port's hold at FF is the one figure that the flow's own report misses
+     - ``runs/top_run_19.rst``

@@ -17,9 +17,7 @@ source flow/zcull/backend.tcl
 # buffer's input slewed 449.7 ps at SS on the estimate. That route gave the
 # same layers in four repeats, with the timing updated or the layers set
 # again just before it, so the cause lies inside the router and was not
-# found. Long branch nets take the tree's non-default rule before the
-# first route (rule_long_branch_nets), and the guides are corrected after
-# the last route as well.
+# found. The guides are therefore corrected after the last route.
 #
 # report_clock_layers lists every branch clock net with more than limit_um
 # of wire guides on M2 and M3 (the via stacks at its pins left out), and
@@ -73,50 +71,6 @@ proc report_clock_layers {file limit_um} {
   close $out
   utl::info FLW 100 [format "%d branch clock nets with more than %.0f um on M2 and M3; worst %s, %.1f um" \
     $count $limit_um $worst_net $worst]
-  return $count
-}
-
-# The tree builder's root nets carry its non-default rule (double spacing),
-# and the global router kept them on the clock layers. The hand-built tile
-# trunk carried none; in a trial of run 18's stage with the tree's rule
-# set on it (groute-probe-19), its third route put it wholly on M4 (425.2
-# um), where run 18 had 180.7 um of M2. Each branch clock net without a
-# rule whose pins span min_um or more (half perimeter) takes the tree's
-# rule, the first by name, before the first route. Returns their number.
-proc rule_long_branch_nets {min_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set rules [dict create]
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set rules [$rule getName] $rule
-    }
-  }
-  if {![dict size $rules]} {
-    utl::error FLW 103 "no clock net carries the tree's non-default rule"
-  }
-  set rule [dict get $rules [lindex [lsort -dictionary [dict keys $rules]] 0]]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" || ![branch_clock_net $net]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span >= $min_um} {
-      $net setNonDefaultRule $rule
-      incr count
-    }
-  }
-  utl::info FLW 102 "$count branch clock nets of $min_um um or more given [$rule getName]"
   return $count
 }
 
@@ -251,7 +205,6 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 # The hold buffers at the SRAMs' M4 pins overflowed the incremental route
 # at 0.25, and the router asked for 0.22.
 set_global_routing_layer_adjustment $route_layers 0.22
-rule_long_branch_nets 50.0
 set_dont_use $dont_use_repair
 set reports $block_dir/reports
 file mkdir $reports

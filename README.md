@@ -39,15 +39,19 @@ time). Run 18 was stopped in detailed routing: its global route had put
 180.7 um of the tiles' clock trunk on M2, off the clock layers, in a way
 that four sessions repeated exactly; the global route stage now lifts such
 guides of branch clock nets two layers (8b57657). Run 19, from run 18's
-tree with that stage, routed with no violation and its trunk on M4, but
-its global route stage had timed the west tiles' clock on the M2 route,
-and after the clock-flavour swaps it missed setup by 34.8 ps at tile 0's
-inputs and hold by 13.8 ps (runs/top_run_19.rst); its last stages were
-still running when these records were written. The global route stage
-now gives long branch clock nets the tree's non-default rule before its
-first route, which kept the trunk on M4 in a trial (groute-probe-19), and
-the next run (run 20) starts from that stage. The top's sign-off on a
-tree that repeats, a second build of it from a clean clone, and the top's
+tree with that stage, routed with no violation and its trunk on M4. Its
+global route stage had timed the west tiles' clock on the M2 route, so
+that after the clock-flavour swaps it missed setup by 34.8 ps at tile 0's
+inputs; the routed repair stage's tile clock delays then closed it, and
+the finish stage's own report reads setup +25.3 ps at SS, hold +15.2 ps
+at SS and -0.9 ps at FF (``tri_data[6]`` into ``record_data[6]``), and no
+pin over its slew or load limit (runs/top_run_19.rst). Giving long branch
+clock nets the tree's non-default rule before the stage's first route kept
+the trunk on M4 in a trial (groute-probe-19) and in a whole trial stage
+(groute-trial-20: setup -21.6 ps, hold +19.6 ps at global route); it was
+committed in e180437 and taken out again, since run 19 closes setup and
+clean-16 rebuilt its tree and global route exactly at 8b57657. Run 19's
+sign-off, a second build of it from a clean clone, and the top's
 register-to-output hold view at SS (11.9 ps against 10 ps) stand between
 main and release 1.0. The figures below are run 17's, made by the flow of
 94ebe10. The records are `runs/top_run_17.rst` and `runs/runs.rst`.
@@ -165,10 +169,9 @@ empty):
   delay buffers differently in each session (f263e8e); two builds of the
   top's tree now agree in every cell and net (runs 18, 18b and clean-16).
   Run 18 was stopped in detailed routing, its tile trunk on M2 (see the
-  next item); run 19 missed setup and hold after its routed stages (above),
-  and run 20 starts again at global route. The sign-off, the own checks
-  and the views on such a run, and a clean-clone build that repeats it,
-  are open, and with them release 1.0. clean-16 holds a clean clone's
+  next item); run 19 is finished. Its sign-off, the own checks and the
+  views on it, and a clean-clone build that repeats it, are open, and with
+  them release 1.0. clean-16 holds a clean clone's
   build to global route: its tile and its top's tree and global route
   equal run 13's tile and run 19's top; `make signoff` takes about nine hours, more
   than a session, so that build resumes from its stage stamps in a second
@@ -180,10 +183,10 @@ empty):
   router was not found (groute-probe-18). The stage now moves such guides
   of branch clock nets up two layers after its last route (8b57657), but
   its own estimates still read the router's M2 route, so the stage's
-  repairs saw the west tiles' clock later than it routed (run 19). Long
-  branch clock nets now take the tree's non-default rule before the
-  stage's first route, with which a trial kept the trunk on M4
-  (groute-probe-19); run 20 is to show it on the whole stage. The comment
+  repairs saw the west tiles' clock later than it routed (run 19). With
+  the tree's non-default rule on long branch clock nets before the first
+  route the estimate and the route agree (groute-trial-20); that change is
+  not in the flow, since run 19 was finished without it. The comment
   over the clock layers in `flow/zcull/backend.tcl` still says that clock
   nets route on M4 to M7; that file is an input of the tree stage, and is
   to be corrected with the tree's next build.
