@@ -97,3 +97,32 @@ The stage's estimates are made consistent in the next run: the global
 route stage gives each long branch clock net the tree's non-default rule
 before its first route, which kept the trunk on M4 in a trial
 (groute-probe-19).
+
+4 Finish
+========
+
+The routed repair stage added 34 cells (the tiles' clock delay buffers
+and repeaters) and routed their 47 nets again in one attempt, with no pin
+left without access. The trim stage found no tile input under its hold
+target at FF and changed nothing. The finish stage's report on its own
+extraction (``final_metrics.txt``, ``final_paths.txt``,
+``final_hold_FF.txt``):
+
+===================================  ==========================================
+figure                               value
+===================================  ==========================================
+setup at SS                          +25.3 ps, ``fifo_level[5]`` into the SRAM
+                                     band gate's enable (the open item of the
+                                     README); next, scan inputs at +39.2 ps
+hold at SS                           +15.2 ps
+hold at FF                           -0.9 ps, input ``tri_data[6]`` into
+                                     ``record_data[6]`` (two HB4xp67 cells on
+                                     the path, the capture clock 79.8 ps
+                                     through ``port_clock_27``)
+slew, load and fanout                no pin over its limit
+cells (with fill and decap)          235,257
+===================================  ==========================================
+
+.. image:: top_route_19.png
+
+The picture is the finish stage's (``reports/final.png``).
