@@ -962,3 +962,27 @@ out paths inside the tiles.
      - the finish stage's report on its own extraction: setup +25.3 ps at SS (``fifo_level[5]`` into the SRAM band gate's enable), hold +15.2 ps at SS and -0.9 ps at FF (input ``tri_data[6]`` into ``record_data[6]``, two HB4 cells on the path), no pin over its slew, load or fanout limit; the trim stage found no tile input under its hold target and changed nothing
      - to be signed off; the port's hold at FF is the one figure that the flow's own report misses
      - ``runs/top_run_19.rst``
+   * - handoff-views-19
+     - 6edd368 (the views committed in e0a9ac0)
+     - ``make handoff-views`` and ``make handoff-copy`` on run 19's top and run 13's tile, cores 12 to 14
+     - the tile's LEF, Liberty, netlists and SDCs equal to the committed ones; the top's Liberty at SS, TT and FF (one corner a session), netlists and mode SDCs written again; its LEF unchanged
+     - committed as the hand-off views of run 19
+     - ``handoff/``
+   * - top-signoff-10
+     - 6edd368, started with run 19's views in the tree and committed as e0a9ac0 a minute later (no file that the run reads changed)
+     - ``signoff run signoff/zcull.toml --record`` on run 19, 8 jobs on cores 0 to 7, 38 min
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, faults, record. Setup +25.3 ps at SS (+144.1 TT, +188.7 FF), hold +15.2 ps at SS, +14.9 ps at TT and +6.1 ps at FF in both modes, port skew 44.7 ps, clock slew 45.9 ps at TT, IR drop 1.05% (7.37 mV), DRC 0, router violations 0, LVS pass, rebuilt 8 of 8, 38,926 placed cells, power 179.4 mW
+     - the top signed off on a layout whose flow rebuilds to global route (clean-16); hold at FF up from +0.05 ps (run 17) to +6.1 ps
+     - ``signoff.csv``, ``top_run_19.rst``
+   * - own-checks-19
+     - 6edd368 (run 19, run 13's tile)
+     - the eight own checks on the final netlists, cores 8 to 11, beside top-signoff-10
+     - scan shift: the tile's chains (4,138 flops) and 16 of 16 top chains pass; four-state passes; flat timing FAILS on one item: setup -1.0 ps at SS in functional mode (``scan_in[12]`` into ``cu_value[127]`` SI), the rest pass (setup +180.2 ps at FF, hold +15.2 SS and +5.1 FF, across the tiles' edges setup +65.8 SS, hold +32.6 SS and +8.3 FF; shift mode hold +15.2 SS and +5.1 FF); shares (SLVT tile 15.98%, top 7.80%, block 15.27%; gated 99.93, 99.01, 99.75%), utilization 59.03% and channels 10.152 um pass; power ratios pass (full 161.227 mW, one quadrant 48.602 mW, 30.15%; idle 6.962 mW, 4.32%); drop as the levels add: see the next rows
+     - the scan input's functional budget is the one own check that run 19 misses
+     - this table
+   * - handoff-compare-19
+     - 6edd368 (run 19's views)
+     - ``make handoff-compare``, each level, side and corner in a session of its own, cores 12 to 14
+     - 19 of 20 items within 10 ps; the top's register-to-output hold at SS 13.1 ps (``tri_ready``; run 17's views: 11.9 ps), at FF 9.1 ps; the tile's as before (hold register to output 9.4 ps SS, 6.8 ps FF)
+     - the same miss as on run 17's views, 1.2 ps wider
+     - this table

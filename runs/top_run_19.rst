@@ -126,3 +126,40 @@ cells (with fill and decap)          235,257
 .. image:: top_route_19.png
 
 The picture is the finish stage's (``reports/final.png``).
+
+5 Sign-off, own checks and views
+================================
+
+top-signoff-10 (``signoff run signoff/zcull.toml --record``, 38 min):
+SIGNOFF PASS, 30 checks passed; frozen, antenna, faults and record not
+applicable. Its figures (``build/signoff/zcull19/report.json``, and
+``signoff.csv`` as recorded):
+
+====================  ==========  ==========  ==========
+figure                SS          TT          FF
+====================  ==========  ==========  ==========
+setup, functional     +25.3 ps    +144.1 ps   +188.7 ps
+hold, functional      +15.2 ps    +14.9 ps    +6.1 ps
+hold, shift           +15.2 ps    +14.9 ps    +6.1 ps
+register arrival      698.3 ps    529.2 ps    433.1 ps
+====================  ==========  ==========  ==========
+
+Port skew 44.7 ps (limit 50), clock slew 45.9 ps at TT (limit 60), IR
+drop 1.05% (7.37 mV, limit 1.5%), DRC and router violations 0, LVS pass,
+rebuilt 8 of 8 (the views of e0a9ac0), power 179.4 mW, 38,926 placed
+cells. The finish stage's own report had hold -0.9 ps at FF on
+``tri_data[6]``; sign-off times that port against its budget in the SDC
+with the tiles' views and reads +6.1 ps at worst.
+
+The own checks (own-checks-19) pass but one item of flat timing: setup
+-1.0 ps at SS in functional mode, from ``scan_in[12]`` through three hold
+cells (``hold27314``, ``hold26219``, ``hold24814``, 367.8 ps at SS) into
+``cu_value[127]``'s SI pin, whose capture clock comes through
+``u_fine_0``'s request gate. Functional mode holds ``scan_en`` low, but the
+scan input's budget (400 ps of input delay) still times that pin at
+1 GHz. Run 17 met it; it is listed in the README as open.
+
+The views of run 19 agree with flat timing on 19 of 20 items
+(handoff-compare-19); the top's register-to-output hold at SS differs by
+13.1 ps at ``tri_ready`` (11.9 ps on run 17's views), the view the more
+pessimistic.

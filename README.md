@@ -8,83 +8,64 @@ record a triangle to the binner, in input order per view. It is built on
 ASAP7 at 1.0 GHz as eight hardened quadrant tiles (`zcull_tile`) under a top
 level (`zcull`) with fifteen SRAM macros.
 
-![Top level after detailed routing and the routed repair stage, run 17](runs/top_route_17.png)
+![Top level after detailed routing and the routed stages, run 19](runs/top_route_19.png)
 
-Both levels are signed off by `signoff` at their targets, and both pass
-their release runs at 94ebe10: the top's
-(top-release-12, `--release`, 31 passed) on run 17, and the tile's
-(tile-release-12) on run 13's tile. Run 17 is run 16's layout (floorplan
-to tree at 28e48dc, global route and routing at f8328e6, threshold and
-clock-flavour swaps at 54b5730) with the routed repair stage (d0836c5:
-two repeaters, the tiles' clocks set later at FF, the changed nets routed
-with the tree's non-default rule off) and the trim stage (7c5c3be). Its
-record run is top-signoff-9 (`--record`, d9a8d0d, 30 passed), whose
-figures the release runs repeat: setup +31.3 ps at SS, hold +0.05 ps at
-FF, +3.0 ps at SS and +10.4 ps at TT in both modes, port skew 39.2 ps,
-clock slew 49.6 ps at TT, IR drop 1.05%, DRC and LVS clean, every pin
-within its slew limit. The project's flat timing across the levels passes
-in both modes at SS and FF (own-checks-9: hold +2.7 ps at FF), and every
-other own check passes (own-checks-9). The top's views, written again at
-7264475 without the SDC's input drivers, agree with flat timing on 19 of
-20 items (handoff-compare-8). Not done: release 1.0 and its tag. A
-clean-clone `make signoff` of 94ebe10 (clean-15) rebuilt the tile and the
-top's placement exactly but built a different clock tree, because the tree
-stage balanced the port registers in an order that followed their
-addresses, which differ between sessions: run 17 cannot be rebuilt from
-94ebe10. The flow now takes them in name order (363d3e0) and holds the
-clock cells during the tree stage's mirroring (f263e8e), and two builds of
-the top's tree then agree in every cell and net (runs 18 and 18b, and a
-clean clone's, clean-16, which also rebuilt run 13's tile exactly a third
-time). Run 18 was stopped in detailed routing: its global route had put
-180.7 um of the tiles' clock trunk on M2, off the clock layers, in a way
-that four sessions repeated exactly; the global route stage now lifts such
-guides of branch clock nets two layers (8b57657). Run 19, from run 18's
-tree with that stage, routed with no violation and its trunk on M4. Its
-global route stage had timed the west tiles' clock on the M2 route, so
-that after the clock-flavour swaps it missed setup by 34.8 ps at tile 0's
-inputs; the routed repair stage's tile clock delays then closed it, and
-the finish stage's own report reads setup +25.3 ps at SS, hold +15.2 ps
-at SS and -0.9 ps at FF (``tri_data[6]`` into ``record_data[6]``), and no
-pin over its slew or load limit (runs/top_run_19.rst). Giving long branch
-clock nets the tree's non-default rule before the stage's first route kept
-the trunk on M4 in a trial (groute-probe-19) and in a whole trial stage
-(groute-trial-20: setup -21.6 ps, hold +19.6 ps at global route); it was
-committed in e180437 and taken out again, since run 19 closes setup and
-clean-16 rebuilt its tree and global route exactly at 8b57657. Run 19's
-sign-off, a second build of it from a clean clone, and the top's
-register-to-output hold view at SS (11.9 ps against 10 ps) stand between
-main and release 1.0. The figures below are run 17's, made by the flow of
-94ebe10. The records are `runs/top_run_17.rst` and `runs/runs.rst`.
+Both levels are signed off by `signoff` at their targets. The top's
+record run on run 19 is top-signoff-10 (`--record`, SIGNOFF PASS, 30
+passed; the flow of 8b57657, the views of e0a9ac0): setup +25.3 ps at SS,
+hold +6.1 ps at FF, +15.2 ps at SS and +14.9 ps at TT in both modes, port
+skew 44.7 ps, clock slew 45.9 ps at TT, IR drop 1.05%, DRC and LVS clean,
+every pin within its slew limit. The tile's sign-off is run 13's
+(tile-signoff-8, and tile-release-12 at 94ebe10), and clean-15 and
+clean-16 rebuilt that tile exactly from clean clones. Run 19 lays the
+top out from a tree that three builds repeat instance for instance (runs
+18 and 18b, clean-16), the port registers balanced in name order
+(363d3e0) and the clock cells held during the tree stage's mirroring
+(f263e8e); its global route stage lifts branch clock nets' guides off M2
+and M3 (8b57657), since run 18's had put 180.7 um of the tiles' clock
+trunk on M2, and clean-16 rebuilt that global route exactly. Run 17,
+signed off before (top-signoff-9, top-release-12), cannot be rebuilt from
+any later commit.
+
+Open on run 19: the project's flat timing misses setup by 1.0 ps at SS in
+functional mode on one scan input's path (`scan_in[12]` into
+`cu_value[127]`'s SI pin, three hold cells on it); every
+other own check passes (own-checks-19). The top's views, written again
+from run 19, agree with flat timing on 19 of 20 items (handoff-compare-19:
+the top's register-to-output hold at SS by 13.1 ps against 10 ps). Not
+done: the release runs on run 19, a clean-clone `make signoff` that
+repeats it (clean-16 has reached global route), release 1.0 and its tag.
+The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
-| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +31.3 ps routed, by `signoff` through the tiles' views at 80 ps of input slew; flat +8.5 ps (own check) | top-signoff-9 (run 17, d9a8d0d) |
+| clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +25.3 ps routed, by `signoff` through the tiles' views at 80 ps of input slew; flat -1.0 ps in functional mode (own check, a miss: `scan_in[12]` into `cu_value[127]` SI) | top-signoff-10 (run 19, e0a9ac0) |
 | hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
-| hold, top | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +0.05 ps at FF, both modes, by `signoff` | top-signoff-9 (run 17, d9a8d0d) |
-| static IR drop, top | 1.5% | 1.05% (7.37 mV, VDD) by `signoff` | top-signoff-9 (run 17) |
+| hold, top | >= 0 | +15.2 ps at SS, +14.9 ps at TT, +6.1 ps at FF, both modes, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
+| static IR drop, top | 1.5% | 1.05% (7.37 mV, VDD) by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-8 (run 13 tile) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.95 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-9 (run 17) |
-| port skew, top | 50 ps | 39.2 ps, by `signoff` | top-signoff-9 (run 17) |
-| clock slew, top, at TT | 60 ps | 49.6 ps, met | top-signoff-9 (run 17) |
-| data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | met on every pin, both modes (run 16's 81.1 ps pin took a repeater in the routed repair stage) | top-signoff-9 (run 17) |
-| flat timing, both levels | WNS >= 0 | setup +8.5 ps at SS and +178.2 ps at FF; hold +3.0 ps at SS and +2.7 ps at FF; both modes; across the tiles' edges hold +38.5 ps (SS) and +2.7 ps (FF) (own check, both routed netlists) | own-checks-9 (run 17) |
-| scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-9 (run 17) |
-| DRC and LVS, top | clean | DRC clean by `signoff`'s deck; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-9 (run 17) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-9 (run 17) |
-| latency, uncontended | <= 40 clocks | 34 | top-signoff-9 (run 17) |
-| tile utilization | 60% | 59.03% routed, without fill | own-checks-9 (run 17, run 13 tile) |
-| channels between tiles | <= 12 um | 10.152 um | own-checks-8 (run 16) |
-| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-8, top-signoff-9 |
-| SLVT share | <= 28% of cells | tile 15.98%, top 5.07%, block 15.04% | own-checks-9 (run 17) |
-| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-9 (run 17) |
-| idle power / full load | <= 15% | 4.28%: 6.892 mW against 161.061 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-9 (run 17) |
-| one-quadrant power / full load | <= 40% | 30.08%: 48.448 mW (same) | own-checks-9 (run 17) |
+| port skew, top | 50 ps | 44.7 ps, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
+| clock slew, top, at TT | 60 ps | 45.9 ps, met | top-signoff-10 (run 19, e0a9ac0) |
+| data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | met on every pin, both modes | top-signoff-10 (run 19, e0a9ac0) |
+| flat timing, both levels | WNS >= 0 | setup -1.0 ps at SS in functional mode (missed: `scan_in[12]` into `cu_value[127]` SI, a scan input's path, which the mode's budget times at 1 GHz) and +180.2 ps at FF; hold +15.2 ps at SS and +5.1 ps at FF; across the tiles' edges setup +65.8 ps (SS), hold +32.6 ps (SS) and +8.3 ps (FF); shift mode passes (own check, both routed netlists) | own-checks-19 (run 19) |
+| scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-19 (run 19) |
+| DRC and LVS, top | clean | DRC clean by `signoff`'s deck; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-10 (run 19, e0a9ac0) |
+| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-10 (run 19, e0a9ac0) |
+| latency, uncontended | <= 40 clocks | 34 | top-signoff-10 (run 19, e0a9ac0) |
+| tile utilization | 60% | 59.03% routed, without fill | own-checks-19 (run 13 tile) |
+| channels between tiles | <= 12 um | 10.152 um | own-checks-19 (run 19) |
+| die area | tile <= 9,700 um2, top <= 160,000 um2 | tile 9,585.1 um2 (95.688 x 100.17 um), top 156,430 um2 (840.888 x 186.03 um) | tile-signoff-8, top-signoff-10 |
+| SLVT share | <= 28% of cells | tile 15.98%, top 7.80%, block 15.27% | own-checks-19 (run 19) |
+| flops behind clock gates | >= 90% | tile 99.93%, top 99.01%, block 99.75% | own-checks-19 (run 19) |
+| idle power / full load | <= 15% | 4.32%: 6.962 mW against 161.227 mW (gate-level activity on both routed netlists with their SPEF, TT) | own-checks-19 (run 19) |
+| one-quadrant power / full load | <= 40% | 30.15%: 48.602 mW (same) | own-checks-19 (run 19) |
 | tile cells | 28,000 planned, 56,000 ceiling | 42,909 at synthesis; 40,817 by `signoff`'s count (buffers and ties aside) | tile-signoff-8 (run 13 tile) |
-| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 38,517 placed after run 17's repair | top-signoff-9, run 17 |
-| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-9 (run 17) |
+| top cells | 14,000 planned, 28,000 ceiling | 18,725 at synthesis (the ceiling's netlist, by `signoff`); 38,926 placed after run 19's repair | top-signoff-10 (run 19, e0a9ac0) |
+| bench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | top-signoff-10 (run 19, e0a9ac0) |
 | bench mutants, tile | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | tile-signoff-8 |
-| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-9; tile-signoff-8 |
+| coverage | 90% lines and branches | top 100% and 99.7%; tile 100% and 100% | top-signoff-10; tile-signoff-8 |
 
 ## Status
 
@@ -144,52 +125,54 @@ clock buffers to SLVT for hold at its inputs (d0836c5, 7c5c3be).
 Open, each listed in the run record with its figure (the pending list is
 empty):
 
+- flat setup at SS in functional mode misses by 1.0 ps (own-checks-19):
+  `scan_in[12]` into `cu_value[127]`'s SI pin, a scan input's path, which
+  the functional mode's input budget (400 ps) times at 1 GHz although
+  `scan_en` is held low; three hold cells from the hold repair (368 ps at
+  SS) stand on it. `signoff`'s own timing passes it, on the tiles' views. Run 17
+  passed there (+8.5 ps); no attempt yet;
 - the SRAM band gate (`u_fifo.u_band_gate.u_icg_sram`) hangs on the north
   trunk's root, ahead of the FIFO banks' clock delay buffers, so its
   enable, computed behind the band's own gate, has the period less about
-  700 ps (+31.3 ps in run 16); the delay belongs ahead of the gate;
+  700 ps (+25.3 ps in run 19, the top's worst setup path); the delay
+  belongs ahead of the gate;
 - the views against flat timing by class: the top's register-to-output
-  hold at SS agrees within 11.9 ps (`tri_ready`, the view the more
-  pessimistic) against 10 ps, on the views of 7264475 (handoff-compare-8,
-  19 of 20 items pass). Its early paths out spread over 0.917 to 0.929 of
-  the views' tables at SS, so that no one early derate holds every output
-  within 10 ps without reading another kinder than its layout. Three
-  attempts: the tile's 10% derate (24.2 ps, handoff-compare-7), the views
-  written without input drivers (the inputs from 15.7 to 0.1 ps), the
-  top's own derate of 0.915 (handoff-compare-8);
-- hold at FF is met by 0.05 ps (top-signoff-9), and across the tiles'
-  edges in flat timing by 2.7 ps: tile 3's inputs, after the trim;
-- run 17 does not rebuild: clean-15, a clean-clone `make signoff` of
-  94ebe10, gave run 13's tile (netlist, views, LEF, SPEF and GDS equal)
-  and run 17's placement byte for byte, and then a different tree (the
-  port registers' second balancing round found 220 late registers, run
-  17's 222), since the balancing sorted the registers' object handles,
-  which spell their addresses. Fixed in 363d3e0, with the clock cells
-  held during the tree stage's mirroring, which broke a tie in a chain of
-  delay buffers differently in each session (f263e8e); two builds of the
-  top's tree now agree in every cell and net (runs 18, 18b and clean-16).
-  Run 18 was stopped in detailed routing, its tile trunk on M2 (see the
-  next item); run 19 is finished. Its sign-off, the own checks and the
-  views on it, and a clean-clone build that repeats it, are open, and with
-  them release 1.0. clean-16 holds a clean clone's
-  build to global route: its tile and its top's tree and global route
-  equal run 13's tile and run 19's top; `make signoff` takes about nine hours, more
-  than a session, so that build resumes from its stage stamps in a second
+  hold at SS agrees within 13.1 ps on run 19's views (`tri_ready`, the
+  view the more pessimistic; 11.9 ps on run 17's) against 10 ps
+  (handoff-compare-19, 19 of 20 items pass). Its early paths out spread
+  over 0.917 to 0.929 of the views' tables at SS (run 17), so that no one
+  early derate holds every output within 10 ps without reading another
+  kinder than its layout. Three attempts: the tile's 10% derate (24.2 ps,
+  handoff-compare-7), the views written without input drivers (the inputs
+  from 15.7 to 0.1 ps), the top's own derate of 0.915 (handoff-compare-8);
+- run 19's release runs (`--release`) and a clean-clone build that repeats
+  it are open, and with them release 1.0. clean-16 holds a clean clone's
+  build to global route: its tile, and its top's tree and global route,
+  equal run 13's tile and run 19's top. Its stage stamps hold the command
+  lines it ran with, cores included, so it resumes only with the same
+  core settings (`FLOW_CPUS=0-3 STAGE_CPUS=0-1 ROUTE_CPUS=0-3,12-14
+  TOP_CPUS=0-3`). `make signoff` takes about nine hours, more than a
+  session, so that build resumes from its stage stamps in a second
   session;
-- the global router put the hand-built tile trunk (``tile_clock_root_net``)
+- run 17 does not rebuild: clean-15, a clean-clone `make signoff` of
+  94ebe10, gave run 13's tile and run 17's placement byte for byte, and
+  then a different tree, since the port-register balancing sorted object
+  handles, which spell addresses. Fixed in 363d3e0 and f263e8e (above);
+- the global router put the hand-built tile trunk (`tile_clock_root_net`)
   on M2 for 180.7 um in the third route of run 18's global route stage,
   although clock nets are given M4 to M7, and its west branch buffer's
   input then slewed 449.7 ps at SS on the estimate; the cause inside the
-  router was not found (groute-probe-18). The stage now moves such guides
-  of branch clock nets up two layers after its last route (8b57657), but
-  its own estimates still read the router's M2 route, so the stage's
-  repairs saw the west tiles' clock later than it routed (run 19). With
-  the tree's non-default rule on long branch clock nets before the first
-  route the estimate and the route agree (groute-trial-20); that change is
-  not in the flow, since run 19 was finished without it. The comment
-  over the clock layers in `flow/zcull/backend.tcl` still says that clock
-  nets route on M4 to M7; that file is an input of the tree stage, and is
-  to be corrected with the tree's next build.
+  router was not found (groute-probe-18). The stage moves such guides of
+  branch clock nets up two layers after its last route (8b57657), but its
+  own estimates still read the router's M2 route, so run 19's global
+  route repairs saw the west tiles' clock later than it routed, and the
+  routed stages made up for it. With the tree's non-default rule on long
+  branch clock nets before the first route the estimate and the route
+  agree (groute-trial-20); that change is not in the flow, since run 19
+  was finished without it. The comment over the clock layers in
+  `flow/zcull/backend.tcl` still says that clock nets route on M4 to M7;
+  that file is an input of the tree stage, and is to be corrected with the
+  tree's next build.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
