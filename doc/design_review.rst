@@ -168,8 +168,10 @@ or the figure that keeps it open. The run records hold the figures.
        net's pins, and clean-16, a clean clone, built it a third time
        alike. Run 18's global route put 180.7 um of the hand-built tile
        trunk on M2 (groute-probe-18); since 8b57657 that stage lifts such
-       guides of branch clock nets to M4 and M5 (run 19). The stages after
-       the tree are still to be built twice.
+       guides of branch clock nets to M4 and M5, and clean-16 built run
+       19's global route again exactly. Run 19: port skew 44.7 ps, clock
+       slew 45.9 ps at TT (top-signoff-10). The stages after global route
+       are still to be built twice.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.
@@ -190,7 +192,9 @@ or the figure that keeps it open. The run records hold the figures.
        17: with the tree's non-default rule taken off for its route, the
        stage routed in one attempt (60, then 0 violations), and a trim
        stage mends hold at the tiles' inputs by flavour swaps; hold
-       +0.05 ps at FF, +3.0 ps at SS (top-signoff-9).
+       +0.05 ps at FF, +3.0 ps at SS (top-signoff-9). Run 19: hold +6.1 ps
+       at FF, +15.2 ps at SS (top-signoff-10), +8.3 ps at FF across the
+       tiles' edges in flat timing (own-checks-19).
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
@@ -241,6 +245,11 @@ or the figure that keeps it open. The run records hold the figures.
        own early derate of 0.915 (7264475), 19 of 20 pass, and the top's
        register-to-output hold at SS misses by 1.9 ps (11.9 ps at
        ``tri_ready``, the view the more pessimistic; handoff-compare-8).
+       Run 19: every pin within its limit (top-signoff-10); flat timing
+       misses setup by 1.0 ps at SS in functional mode on a scan input's
+       path (``scan_in[12]`` into ``cu_value[127]`` SI, own-checks-19);
+       its views miss the same item by 3.1 ps (13.1 ps,
+       handoff-compare-19).
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.

@@ -128,11 +128,11 @@ edge).
 
 ======  ================================  ===================  ===================
 corner  mean arrival at the flops         view, least          view, greatest
-        (top-signoff-7c)                  (run 15's views)     (run 15's views)
+        (top-signoff-10, run 19)          (run 19's views)     (run 19's views)
 ======  ================================  ===================  ===================
-SS      680.9 ps                          495.6 ps             794.3 ps
-TT      513.6 ps                          379.7 ps             601.0 ps
-FF      418.2 ps                          313.4 ps             492.1 ps
+SS      698.3 ps                          543.7 ps             825.2 ps
+TT      529.2 ps                          417.9 ps             629.9 ps
+FF      433.1 ps                          343.8 ps             519.9 ps
 ======  ================================  ===================  ===================
 
 The uncertainty is 30 ps for setup and 8 ps for hold, and the block's own
@@ -219,7 +219,7 @@ VDD (1.37%) and 11.94 mV on VSS (1.71%), within 2% (own-checks-7).
 =======
 
 The standard-cell power at TT from the testbench's activity on the final
-netlists with their SPEF is listed below by mode (own-checks-7, run 15).
+netlists with their SPEF is listed below by mode (own-checks-19, run 19).
 Full load sends every triangle to all four quadrants, one quadrant sends
 each to one quadrant of its view at the same rate, and idle runs the
 configuration alone. Each bench run passed.
@@ -227,13 +227,13 @@ configuration alone. Each bench run passed.
 =============  ==================  =============  ========  =======  =========  =========
 mode           bench run           window         tiles     top      block      of full
 =============  ==================  =============  ========  =======  =========  =========
-full load      ``+test=workload``  937-1,937 ns   149.1 mW  11.4 mW  160.5 mW   100%
-one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.0 mW  47.9 mW    29.9%
-idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.3 mW   6.8 mW     4.2%
+full load      ``+test=workload``  937-1,937 ns   149.1 mW  12.1 mW  161.2 mW   100%
+one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.7 mW  48.6 mW    30.2%
+idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.5 mW   7.0 mW     4.3%
 =============  ==================  =============  ========  =======  =========  =========
 
 Both ratios meet the specification, 15% for idle and 40% for one quadrant.
-The busiest tile draws 19.65 mW at full load. The SRAMs are not
+The busiest tile (``u_tile_3``) draws 19.65 mW at full load. The SRAMs are not
 counted here. For the static drop the sign-off adds 1.5 mW for each 256x64
 macro and 1.0 mW for each 64x64 macro to their own Liberty power; its
 power figure for the top, SRAMs included and the tiles' cells left out
@@ -290,24 +290,25 @@ within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
 pessimistic), against 37.2 ps before (compare-derate-13,
 handoff-compare-2).
 
-The committed views of run 17, written at 7264475, give the figures below
-(handoff-compare-8, worst port of each class, in ps, positive where the
-view is the more optimistic; each level's data inputs driven at the slew
-that its views state, 80 ps on the tile and 40 ps on the top).
+The committed views of run 19 give the figures below (handoff-compare-19,
+worst port of each class, in ps, positive where the view is the more
+optimistic; each level's data inputs driven at the slew that its views
+state, 80 ps on the tile and 40 ps on the top).
 
 =================================  =========  =========  =========  =========
 class                              tile, SS   tile, FF   top, SS    top, FF
 =================================  =========  =========  =========  =========
-setup, input to register           0.0        0.0        0.1        0.0
-setup, input to clock gate         \-         \-         0.3        0.4
-setup, register to output          0.7        0.7        2.5        2.3
+setup, input to register           0.0        0.0        0.0        0.0
+setup, input to clock gate         \-         \-         0.2        0.4
+setup, register to output          0.7        0.7        3.5        3.3
 hold, input to register            0.0        0.0        0.0        0.0
-hold, register to output           -9.4       -6.8       -11.9      -8.4
+hold, register to output           -9.4       -6.8       -13.1      -9.1
 =================================  =========  =========  =========  =========
 
 One item fails the 10 ps: the top's register-to-output hold at SS,
-``tri_ready`` 11.9 ps with the view the more pessimistic. The top's early
-paths out spread over 0.917 to 0.929 of the views' tables at SS, 9.6 ps at
+``tri_ready`` 13.1 ps with the view the more pessimistic (11.9 ps on run
+17's views, handoff-compare-8). On run 17's views the top's early paths
+out spread over 0.917 to 0.929 of the views' tables at SS, 9.6 ps at
 these arcs of some 800 ps, so that no single early derate on the whole
 view holds every output within 10 ps without making another read kinder
 than its layout (0.92 would read ``bin_data[99]`` 2.2 ps kind). Three
@@ -353,23 +354,18 @@ views.
 11 Open items
 =============
 
-The items below are open at run 17 (``runs/top_run_17.rst``), whose top
-signs off (top-signoff-9) and whose flat timing passes (own-checks-9).
-Each stands in the run record with its figure.
+The items below are open at run 19 (``runs/top_run_19.rst``), whose top
+signs off (top-signoff-10). Each stands in the run record with its figure.
 
-- Hold at FF is met by 0.05 ps at the top (tile 3's inputs) and by 2.7 ps
-  across the tiles' edges in flat timing. The tiles' clocks were set later
-  at FF on the routed top, which moved the mean of all the block's
-  registers toward the top's own: an integrator who counts the input
-  budgets from that mean now finds the inputs' hold met (own-checks-9).
-  The clean-clone ``make signoff`` of both levels and release 1.0 are not
-  done: a clean-clone build of 94ebe10, the commit at which both release
-  runs pass on run 17, rebuilt the tile and the top's placement exactly
-  and built a different tree (clean-15), since the tree stage balanced the
-  port registers in an order that followed their addresses. The flow now
-  takes them in name order (363d3e0), and run 18 lays the top out again
-  with it.
-- The views against flat timing: 19 of 20 items pass on the views of
-  7264475 (handoff-compare-8); the top's register-to-output hold at SS
-  agrees within 11.9 ps (``tri_ready``, the view the more pessimistic),
-  against 10 ps (section 10).
+- Flat timing misses setup by 1.0 ps at SS in functional mode on one scan
+  input's path, ``scan_in[12]`` into ``cu_value[127]``'s SI pin, which the
+  functional mode's input budget (400 ps) times at 1 GHz while
+  ``scan_en`` is held low (own-checks-19). Every other flat item passes:
+  hold +5.1 ps at FF, +8.3 ps at FF across the tiles' edges.
+- The clean-clone ``make signoff`` of both levels and release 1.0 are not
+  done. A clean clone (clean-16) has rebuilt run 13's tile, and run 19's
+  tree and global route, exactly; its later stages are to run.
+- The views against flat timing: 19 of 20 items pass on run 19's views
+  (handoff-compare-19); the top's register-to-output hold at SS agrees
+  within 13.1 ps (``tri_ready``, the view the more pessimistic), against
+  10 ps (section 10).

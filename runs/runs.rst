@@ -977,7 +977,7 @@ out paths inside the tiles.
    * - own-checks-19
      - 6edd368 (run 19, run 13's tile)
      - the eight own checks on the final netlists, cores 8 to 11, beside top-signoff-10
-     - scan shift: the tile's chains (4,138 flops) and 16 of 16 top chains pass; four-state passes; flat timing FAILS on one item: setup -1.0 ps at SS in functional mode (``scan_in[12]`` into ``cu_value[127]`` SI), the rest pass (setup +180.2 ps at FF, hold +15.2 SS and +5.1 FF, across the tiles' edges setup +65.8 SS, hold +32.6 SS and +8.3 FF; shift mode hold +15.2 SS and +5.1 FF); shares (SLVT tile 15.98%, top 7.80%, block 15.27%; gated 99.93, 99.01, 99.75%), utilization 59.03% and channels 10.152 um pass; power ratios pass (full 161.227 mW, one quadrant 48.602 mW, 30.15%; idle 6.962 mW, 4.32%); drop as the levels add: see the next rows
+     - scan shift: the tile's chains (4,138 flops) and 16 of 16 top chains pass; four-state passes; flat timing FAILS on one item: setup -1.0 ps at SS in functional mode (``scan_in[12]`` into ``cu_value[127]`` SI), the rest pass (setup +180.2 ps at FF, hold +15.2 SS and +5.1 FF, across the tiles' edges setup +65.8 SS, hold +32.6 SS and +8.3 FF; shift mode hold +15.2 SS and +5.1 FF); shares (SLVT tile 15.98%, top 7.80%, block 15.27%; gated 99.93, 99.01, 99.75%), utilization 59.03% and channels 10.152 um pass; power ratios pass (full 161.227 mW, one quadrant 48.602 mW, 30.15%; idle 6.962 mW, 4.32%); the drop as the levels add passes (9.61 mV VDD, 11.95 mV VSS, limit 14 mV)
      - the scan input's functional budget is the one own check that run 19 misses
      - this table
    * - handoff-compare-19

@@ -45,7 +45,7 @@ The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 | hold, top | >= 0 | +15.2 ps at SS, +14.9 ps at TT, +6.1 ps at FF, both modes, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | static IR drop, top | 1.5% | 1.05% (7.37 mV, VDD) by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-8 (run 13 tile) |
-| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.95 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-9 (run 17) |
+| static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.95 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-19 (run 19) |
 | port skew, top | 50 ps | 44.7 ps, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | clock slew, top, at TT | 60 ps | 45.9 ps, met | top-signoff-10 (run 19, e0a9ac0) |
 | data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | met on every pin, both modes | top-signoff-10 (run 19, e0a9ac0) |
