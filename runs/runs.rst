@@ -986,3 +986,9 @@ out paths inside the tiles.
      - 19 of 20 items within 10 ps; the top's register-to-output hold at SS 13.1 ps (``tri_ready``; run 17's views: 11.9 ps), at FF 9.1 ps; the tile's as before (hold register to output 9.4 ps SS, 6.8 ps FF)
      - the same miss as on run 17's views, 1.2 ps wider
      - this table
+   * - ci-f926b1b
+     - f926b1b
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), on cores 0 to 7, beside the drop check of own-checks-19
+     - 9 passed, 16 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table
