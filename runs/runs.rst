@@ -992,3 +992,9 @@ out paths inside the tiles.
      - 9 passed, 16 min
      - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
      - this table
+   * - ci-a898df6
+     - a898df6
+     - ``bash .ci/run`` on a clean clone with an empty home (9 steps), on cores 0 to 11, the machine otherwise idle
+     - 9 passed, 16 min
+     - mutants, coverage, tile to global placement, both early sign-offs, the flow checks on their bad inputs
+     - this table

@@ -73,7 +73,7 @@ Closed: specification and interface, reference model with its property
 test, protocol models, RTL of both levels at full size, the self-checking
 bench (twelve runs), coverage and mutants in CI, constraints for both modes
 at both levels, the tile from synthesis to GDS with a whole sign-off that
-passes, the top from synthesis to GDS with a whole sign-off that passes (runs 15 and 17),
+passes, the top from synthesis to GDS with a whole sign-off that passes (runs 15, 17 and 19),
 `make signoff` from a clean clone (make-signoff-2, run 10; clean-15 did not
 repeat run 17, see below), the project's own
 checks, each shown failing once on a bad input, and the hand-off scripts
@@ -121,6 +121,14 @@ one attempt once the tree's non-default rule was taken off for the route
 (run 17d showed the router reading 1,520 spacing violations on its own
 finished database under that rule), and a trim stage took tile 3's
 clock buffers to SLVT for hold at its inputs (d0836c5, 7c5c3be).
+
+Run 19 made the top's layout repeat: its tree, built three times (runs 18
+and 18b, clean-16), and its global route, built twice (run 19,
+clean-16), agree instance for instance and guide for guide, after the
+port registers were balanced in name order (363d3e0), the clock cells
+held during mirroring (f263e8e) and the branch clock nets' guides lifted
+off M2 and M3 (8b57657). It signs off with hold +6.1 ps at FF, where run
+17 had +0.05 ps (top-signoff-10).
 
 Open, each listed in the run record with its figure (the pending list is
 empty):
