@@ -34,9 +34,14 @@ if {[llength [get_lib_cells -quiet */zcull_tile]]} {
 }
 
 # ---------------------------------------------------------------- mode
-# Scan enable is held high during shift, so every scan flop takes SI and every
-# clock gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high through the shift, so that every scan flop takes SI and
+# every clock gate is open through its test enable. It is not held here by
+# case analysis: an ICG whose test enable is constant passes no clock edge
+# in the timer, which leaves every register behind a clock gate untimed.
+# scan_en is unregistered (specification, section 9.3) and is timed as a
+# data input of this mode, with the port budget below, to every scan flop's
+# SE pin and every clock gate's test enable. The functional paths are timed
+# here too, at the shift period.
 
 # ---------------------------------------------------------------- design rules
 # The tile views' data inputs carry a max_transition of 80 ps, the slew at
@@ -55,7 +60,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port, 40% of the shift period
+# every port, scan_en among them, 40% of the shift period
 set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]

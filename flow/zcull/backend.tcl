@@ -7,11 +7,15 @@ source flow/common/corners.tcl
 set top_corners {SS FF}
 source flow/zcull/setup.tcl
 source flow/zcull/clock_procs.tcl
+source flow/common/scan_enable.tcl
 
 # ---------------------------------------------------------------- layers
-# Clock nets route on M4 to M7, whose RC is close to the M5 figure that
+# Clock nets are given M4 to M7, whose RC is close to the M5 figure that
 # the tree is estimated with. From M2 up, the router took clock wires on
-# M2 and M3 at twice the resistance.
+# M2 and M3 at twice the resistance. The global router can still put a
+# hand-built branch clock net on M2 and M3 (the tile trunk, run 18); the
+# global route stage moves such guides up (lift_clock_guides in
+# flow/zcull/global_route.tcl), and the tree's own nets keep the layers.
 set route_layers     M2-M7
 set clock_layers     M4-M7
 set clock_wire_layer M5

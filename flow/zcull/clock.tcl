@@ -430,23 +430,25 @@ report_worst_slack -min
 # an input, and with it held low their nets are constant, which repair
 # skips. Run 13 left one of them unbuffered over 194 um, at 219.6 ps into
 # u_tile_3/scan_in[1] (top-signoff-5).
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design -slew_margin $groute_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
-# Hold is repaired in two passes. With scan_en freed, the shift hops (SI
-# pins and the hops into the tiles) are repaired at the small shift margin:
+# Hold is repaired in two passes. With scan_en freed (free_scan_enable,
+# flow/common/scan_enable.tcl), the shift paths (SI pins, the hops into the
+# tiles, and scan_en into every SE pin and clock-gate test enable) are
+# repaired at the small shift margin:
 # at the full margin they took 6,266 of run 12's 7,966 hold buffers, on
 # hops of a few micrometres (backend.tcl gives the margins).
 # With scan_en held, the functional paths then get the full margin.
 # Hold repair can stop at its buffer cap (RSZ-0060); the stage goes on,
 # says so, and the hold misses left stand in the reports.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 if {[catch {repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 43 "shift hold repair stopped: $message"
 }
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 43 "hold repair stopped: $message"
 }

@@ -265,21 +265,22 @@ report_port_registers $reports/groute_port_registers_lifted.txt
 
 # ---------------------------------------------------------------- repair
 # Setup is repaired in functional mode alone. scan_en is then freed for
-# a hold pass at the shift margin, so that the shift paths (SI pins and the
-# hops into the tiles) are repaired too, and held again for the functional
-# pass at the full margin.
+# a hold pass at the shift margin, so that the shift paths (SI pins, the
+# hops into the tiles, and scan_en into every SE pin and clock-gate test
+# enable) are repaired too, and held again for the functional pass at the
+# full margin.
 # Buffers are not removed here: in the first run the remover took the four
 # buffers off an update input on routed parasitics of the old nets, and
 # the bare net, routed afterwards, took 403 ps.
 # Slew with scan_en free, as at the tree (clock.tcl).
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin $shift_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 repair_timing -hold -hold_margin $groute_hold_margin
 global_route -start_incremental
 detailed_placement
@@ -297,9 +298,9 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # pins among them.
 estimate_parasitics -global_routing
 report_worst_slack -max
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_iterations $setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 global_route -start_incremental
@@ -322,9 +323,9 @@ for {set round 0} {$round < 2} {incr round} {
   if {$hold_ws >= $groute_hold_margin - 5.0} {
     break
   }
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   repair_timing -hold -hold_margin $shift_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
+  hold_scan_enable
   repair_timing -hold -hold_margin $groute_hold_margin
   global_route -start_incremental
   detailed_placement

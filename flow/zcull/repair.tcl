@@ -61,9 +61,9 @@ proc write_timing_figures {file} {
     close $slew_handle
     puts $handle [format "%-24s %10.1f" setup_ws_${corner}_ps [sta::worst_slack -corner $corner -max]]
     puts $handle [format "%-24s %10.1f" hold_ws_${corner}_ps [sta::worst_slack -corner $corner -min]]
-    set_case_analysis 1 [get_ports scan_en]
+    free_scan_enable
     puts $handle [format "%-24s %10.1f" shift_hold_ws_${corner}_ps [sta::worst_slack -corner $corner -min]]
-    set_case_analysis 0 [get_ports scan_en]
+    hold_scan_enable
     puts $handle [format "%-24s %10.1f" hold_tns_${corner}_ps [sta::total_negative_slack -corner $corner -min]]
     puts $handle [format "%-24s %10d" electrical_${corner} [regexp -all {VIOLATED} $text]]
   }

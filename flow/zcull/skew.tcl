@@ -31,8 +31,10 @@
 # Hold is taken up to a target of 5 ps, for the sign-off's own extraction.
 # A swap is undone if it takes the worst setup at SS, or the worst hold at
 # FF in either mode, below zero and below its figure before the swap. Shift
-# mode is read with scan_en at 1, since a later tile clock takes hold from
-# the top's chain segments into the tile's scan_in pins.
+# mode is read with scan_en free (free_scan_enable, flow/common/scan_enable.tcl),
+# since a later tile clock takes hold from the top's chain segments into
+# the tile's scan_in pins; held at 1, it would stop the clock at every
+# clock gate and leave the registers behind them out.
 
 source flow/zcull/backend.tcl
 set ::clock_tree_built 1
@@ -48,9 +50,9 @@ foreach corner {SS FF} {
 # with its worst functional hold at SS (-0.8 ps, a FIFO bank's write data),
 # which sign-off checks as well.
 proc mode_hold {} {
-  set_case_analysis 1 [get_ports scan_en]
+  free_scan_enable
   set shift [sta::worst_slack -corner FF -min]
-  set_case_analysis 0 [get_ports scan_en]
+  hold_scan_enable
   return [expr {min($shift, [sta::worst_slack -corner FF -min], [sta::worst_slack -corner SS -min])}]
 }
 

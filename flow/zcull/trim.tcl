@@ -25,17 +25,21 @@ set hold_target 3.0
 
 # Worst hold at FF in both modes
 proc trim_hold {} {
-  set_case_analysis 1 [get_ports scan_en]
+  free_scan_enable
   set shift [sta::worst_slack -corner FF -min]
-  set_case_analysis 0 [get_ports scan_en]
+  hold_scan_enable
   return [expr {min($shift, [sta::worst_slack -corner FF -min])}]
 }
 
 # Tiles with an input that misses hold at FF, in either mode
 proc late_tiles {target} {
   set tiles {}
-  foreach scan_en {1 0} {
-    set_case_analysis $scan_en [get_ports scan_en]
+  foreach mode {shift func} {
+    if {$mode eq "shift"} {
+      free_scan_enable
+    } else {
+      hold_scan_enable
+    }
     foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
       set end [get_property $path endpoint]
       if {![$end is_top_level_port] && [get_property [$end instance] ref_name] eq "zcull_tile"} {
@@ -43,7 +47,7 @@ proc late_tiles {target} {
       }
     }
   }
-  set_case_analysis 0 [get_ports scan_en]
+  hold_scan_enable
   return [lsort -unique $tiles]
 }
 

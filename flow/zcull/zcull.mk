@@ -81,7 +81,8 @@ ir-top: place-top
 # only the cores may be chosen.
 TOP_ROUTE_CPUS    ?= 4-11
 TOP_ROUTE_THREADS := 8
-TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl flow/zcull/clock_procs.tcl
+TOP_BACKEND := $(TOP_SETUP) flow/common/corners.tcl flow/zcull/backend.tcl flow/zcull/clock_procs.tcl \
+               flow/common/scan_enable.tcl
 TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit

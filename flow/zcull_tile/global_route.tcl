@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/zcull_tile/backend.tcl
+source flow/common/scan_enable.tcl
 # The tree is built, so the port budgets count from its mean arrival.
 set ::clock_tree_built 1
 load_stage $block_dir cts $sdc_func
@@ -17,10 +18,12 @@ file mkdir $reports
 
 # ---------------------------------------------------------------- scan enable
 # The functional SDC holds scan_en at 0, which hides its net of 4,000 loads
-# from repair_design and the SI paths from hold repair. It is left free
-# until the reports, so the net gets its buffer tree and shift hold is
+# from repair_design and the shift paths from hold repair. It is left free
+# until the reports (free_scan_enable, flow/common/scan_enable.tcl), so the net
+# gets its buffer tree, and shift hold (the SI hops, the registers behind
+# the clock gates, and scan_en into every SE pin and test enable) is
 # repaired with functional hold.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -52,7 +55,7 @@ global_connect
 save_stage $block_dir groute
 
 # ---------------------------------------------------------------- reports
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
   report_checks -corner $corner -path_delay max -format full_clock_expanded > $reports/groute_setup_$corner.txt

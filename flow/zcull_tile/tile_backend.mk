@@ -25,7 +25,7 @@ cts-tile: place-tile
 
 groute-tile: cts-tile
 	@$(STAGE) $(TILE_DIR)/groute.odb $(TILE_DIR)/logs/groute.log \
-	  $(TILE_DIR)/cts.odb $(TILE_BACKEND) flow/zcull_tile/global_route.tcl -- \
+	  $(TILE_DIR)/cts.odb $(TILE_BACKEND) flow/common/scan_enable.tcl flow/zcull_tile/global_route.tcl -- \
 	  $(TILE_ROUTE_RUN) flow/zcull_tile/global_route.tcl
 
 route-tile: groute-tile
