@@ -42,9 +42,19 @@ utl::info FLW 50 "[llength [port_names $port_buffer_ports]] ports buffered besid
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- scan enable tree
-# scan_en is a constant in both modes, so repair skips its net, which
-# reaches about 8,000 SE pins and clock gate test enables. It is freed for
-# the repair and held again afterwards.
+# scan_en reaches about 8,000 SE pins and clock gate test enables. Its tree
+# is built by location (flow/zcull/scan_tree.tcl): groups of at most 24
+# loads within 30 um, then 12 leaf buffers within 120 um, then 8 within
+# 400 um, and a root buffer beside the pin. scan_en is a constant of the
+# functional SDC, so repair skips its nets: it is freed for the repair,
+# which mends the upper levels' long nets, and held again afterwards.
+source flow/zcull/scan_tree.tcl
+build_scan_enable_tree scan_en {
+  {24  30 BUFx4_ASAP7_75t_R}
+  {12 120 BUFx8_ASAP7_75t_R}
+  { 8 400 BUFx12_ASAP7_75t_R}
+} BUFx12_ASAP7_75t_R $port_buffer_inset
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]

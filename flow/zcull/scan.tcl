@@ -191,9 +191,9 @@ proc driving_gate {net} {
   return NULL
 }
 
-# True when the net is scan_en or a buffered copy of it. Placement repair
-# builds the scan_en tree as buffer chains over 100 deep, so the walk has no
-# depth limit.
+# True when the net is scan_en or a buffered copy of it. The tree built at
+# placement (flow/zcull/scan_tree.tcl) takes repair's buffers on top, so the
+# walk has no depth limit.
 proc on_scan_enable {net} {
   set seen [dict create]
   while {$net ne "NULL" && ![dict exists $seen $net]} {

@@ -51,7 +51,7 @@ gplace-top: floorplan-top
 
 place-top: gplace-top
 	@$(STAGE) $(TOP_DIR)/place.odb $(TOP_DIR)/logs/place.log \
-	  $(TOP_DIR)/gplace.odb $(TOP_SETUP) flow/zcull/place.tcl -- \
+	  $(TOP_DIR)/gplace.odb $(TOP_SETUP) flow/zcull/scan_tree.tcl flow/zcull/place.tcl -- \
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/zcull/place.tcl
 	@cat $(TOP_DIR)/reports/place_metrics.txt
 
