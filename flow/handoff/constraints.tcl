@@ -36,10 +36,40 @@ foreach corner $corners {
 
 # ---------------------------------------------------------------- constraints
 set source constraints/$level.$mode.sdc
+if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
+  set source $::env(HANDOFF_SDC)
+}
 set ::clock_tree_built 1
 read_constraints $source
 set written $work_dir/${level}_$mode.sdc
 write_sdc -no_timestamp $written
+
+# ---------------------------------------------------------------- registers without a clock
+# Every register clock pin must be reached by a clock edge in every mode.
+# A constant on a clock gate's enable or test enable stops the edge in the
+# timer and leaves every register behind the gate untimed. The count goes
+# to the work folder, and a view with any such register is not written.
+set unclocked {}
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set handle [open $work_dir/${level}_${mode}_clocks.txt w]
+puts $handle [format "%-12s %-6s %8d register clock pins, %8d without a clock" \
+  $level $mode $registers [llength $unclocked]]
+foreach pin [lrange $unclocked 0 19] {
+  puts $handle "  $pin"
+}
+close $handle
+utl::info FLW 102 [format "%s, %s mode: %d register clock pins, %d without a clock" \
+  $level $mode $registers [llength $unclocked]]
+if {$registers == 0 || [llength $unclocked]} {
+  utl::error FLW 103 "$level, $mode mode: [llength $unclocked] of $registers register clock pins without a clock ($source)"
+}
 
 # ---------------------------------------------------------------- generated header
 # write_sdc's own header is replaced by one that names the source. It also

@@ -28,7 +28,8 @@ HANDOFF_MODES      := func shift
 HANDOFF_ENV        := env FLOW_THREADS=$(HANDOFF_THREADS) TILE_DIR=$(HANDOFF_DIR)/zcull_tile \
                       HANDOFF_WORK=$(HANDOFF_DIR)/work
 
-.PHONY: handoff handoff-views handoff-compare handoff-power handoff-manifest handoff-copy handoff-bad
+.PHONY: handoff handoff-views handoff-compare handoff-power handoff-manifest handoff-copy handoff-bad \
+        handoff-clocks-bad
 
 # ---------------------------------------------------------------- whole hand-off
 # Every step runs, and the target fails if any of them failed.
@@ -128,6 +129,22 @@ handoff-bad: handoff-views
 	  echo "handoff_view_corner.tcl: handoff-compare failed on zcull_SS_setup_register_output"; \
 	else \
 	  echo "handoff_view_corner.tcl: handoff-compare failed without zcull_SS_setup_register_output"; exit 1; \
+	fi
+
+# A shift SDC that holds scan_en at 1 stops the clock at every clock gate:
+# the constraints writer must then stop with FLW-0103 and write no view.
+handoff-clocks-bad: $(HANDOFF_TILE_FILES)
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@if $(HANDOFF_ENV) HANDOFF_WORK=$(HANDOFF_DIR)/bad HANDOFF_LEVEL=zcull_tile HANDOFF_MODE=shift \
+	     HANDOFF_SDC=tests/cases/handoff_scan_enable_held.sdc BLOCK_DIR=$(HANDOFF_TILE_DIR) \
+	     VIEW_DIR=$(HANDOFF_DIR)/bad $(HANDOFF_OR) flow/handoff/constraints.tcl \
+	     > $(HANDOFF_DIR)/bad/handoff_scan_enable_held.log 2>&1; then \
+	  echo "handoff_scan_enable_held.sdc: the view was written"; exit 1; \
+	elif grep -q 'ERROR FLW-0103' $(HANDOFF_DIR)/bad/handoff_scan_enable_held.log; then \
+	  echo "handoff_scan_enable_held.sdc: stopped with FLW-0103"; \
+	  cat $(HANDOFF_DIR)/bad/zcull_tile_shift_clocks.txt; \
+	else \
+	  echo "handoff_scan_enable_held.sdc: stopped without FLW-0103"; exit 1; \
 	fi
 
 # ---------------------------------------------------------------- power
