@@ -25,12 +25,13 @@ set status [catch {
   set top_spef      [setting TOP_SPEF]
   set tile_spef     [setting TILE_SPEF]
   set report_dir    [setting MEASURE_DIR]
+  set sdc           [setting FLAT_SDC]
   set min_slack_ps  0.0
   set tile_copies   {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
   if {[info exists ::env(MEASURE_CASE)] && $::env(MEASURE_CASE) ne ""} {
     source $::env(MEASURE_CASE)
   }
-  foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef] {
+  foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc] {
     if {![file readable $file]} {
       error "cannot read $file"
     }
@@ -106,24 +107,15 @@ set status [catch {
   set unannotated [llength $unannotated]
 
   # ---------------------------------------------------------------- constraints
-  set ::clock_tree_built 1
-  read_sdc constraints/zcull.$mode.sdc
+  # The top's delivered constraints of the mode (the hand-off view), read
+  # as they are. Their derates on the tile views' cells find no such cell
+  # here and set nothing (STA warning 353).
+  read_sdc $sdc
+  if {[info exists extra_constraints]} {
+    eval $extra_constraints
+  }
   set_propagated_clock [all_clocks]
 
-  # An ICG whose SE is held at 1 passes no clock edge in OpenSTA, which left
-  # every gated register untimed in shift mode. Here the scan flops' SE pins
-  # are held at 1 instead of scan_en. scan_en stays a constant of the mode
-  # (specification, section 9.3), so its own arcs are disabled rather than
-  # timed.
-  set held_enables 0
-  if {$mode eq "shift" && ![info exists shift_enable_at_port]} {
-    unset_case_analysis [get_ports scan_en]
-    set_disable_timing [get_ports scan_en]
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-    set enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-    set_case_analysis 1 $enables
-    set held_enables [llength $enables]
-  }
   # A register clock pin that no clock edge reaches has no finite arrival.
   set unclocked 0
   foreach pin [all_registers -clock_pins] {
@@ -142,6 +134,39 @@ set status [catch {
     > $report_dir/flat_${mode}_${corner}_setup.txt
   report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} \
     > $report_dir/flat_${mode}_${corner}_hold.txt
+
+  # ---------------------------------------------------------------- scan enable
+  # In shift mode scan_en is a data input, timed to every SE pin and
+  # clock-gate test enable: its worst slacks, and its latest and earliest
+  # arrival at such a pin, counted from the port's own arrival.
+  # A mode that leaves scan_en untimed has no such path, and its figures
+  # stay 'none', which fails.
+  set scan_enable [dict create endpoints 0 max_slack none min_slack none latest none earliest none]
+  if {$mode eq "shift"} {
+    set port [get_ports scan_en]
+    foreach side {max min} {
+      report_checks -from $port -path_delay $side -format full_clock_expanded \
+        > $report_dir/flat_${mode}_${corner}_scan_en_$side.txt
+      set paths [find_timing_paths -from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set worst [lindex [lsort -real [lmap path $paths {$path slack}]] 0]
+      dict set scan_enable ${side}_slack [format %.1f [sta::time_sta_ui $worst]]
+      # Delay from the port to each pin: the last point's arrival less the
+      # first's, in the session's units.
+      set delays [lmap path $paths {
+        set points [get_property $path points]
+        expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}
+      }]
+      if {$side eq "max"} {
+        dict set scan_enable endpoints [llength $paths]
+        dict set scan_enable latest [format %.1f [tcl::mathfunc::max {*}$delays]]
+      } else {
+        dict set scan_enable earliest [format %.1f [tcl::mathfunc::min {*}$delays]]
+      }
+    }
+  }
 
   # ---------------------------------------------------------------- tile boundary
   set boundary {}
@@ -171,7 +196,7 @@ set status [catch {
   puts [format "%-24s %s" top_spef $top_spef]
   puts [format "%-24s %s" tile_spef "$tile_spef on [llength $tile_copies] copies"]
   puts [format "%-24s %10d" unannotated_drivers $unannotated]
-  puts [format "%-24s %10d" held_scan_enables $held_enables]
+  puts [format "%-24s %s" constraints $sdc]
   puts [format "%-24s %10d" unclocked_registers $unclocked]
   puts [format "%-24s %10.1f" setup_wns_ps $setup_wns]
   puts [format "%-24s %10.1f" setup_tns_ps $setup_tns]
@@ -179,6 +204,13 @@ set status [catch {
   puts [format "%-24s %10.1f" hold_tns_ps $hold_tns]
   puts [format "%-24s %10s" boundary_setup_wns_ps $boundary_wns(max)]
   puts [format "%-24s %10s" boundary_hold_wns_ps $boundary_wns(min)]
+  if {$mode eq "shift"} {
+    puts [format "%-24s %10d" scan_en_endpoints [dict get $scan_enable endpoints]]
+    puts [format "%-24s %10s" scan_en_setup_wns_ps [dict get $scan_enable max_slack]]
+    puts [format "%-24s %10s" scan_en_hold_wns_ps [dict get $scan_enable min_slack]]
+    puts [format "%-24s %10s" scan_en_latest_ps [dict get $scan_enable latest]]
+    puts [format "%-24s %10s" scan_en_earliest_ps [dict get $scan_enable earliest]]
+  }
   foreach side {max min} {
     puts "worst boundary paths, $side delay"
     puts [exec head -n 15 $report_dir/flat_${mode}_${corner}_boundary_$side.txt]
@@ -188,6 +220,12 @@ set status [catch {
   check clocked_$mode\_$corner $unclocked 0 [expr {$unclocked == 0}]
   check setup_$mode\_$corner $setup_wns $min_slack_ps [expr {$setup_wns >= $min_slack_ps}]
   check hold_$mode\_$corner $hold_wns $min_slack_ps [expr {$hold_wns >= $min_slack_ps}]
+  if {$mode eq "shift"} {
+    foreach side {max min} name {scan_en_setup scan_en_hold} {
+      set slack [dict get $scan_enable ${side}_slack]
+      check $name\_$corner $slack $min_slack_ps [expr {[string is double -strict $slack] && $slack >= $min_slack_ps}]
+    }
+  }
   foreach side {max min} name {boundary_setup boundary_hold} {
     check $name\_$mode\_$corner $boundary_wns($side) $min_slack_ps \
       [expr {[string is double -strict $boundary_wns($side)] && $boundary_wns($side) >= $min_slack_ps}]

@@ -34,6 +34,10 @@ MEASURE_TOP_SPEF     ?= $(TOP_DIR)/final.spef
 MEASURE_TOP_IR_SPEF  ?= $(subst CORNER,TT,$(MEASURE_TOP_SPEF))
 endif
 MEASURE_SIGNOFF_CONFIG ?= signoff/zcull.toml
+# The top's delivered constraints of each mode, as make handoff-views writes
+# them; MODE stands for func or shift. Set it to handoff/zcull/zcull_MODE.sdc
+# to time the committed views.
+MEASURE_FLAT_SDC ?= build/handoff/zcull/zcull_MODE.sdc
 MEASURE_CASE   ?=
 
 MEASURE_ENV := env MEASURE_DIR=$(MEASURE_DIR) MEASURE_CASE=$(MEASURE_CASE) \
@@ -67,7 +71,7 @@ flat-timing: $(MEASURE_TOP_NETLIST)
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  echo "== flat timing, $$mode at $$corner"; \
-	  $(MEASURE_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+	  $(MEASURE_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner FLAT_SDC=$(subst MODE,$$mode,$(MEASURE_FLAT_SDC)) \
 	    TOP_SPEF=$(subst CORNER,$$corner,$(MEASURE_TOP_SPEF)) TILE_SPEF=$(subst CORNER,$$corner,$(MEASURE_TILE_SPEF)) \
 	    $(MEASURE_STA) scripts/flat_timing.tcl > $(MEASURE_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -v '^Warning' $(MEASURE_DIR)/flat_$${mode}_$$corner.log; \

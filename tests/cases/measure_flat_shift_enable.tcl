@@ -4,5 +4,6 @@
 # ============================================================================
 
 # Holding scan_en at 1 by case analysis stops every clock gate's edge in
-# OpenSTA, so the gated registers go unclocked and the check must fail.
-set shift_enable_at_port 1
+# OpenSTA, so the gated registers go unclocked and the check must fail. The
+# case analysis is added after the delivered constraints are read.
+set extra_constraints {set_case_analysis 1 [get_ports scan_en]}
