@@ -152,11 +152,14 @@ into every arc.
 
 ``rst_n`` is synchronous and active low, and must stay low for at least eight
 clocks. It is registered at its pin and pipelined to the bands and tiles, so
-``tri_ready`` is low from the third clock of reset and ``bin_valid`` and
-``upd_credit`` from the fifth. After ``rst_n`` rises the unit sweeps both
-views' depth macros for 256 clocks, with ``tri_ready`` low. Then
-``tri_ready`` rises and ``upd_credit`` is high for eight clocks, one credit
-each. The depth back-end must be reset together with the unit, because it
+``tri_ready`` is low from reset clock 3 and ``bin_valid`` and ``upd_credit``
+from reset clock 5, where reset clock 1 is the first clock with ``rst_n``
+low at the pin. After ``rst_n`` rises the unit sweeps both views' depth
+macros for 256 clocks, with ``tri_ready`` low. Then, 266 clocks after the
+first clock with ``rst_n`` high, ``tri_ready`` rises and ``upd_credit`` is
+high for eight clocks, one credit each. The transfers that the first reset
+clocks still take are given in the interface (Johor-ZCULL interface,
+section 1.2). The depth back-end must be reset together with the unit, because it
 starts with no credit and both epochs restart at zero. The unit must also be
 reset after a scan shift.
 

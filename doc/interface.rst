@@ -52,13 +52,18 @@ the next reset.
 1.2 Reset behaviour
 -------------------
 
-``rst_n`` must stay low for at least 8 clocks. The reset is pipelined, so
-``tri_ready`` is low from the third clock of reset and ``bin_valid`` and
-``upd_credit`` from the fifth. They stay low for the rest of the reset and for
-the 256-clock sweep after ``rst_n`` rises. Then ``tri_ready`` rises, and ``upd_credit`` is high for eight
-consecutive clocks. A record offered on ``tri_`` in the first cycle of
-``tri_ready`` is taken. No transfer on any port is taken while the logic
-behind it is in reset.
+``rst_n`` must stay low for at least 8 clocks. Reset clock 1 is the first
+clock with ``rst_n`` low at the pin. The reset is pipelined, so
+``tri_ready`` is low from reset clock 3 and ``bin_valid`` and
+``upd_credit`` from reset clock 5. They stay low for the rest of the reset
+and for the 256-clock sweep after ``rst_n`` rises, and the reset pipeline
+adds clocks to it: at every reset length from 8 to 100 clocks,
+``tri_ready`` rises, and ``upd_credit`` begins eight consecutive high
+clocks, 266 clocks after the first clock with ``rst_n`` high. A record
+offered on ``tri_`` in the first cycle of ``tri_ready`` is taken. A triangle
+taken in reset clocks 1 and 2 is lost. A bin record may still move in reset
+clocks 1 to 4, and it is complete and in order. No other transfer is taken
+while the logic behind its port is in reset.
 
 2 Triangle record
 =================
@@ -150,8 +155,10 @@ of its view in the tiles                       empty, the stream behind it waits
 clear with triangles of its view in flight     waits as above, then sweeps
 clear that would reuse an epoch with           outside the rule of section 7;
 updates of it outstanding                      the update is written
-reset in mid-transfer                          the transfer is lost, every queue
-                                               empties, credits restart
+reset in mid-transfer                          the transfer is lost (but for the
+                                               first reset clocks, section 1.2),
+                                               every queue empties, credits
+                                               restart
 all update credits spent                       the back-end waits for a credit
 all merger credits of a view spent             the feeder waits, later records
                                                of both views wait behind it
@@ -163,9 +170,10 @@ all merger credits of a view spent             the feeder waits, later records
 ===============
 
 For a triangle T the update window is the time from T's acceptance at
-``tri_`` to the cycle in which T's bin record moves at ``bin_``. An update whose
-credit was returned before T was accepted is seen by T. An update accepted
-after T's record moved is not seen by T. An update in between may be seen or
+``tri_`` to the cycle in which T's bin record moves at ``bin_``. An update of
+T's epoch whose credit was returned before T was accepted is seen by T. An
+update of an earlier epoch is never seen by T. An update accepted after T's
+record moved is not seen by T. An update in between may be seen or
 not, at the coarse and fine levels independently. Updates are written in
 acceptance order, and credits come back in acceptance order.
 
@@ -181,7 +189,12 @@ clears of a view with old updates still outstanding break this rule.
 ============
 
 The ports of ``zcull_tile`` are listed below. Every input goes straight to a
-flop at the tile's edge, and every output comes straight from a flop.
+flop at the tile's edge, and every output comes straight from a flop. Each
+data input is read only in the clock of its valid (``fine_rsp_data`` in
+clock n + 3), and is free in every other clock: ``bc_data``,
+``bc_nonfinite`` and ``bc_cull_enable`` in a clock of ``bc_tri_valid`` or
+``bc_param_valid``, and ``cu_all``, ``cu_index`` and ``cu_value`` in a clock
+of ``cu_valid``.
 
 ===================  =====  ===  =====  ========================================
 port                 width  dir  edge   function

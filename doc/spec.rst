@@ -77,7 +77,7 @@ port in cycle n + 24 (``TILE_LATENCY``), whether or not it takes a fine test.
 
 At one vertex lane (``LANES`` = 1) the tile takes its three vertices one a
 clock, so a view accepts a triangle every three clocks. At two lanes it takes
-one every two clocks. The feeder keeps that interval between any two packets
+one every two clocks. The block is built with one lane (``LANES`` = 1). The feeder keeps that interval between any two packets
 that it sends to one view, configuration packets included.
 
 The FIFO reads its head entry again every clock until the feeder takes it, so
@@ -278,7 +278,15 @@ from dispatch to the join and back to the feeder, 31 clocks, divided by the
 triangle interval of 3 and rounded up. Each tile's result queue and each
 view's tag queue holds eleven entries, so backpressure on ``bin_ready`` never
 stops a tile. While both mergers hold a record, the output arbiter takes one
-record of each view in turn.
+record of each view in turn, except that the first record taken after the
+other merger fills may be of the view taken last: the grant is registered a
+clock ahead and stays with the view just taken while the other merger is
+empty. Order within each view is kept.
+
+A triangle at the FIFO head waits for its own view's interval and stops the
+triangles behind it, so the rate of a triangle every three clocks a view
+(333 triangles per kcycle) holds for a stream that alternates views, and a
+stream in random view order gives about 230 triangles per kcycle a view.
 
 A configuration packet or a depth clear waits at the feeder until every
 triangle of its view has left the tiles, and everything behind it in the FIFO
@@ -383,12 +391,19 @@ the top's ``scan_in`` port to the end of the chain's top segment. The chains of 
 the west edge, and that hop is then timed only in shift mode, where 40% of
 the 10 ns period serves it. The unit must be reset after a shift.
 
-=====  =========  ========================================
-mode   period     case analysis
-=====  =========  ========================================
-func   1.0 ns     ``scan_en`` = 0
-shift  10.0 ns    ``scan_en`` = 1
-=====  =========  ========================================
+The two modes are timed as below. In shift mode ``scan_en`` is high, but it
+is not held by case analysis, because a clock gate whose test enable is a
+constant passes no clock edge in the timer and leaves the registers behind
+it untimed. It is timed as a data input instead, with the mode's port
+budget, to every SE pin and clock gate test enable. At the top it is
+distributed by a buffer tree built by location at placement.
+
+=====  =========  ==================================================
+mode   period     ``scan_en``
+=====  =========  ==================================================
+func   1.0 ns     held at 0 by case analysis
+shift  10.0 ns    data input, 40% of the period outside the block
+=====  =========  ==================================================
 
 10 Protocol model results
 =========================
@@ -427,7 +442,7 @@ quantity                            unit        model
 ==================================  ==========  ======
 views                               2           1
 update credits and queue entries    8           2
-merger credits of the view          10          2
+merger credits of the view          11          2
 bins, one in each of two quadrants  4 x 1,024   2
 clears                              unbounded   5
 epoch                               2 bits      2 bits

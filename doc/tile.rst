@@ -60,6 +60,13 @@ cycle  stage         work
 24     output        ``res_valid``, ``res_keep`` and ``res_rect`` out
 =====  ============  ==========================================================
 
+A coarse write meets a triangle at the coarse test in cycle 19, which reads
+the entries as they stand after the write's edge register. A write with
+``cu_valid`` high at the pins in cycle 17 or earlier is seen by the
+triangle whose ``bc_tri_valid`` was high in cycle 0, and a write in cycle 18
+or later is not, with one switch between. At two lanes the coarse test is a
+cycle earlier, and the edge lies between cycles 16 and 17.
+
 A product takes a carry-save tree in one cycle and its carry-propagate add,
 normalise and directed round in the next. Both windows of the product are
 rounded before its top bit selects one, and the exponent candidates are
@@ -110,7 +117,7 @@ have their own gates. Every gate's enable is ORed with the local reset. Only
 the reset register itself is clocked without a gate.
 
 ``rst_n`` is registered once at the tile edge, so the tile is in reset from
-the clock after ``rst_n`` falls to the clock after it rises. Inputs in that
-window are dropped. Reset clears the valid bits and flags, sets the coarse
+the clock after ``rst_n`` falls to the clock after it rises. Inputs up to
+and including the first clock with ``rst_n`` high are dropped. Reset clears the valid bits and flags, sets the coarse
 entries to 0xFFFF and the parameters to +0 with no non-finite flag. Wide data
 registers are not reset, and every output is zero until a result arrives.

@@ -10,49 +10,45 @@ level (`zcull`) with fifteen SRAM macros.
 
 ![Top level after detailed routing and the routed stages, run 19](runs/top_route_19.png)
 
-Both levels are signed off by `signoff` at their targets. The top's
-record run on run 19 is top-signoff-10 (`--record`, SIGNOFF PASS, 30
-passed; the flow of 8b57657, the views of e0a9ac0): setup +25.3 ps at SS,
-hold +6.1 ps at FF, +15.2 ps at SS and +14.9 ps at TT in both modes, port
-skew 44.7 ps, clock slew 45.9 ps at TT, IR drop 1.05%, DRC and LVS clean,
-every pin within its slew limit. The tile's sign-off is run 13's
-(tile-signoff-8, and tile-release-12 at 94ebe10), and clean-15 and
-clean-16 rebuilt that tile exactly from clean clones. Run 19 lays the
-top out from a tree that three builds repeat instance for instance (runs
-18 and 18b, clean-16), the port registers balanced in name order
-(363d3e0) and the clock cells held during the tree stage's mirroring
-(f263e8e); its global route stage lifts branch clock nets' guides off M2
-and M3 (8b57657), since run 18's had put 180.7 um of the tiles' clock
-trunk on M2, and clean-16 rebuilt that global route exactly. Run 17,
-signed off before (top-signoff-9, top-release-12), cannot be rebuilt from
-any later commit.
+Neither level is signed off as the requirements define it: no
+clean-clone `make signoff` has yet given SIGNOFF PASS at both levels with
+every own check passing. The last sign-off runs, top-signoff-10 on run 19
+(SIGNOFF PASS, 30 passed; the flow of 8b57657, the views of e0a9ac0) and
+tile-signoff-8 on run 13's tile, read shift-mode constraints that held
+`scan_en` at 1 by case analysis. The timer then passes no clock edge
+through a clock gate, so 4,135 of the tile's 4,138 register clock pins and
+7,783 of the top's 7,877 had no clock in shift mode, and their shift-mode
+figures below cover the ungated registers only. The project's flat timing
+also misses setup by 1.0 ps at SS in functional mode (`scan_in[12]` into
+`cu_value[127]`'s SI pin, own-checks-19), which stands in
+`signoff/pending`.
 
-Open on run 19: the project's flat timing misses setup by 1.0 ps at SS in
-functional mode on one scan input's path (`scan_in[12]` into
-`cu_value[127]`'s SI pin, three hold cells on it); every
-other own check passes (own-checks-19). The top's views, written again
-from run 19, agree with flat timing on 19 of 20 items (handoff-compare-19:
-the top's register-to-output hold at SS by 13.1 ps against 10 ps). Not
-done: the release runs on run 19, a clean-clone `make signoff` that
-repeats it (clean-16 has reached global route), release 1.0 and its tag.
-The records are `runs/top_run_19.rst` and `runs/runs.rst`.
+The shift constraints of both levels now hold no clock gate's test enable
+constant and time `scan_en` as a data input (6672315), the hand-off
+constraints writer refuses a view with any register left without a clock
+(13f5b04), flat timing reads the delivered constraints as they are
+(3506536), and the top's `scan_en` is distributed by a tree built by
+location (3259450), since repair's buffer chains took it 5.5 ns at SS to
+its farthest pin. Run 20 lays both levels out again from these commits;
+until its sign-off and own checks, the figures below are run 19's and run
+13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clock, tile, setup at SS | 1.0 GHz, WNS >= 0 | +8.5 ps routed after the ECO, extracted, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
 | clock, top, setup at SS | 1.0 GHz, WNS >= 0 | +25.3 ps routed, by `signoff` through the tiles' views at 80 ps of input slew; flat -1.0 ps in functional mode (own check, a miss: `scan_in[12]` into `cu_value[127]` SI) | top-signoff-10 (run 19, e0a9ac0) |
-| hold, tile | >= 0 | +5.1 ps, routed, by `signoff` | tile-signoff-8 (3ce63e5, run 13 tile) |
-| hold, top | >= 0 | +15.2 ps at SS, +14.9 ps at TT, +6.1 ps at FF, both modes, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
+| hold, tile | >= 0 | +5.1 ps, routed, by `signoff`; in shift mode of the ungated registers only | tile-signoff-8 (3ce63e5, run 13 tile) |
+| hold, top | >= 0 | +15.2 ps at SS, +14.9 ps at TT, +6.1 ps at FF, by `signoff`; in shift mode of the ungated registers only | top-signoff-10 (run 19, e0a9ac0) |
 | static IR drop, top | 1.5% | 1.05% (7.37 mV, VDD) by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | static IR drop, tile | 0.5% | 0.18% by `signoff` | tile-signoff-8 (run 13 tile) |
 | static IR drop as the levels add | <= 2% per rail (14 mV) | 9.61 mV VDD (1.37%) and 11.95 mV VSS (1.71%), the tile's own drop plus the top's at its pins (own check, routed) | own-checks-19 (run 19) |
 | port skew, top | 50 ps | 44.7 ps, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | clock slew, top, at TT | 60 ps | 45.9 ps, met | top-signoff-10 (run 19, e0a9ac0) |
 | data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | met on every pin, both modes | top-signoff-10 (run 19, e0a9ac0) |
-| flat timing, both levels | WNS >= 0 | setup -1.0 ps at SS in functional mode (missed: `scan_in[12]` into `cu_value[127]` SI, a scan input's path, which the mode's budget times at 1 GHz) and +180.2 ps at FF; hold +15.2 ps at SS and +5.1 ps at FF; across the tiles' edges setup +65.8 ps (SS), hold +32.6 ps (SS) and +8.3 ps (FF); shift mode passes (own check, both routed netlists) | own-checks-19 (run 19) |
+| flat timing, both levels | WNS >= 0 | setup -1.0 ps at SS in functional mode (missed: `scan_in[12]` into `cu_value[127]` SI, a scan input's path, which the mode's budget times at 1 GHz) and +180.2 ps at FF; hold +15.2 ps at SS and +5.1 ps at FF; across the tiles' edges setup +65.8 ps (SS), hold +32.6 ps (SS) and +8.3 ps (FF); shift mode passed with the check's own case analysis on the SE pins in place of the delivered constraints, `scan_en` untimed (own check, both routed netlists) | own-checks-19 (run 19) |
 | scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-19 (run 19) |
 | DRC and LVS, top | clean | DRC clean by `signoff`'s deck; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-10 (run 19, e0a9ac0) |
-| throughput, lower view | >= 320 triangles per kcycle | 333 | top-signoff-10 (run 19, e0a9ac0) |
+| throughput, lower view, views alternating in the stream | >= 320 triangles per kcycle | 333 | top-signoff-10 (run 19, e0a9ac0) |
 | latency, uncontended | <= 40 clocks | 34 | top-signoff-10 (run 19, e0a9ac0) |
 | tile utilization | 60% | 59.03% routed, without fill | own-checks-19 (run 13 tile) |
 | channels between tiles | <= 12 um | 10.152 um | own-checks-19 (run 19) |
