@@ -8,7 +8,7 @@
 #
 # The stamp beside OUTPUT holds a hash of every input's content and of the
 # command line, so a stage reruns on a changed input or setting and never on
-# a date alone.
+# a date alone. OUTPUT.made names the commit and time that made it.
 
 set -euo pipefail
 
@@ -49,6 +49,9 @@ echo "running     $output (log $log)"
 start=$(date +%s)
 if "$@" > "$log" 2>&1 && [ -f "$output" ]; then
   echo "$current" > "$stamp"
+  # The commit that made the output, for the hand-off manifest
+  printf '%s %s\n' "$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)" \
+    "$(date -u +%Y-%m-%dT%H:%MZ)" > "$output.made"
   echo "done        $output in $(( $(date +%s) - start )) s"
 else
   echo "FAILED      $output, last lines of $log:" >&2

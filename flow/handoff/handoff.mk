@@ -51,6 +51,7 @@ handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 	  level=$${entry%%:*}; source=$${entry#*:}; views=$(HANDOFF_DIR)/$$level; \
 	  mkdir -p $$views; \
 	  install -C -m 644 $$source/final.odb $$views/$$level.odb; \
+	  install -C -m 644 $$source/final.odb.made $$views/$$level.made; \
 	  install -C -m 644 $$source/final.gds $$views/$$level.gds; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    install -C -m 644 $$source/final.spef $$views/$${level}_$$corner.spef; \
