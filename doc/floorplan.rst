@@ -450,8 +450,10 @@ global route      slew 25%      107 pins were over 200 ps once extracted, the
 ================  ============  ====================================================
 
 Hold is repaired in two passes at both stages. With ``scan_en`` freed, a
-first pass takes the shift paths (SI pins and the hops into the tiles) at a
-margin of 10 ps; with ``scan_en`` held at 0, a second pass takes the
+first pass takes the shift paths (SI pins, the hops into the tiles, the
+registers behind the clock gates, and ``scan_en`` itself into every SE pin
+and test enable, with a hold budget of 0 ps from the mean clock arrival) at
+a margin of 10 ps; with ``scan_en`` held at 0, a second pass takes the
 functional paths at the margin above. Until run 12 both modes were repaired
 at the full margin, and 6,266 of run 12's 7,966 hold buffers then drove an
 SI pin. The 10 ps is not read off a run: a shift hop is a few micrometres
@@ -487,6 +489,21 @@ that both ends of a chain lie near the west edge. SDFHx1 has only QN, so each
 chain inverts at every stage. The top's sixteen chains are each a top segment
 followed by one tile chain.
 
+At the top, ``scan_en`` reaches about 8,000 SE pins and clock gate test
+enables and the eight tiles' ``scan_en`` pins. Its tree is built by location
+after the port buffers at placement: the loads are halved along the longer
+side until each group holds at most 24 loads within 30 um, and each group
+gets a BUFx4 placed on the member nearest its centroid. The leaf buffers are
+grouped the same way by 12 within 120 um under a BUFx8, those by 8 within
+400 um under a BUFx12, and a BUFx12 beside the pin drives the last level.
+Repair then buffers the long upper nets. Left to repair alone, the net
+became buffer chains over 100 deep, and ``scan_en`` took 5.5 ns at SS to its
+farthest pin before any wire was counted, which misses shift setup through
+the AND gates at ``scan_out`` by 1.5 ns (run 19's netlist). In the tile,
+repair's own tree of 368 buffers serves, at about 1.9 ns at SS before wires
+(run 13's netlist), well inside the 6 ns that the tile's shift budget
+leaves.
+
 8 Port budgets
 ==============
 
@@ -508,7 +525,10 @@ ports                                           func          shift
                                                 ps
 ==============================================  ============  ============
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+``scan_en`` is held at 0 in ``func`` by case analysis. In ``shift`` it is a
+data input with the same 40% budget, timed to every SE pin and clock gate
+test enable, because held at 1 it would stop the clock at every clock gate
+in the timer.
 
 8.2 Tile
 --------
