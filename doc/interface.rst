@@ -166,6 +166,22 @@ all merger credits of a view spent             the feeder waits, later records
                                                FIFO fills, ``tri_ready`` falls
 =============================================  ================================
 
+The waits are bounded as follows, for the block as built (one lane) and a
+back-end that sends no earlier than the clock after it sees a credit. An
+update's credit is returned within 72 clocks of its ``upd_valid`` clock: at
+most seven updates are ahead of it in the queue, and each holds its
+quadrant's macro port for at most nine clocks when fine tests take the port
+first. An update that carries the epoch set by a clear still in progress
+waits for the end of that clear, together with every update behind it, and
+these credits are returned within 67 clocks after the clear ends, three
+clocks after the last word of its sweep is written. A clear ends at most 268
+clocks after it leaves the feeder. A bin record held by a merger moves at
+``bin_`` within 2 clocks while ``bin_ready`` stays high, with at most one
+record of the other view taken ahead of it. Records left in the output
+buffer by an earlier low ``bin_ready`` can add 2 clocks. While ``bin_ready``
+is low a record waits without limit, and the update path never waits on the
+bins port.
+
 6 Update window
 ===============
 
