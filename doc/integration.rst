@@ -101,7 +101,7 @@ ports                                       edge   dir    input   output
 ``bin_ready``                               south  in     400 ps  \-
 ``upd_valid``, ``upd_data[47:0]``           east   in     550 ps  \-
 ``upd_credit``                              east   out    \-      550 ps
-``scan_en``                                 west   in     held    \-
+``scan_en``                                 west   in     held 0  \-
 ``scan_in[15:0]``                           west   in     400 ps  \-
 ``scan_out[15:0]``                          west   out    \-      400 ps
 ==========================================  =====  =====  ======  =======
@@ -110,7 +110,9 @@ Every input takes at most the listed delay outside the block, and every
 output leaves the listed time for the path outside it, with a hold budget of
 0 ps on every port. The depth updates get 550 ps because their source is a
 farther neighbour. In shift mode every port gets 4,000 ps, 40% of the 10 ns
-shift period. ``clk`` and ``rst_n`` enter within 0.5 um of the north centre,
+shift period, with the same hold budget of 0 ps. ``scan_en`` is held at 0 in
+functional mode, and in shift mode it is a data input like the others,
+timed to every SE pin and clock gate test enable of both levels. ``clk`` and ``rst_n`` enter within 0.5 um of the north centre,
 the triangle pins span 130 um about it, the bin pins 40 um about the south
 centre, the update pins the south end of the east edge and the scan pins the
 west edge. The records and handshakes are specified in the interface
@@ -181,7 +183,10 @@ chains                           top     tile   length  inverted
 
 Shift runs at 100 MHz with ``scan_en`` high, which also opens every clock
 gate through its test enable. ``scan_en`` is not registered, and must be held
-low for functional mode. ``scan_out`` is ANDed with ``scan_en``, so it is low
+low for functional mode. The shift SDC does not hold it by case analysis,
+because a clock gate whose test enable is a constant passes no clock edge in
+a timer, and the registers behind it would go untimed. It times
+``scan_en`` as a data input with the shift budget of section 3. ``scan_out`` is ANDed with ``scan_en``, so it is low
 in functional mode and carries no functional timing. All 16 chains shifted a
 pattern through on the final netlist, 7,854 of 7,854 top flops on a chain
 (own-checks-6).
