@@ -363,7 +363,16 @@ views.
 =============
 
 The items below are open at run 19 (``runs/top_run_19.rst``), whose top
-signs off (top-signoff-10). Each stands in the run record with its figure.
+passed ``signoff`` (top-signoff-10). Each stands in the run record with its
+figure.
+
+- Run 19's shift-mode constraints held ``scan_en`` at 1, which left every
+  register behind a clock gate without a clock in the timer, so its
+  shift-mode sign-off figures cover the ungated registers only, and
+  ``scan_en`` itself was never timed. The mended constraints (section 3)
+  are being signed off on run 20, which also builds the top's ``scan_en``
+  tree by location. The views under ``handoff/`` are still run 19's and
+  run 13's, with the old shift SDCs.
 
 - Flat timing misses setup by 1.0 ps at SS in functional mode on one scan
   input's path, ``scan_in[12]`` into ``cu_value[127]``'s SI pin, which the

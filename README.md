@@ -29,9 +29,16 @@ constraints writer refuses a view with any register left without a clock
 (13f5b04), flat timing reads the delivered constraints as they are
 (3506536), and the top's `scan_en` is distributed by a tree built by
 location (3259450), since repair's buffer chains took it 5.5 ns at SS to
-its farthest pin. Run 20 lays both levels out again from these commits;
-until its sign-off and own checks, the figures below are run 19's and run
-13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
+its farthest pin. Run 20 lays both levels out again from these commits in
+a clean clone. Its tile passes every timing item of `signoff` in both
+modes with every register clocked (tile-signoff-20: setup +8.0 ps at SS,
+hold +4.9 ps at FF, shift setup +3.48 ns at SS through `scan_en`); that run
+failed only its record (the timed endpoints rose from 16,706 to 20,887)
+and the comparison with hand-off views not yet built. Run 20's top ended
+global route at -10.3 ps setup at SS and +18.2 ps hold at FF (run 19:
+-4.0 and +18.3 ps) and was in detailed routing when this was written.
+Until run 20's sign-off and own checks, the figures below are run 19's and
+run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
