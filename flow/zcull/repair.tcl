@@ -22,6 +22,7 @@
 set top_corners {SS TT FF}
 source flow/common/corners.tcl
 source flow/zcull/setup.tcl
+source flow/common/scan_enable.tcl
 set route_layers     M2-M7
 set clock_layers     M4-M7
 set clock_wire_layer M5
