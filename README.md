@@ -36,7 +36,12 @@ hold +4.9 ps at FF, shift setup +3.48 ns at SS through `scan_en`); that run
 failed only its record (the timed endpoints rose from 16,706 to 20,887)
 and the comparison with hand-off views not yet built. Run 20's top ended
 global route at -10.3 ps setup at SS and +18.2 ps hold at FF (run 19:
--4.0 and +18.3 ps) and was in detailed routing when this was written.
+-4.0 and +18.3 ps), routed with 0 violations, and after the clock-flavour
+swaps met setup at +15.3 ps at SS with hold at +0.96 ps on the flow's
+extraction (run 19: -34.8 and -13.8 ps). Its routed repair, trim and
+finish stages, its hand-off views, the sign-off of both levels with
+`--record` and the own checks on its final netlists are still to run, and
+the views under `handoff/` are still run 19's and run 13's.
 Until run 20's sign-off and own checks, the figures below are run 19's and
 run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
