@@ -185,10 +185,7 @@ empty):
   routed stages made up for it. With the tree's non-default rule on long
   branch clock nets before the first route the estimate and the route
   agree (groute-trial-20); that change is not in the flow, since run 19
-  was finished without it. The comment over the clock layers in
-  `flow/zcull/backend.tcl` still says that clock nets route on M4 to M7;
-  that file is an input of the tree stage, and is to be corrected with the
-  tree's next build.
+  was finished without it.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
