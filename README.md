@@ -38,10 +38,12 @@ and the comparison with hand-off views not yet built. Run 20's top ended
 global route at -10.3 ps setup at SS and +18.2 ps hold at FF (run 19:
 -4.0 and +18.3 ps), routed with 0 violations, and after the clock-flavour
 swaps met setup at +15.3 ps at SS with hold at +0.96 ps on the flow's
-extraction (run 19: -34.8 and -13.8 ps). Its routed repair, trim and
-finish stages, its hand-off views, the sign-off of both levels with
-`--record` and the own checks on its final netlists are still to run, and
-the views under `handoff/` are still run 19's and run 13's.
+extraction (run 19: -34.8 and -13.8 ps). Finished, it reads setup +26.9
+ps at SS and hold +1.85 ps at SS and +2.60 ps at FF in both modes on the
+flow's extraction (`runs/top_route_20.png`). Its sign-off with `signoff`,
+the record runs of both levels, the own checks on its final netlists and
+the hand-off views' copy are still to run, and the views under `handoff/`
+are still run 19's and run 13's.
 Until run 20's sign-off and own checks, the figures below are run 19's and
 run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
