@@ -40,8 +40,12 @@ global route at -10.3 ps setup at SS and +18.2 ps hold at FF (run 19:
 swaps met setup at +15.3 ps at SS with hold at +0.96 ps on the flow's
 extraction (run 19: -34.8 and -13.8 ps). Finished, it reads setup +26.9
 ps at SS and hold +1.85 ps at SS and +2.60 ps at FF in both modes on the
-flow's extraction (`runs/top_route_20.png`). Its sign-off with `signoff`,
-the record runs of both levels, the own checks on its final netlists and
+flow's extraction (`runs/top_route_20.png`). `signoff`'s timing group on
+it (top-timing-20) passes setup (+26.9 ps at SS) and hold (+1.85 ps at
+SS, +2.60 ps at FF) in both modes with every register clocked, and shift
+setup through `scan_en` (+4.63 ns), and fails port skew: 66.6 ps at SS
+against 50 ps at `record_valid` (`signoff/pending`). The full sign-off
+and record runs of both levels, the own checks on its final netlists and
 the hand-off views' copy are still to run, and the views under `handoff/`
 are still run 19's and run 13's.
 Until run 20's sign-off and own checks, the figures below are run 19's and
