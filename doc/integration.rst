@@ -371,8 +371,9 @@ figure.
   shift-mode sign-off figures cover the ungated registers only, and
   ``scan_en`` itself was never timed. The mended constraints (section 3)
   are being signed off on run 20, which also builds the top's ``scan_en``
-  tree by location. The views under ``handoff/`` are still run 19's and
-  run 13's, with the old shift SDCs.
+  tree by location. The views under ``handoff/`` are run 20's, with the
+  mended shift SDCs, and run 20's top misses port skew at
+  ``record_valid`` (66.6 ps at SS against 50 ps, top-timing-20).
 
 - Flat timing misses setup by 1.0 ps at SS in functional mode on one scan
   input's path, ``scan_in[12]`` into ``cu_value[127]``'s SI pin, which the

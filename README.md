@@ -46,8 +46,10 @@ SS, +2.60 ps at FF) in both modes with every register clocked, and shift
 setup through `scan_en` (+4.63 ns), and fails port skew: 66.6 ps at SS
 against 50 ps at `record_valid` (`signoff/pending`). The full sign-off
 and record runs of both levels, the own checks on its final netlists and
-the hand-off views' copy are still to run, and the views under `handoff/`
-are still run 19's and run 13's.
+the comparison of views with flat timing are still to run. The views
+under `handoff/` are run 20's, copied from the clean clone's build with
+their manifest (`make handoff-copy`), so their shift SDCs time every
+register and `scan_en`.
 Until run 20's sign-off and own checks, the figures below are run 19's and
 run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
