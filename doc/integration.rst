@@ -112,7 +112,10 @@ output leaves the listed time for the path outside it, with a hold budget of
 farther neighbour. In shift mode every port gets 4,000 ps, 40% of the 10 ns
 shift period, with the same hold budget of 0 ps. ``scan_en`` is held at 0 in
 functional mode, and in shift mode it is a data input like the others,
-timed to every SE pin and clock gate test enable of both levels. ``clk`` and ``rst_n`` enter within 0.5 um of the north centre,
+timed to every SE pin and clock gate test enable of both levels. On run 20
+it reaches its 41,533 pins from the port in 276.2 to 3,160.3 ps at SS and
+164.5 to 1,782.9 ps at FF, with setup +498.5 ps and hold +61.2 ps at worst
+(flat-20). ``clk`` and ``rst_n`` enter within 0.5 um of the north centre,
 the triangle pins span 130 um about it, the bin pins 40 um about the south
 centre, the update pins the south end of the east edge and the scan pins the
 west edge. The records and handshakes are specified in the interface

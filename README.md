@@ -19,9 +19,9 @@ tile-signoff-8 on run 13's tile, read shift-mode constraints that held
 through a clock gate, so 4,135 of the tile's 4,138 register clock pins and
 7,783 of the top's 7,877 had no clock in shift mode, and their shift-mode
 figures below cover the ungated registers only. The project's flat timing
-also misses setup by 1.0 ps at SS in functional mode (`scan_in[12]` into
-`cu_value[127]`'s SI pin, own-checks-19), which stands in
-`signoff/pending`.
+missed setup by 1.0 ps at SS in functional mode on run 19 (`scan_in[12]`
+into `cu_value[127]`'s SI pin, own-checks-19); on run 20 it passes
+(flat-20).
 
 The shift constraints of both levels now hold no clock gate's test enable
 constant and time `scan_en` as a data input (6672315), the hand-off
@@ -65,7 +65,7 @@ run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 | port skew, top | 50 ps | 44.7 ps, by `signoff` | top-signoff-10 (run 19, e0a9ac0) |
 | clock slew, top, at TT | 60 ps | 45.9 ps, met | top-signoff-10 (run 19, e0a9ac0) |
 | data slew, top, at SS | 200 ps on the top's nets, 80 ps at the tiles' data inputs (the views' limit) | met on every pin, both modes | top-signoff-10 (run 19, e0a9ac0) |
-| flat timing, both levels | WNS >= 0 | setup -1.0 ps at SS in functional mode (missed: `scan_in[12]` into `cu_value[127]` SI, a scan input's path, which the mode's budget times at 1 GHz) and +180.2 ps at FF; hold +15.2 ps at SS and +5.1 ps at FF; across the tiles' edges setup +65.8 ps (SS), hold +32.6 ps (SS) and +8.3 ps (FF); shift mode passed with the check's own case analysis on the SE pins in place of the delivered constraints, `scan_en` untimed (own check, both routed netlists) | own-checks-19 (run 19) |
+| flat timing, both levels | WNS >= 0 | setup +8.0 ps at SS and +182.9 ps at FF, hold +1.8 ps at SS and +2.6 ps at FF, both modes, every register clocked; across the tiles' edges setup +54.8 ps (SS), hold +31.2 ps (SS) and +6.3 ps (FF); `scan_en` in shift mode setup +498.5 ps and hold +61.2 ps at worst (own check on the delivered SDCs, both routed netlists) | flat-20 (run 20, fbc6d50) |
 | scan shift, all chains | pass | 16 of 16 top chains and the tile's chains on the final netlists; four-state pass | own-checks-19 (run 19) |
 | DRC and LVS, top | clean | DRC clean by `signoff`'s deck; LVS clean (metal and vias traced to the cells' pins: the kit has no LVS deck) | top-signoff-10 (run 19, e0a9ac0) |
 | throughput, lower view, views alternating in the stream | >= 320 triangles per kcycle | 333 | top-signoff-10 (run 19, e0a9ac0) |
