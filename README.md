@@ -51,7 +51,7 @@ under `handoff/` are run 20's, copied from the clean clone's build with
 their manifest (`make handoff-copy`), so their shift SDCs time every
 register and `scan_en`.
 Until run 20's sign-off and own checks, the figures below are run 19's and
-run 13's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
+run 13's, but for flat timing, which is run 20's. The records are `runs/top_run_19.rst` and `runs/runs.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
