@@ -87,7 +87,7 @@ TOP_STAGE_RUN := $(TOP_ENV) FLOW_THREADS=4 $(TOP_OPENROAD)
 TOP_ROUTE_RUN := $(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
                  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit
 
-.PHONY: cts-top groute-top route-top eco-top skew-top repair-top trim-top finish-top
+.PHONY: cts-top groute-top route-top eco-top skew-top repair-top trim-top ports-top finish-top
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts.odb $(TOP_DIR)/logs/cts.log \
@@ -125,10 +125,12 @@ eco-top: route-top
 # rule off, under which the router read 1,520 spacing violations on its
 # own finished database (run 17d); so it routed run 17 to its end. The
 # trim stage (flow/zcull/trim.tcl) then sets the clocks of tiles whose
-# inputs miss hold at FF one flavour faster. TOP_REPAIR=0 lets the finish
-# take the clock-flavour swaps' database instead.
+# inputs miss hold at FF one flavour faster. TOP_REPAIR=0 lets the port
+# registers' stage take the clock-flavour swaps' database instead.
 TOP_REPAIR   ?= 1
-FINISH_STAGE := $(if $(filter 1,$(TOP_REPAIR)),trim,skew)
+PORTS_STAGE  := $(if $(filter 1,$(TOP_REPAIR)),trim,skew)
+PORTS_SPEF   := $(TOP_DIR)/$(if $(filter 1,$(TOP_REPAIR)),repair,route).spef
+FINISH_STAGE := ports
 
 # Clock-flavour swaps at the tiles' boundary, after the threshold swaps
 # (flow/zcull/skew.tcl)
@@ -146,6 +148,14 @@ trim-top: repair-top
 	@$(STAGE) $(TOP_DIR)/trim.odb $(TOP_DIR)/logs/trim.log \
 	  $(TOP_DIR)/repair.odb $(TOP_DIR)/repair.spef $(TOP_BACKEND) flow/zcull/trim.tcl -- \
 	  $(TOP_STAGE_RUN) flow/zcull/trim.tcl
+
+# Port registers later than 35 ps after the mean clock arrival at SS get
+# the buffers above them one flavour faster (flow/zcull/ports.tcl), on the
+# parasitics of the stage before, whose wires it keeps.
+ports-top: $(PORTS_STAGE)-top
+	@$(STAGE) $(TOP_DIR)/ports.odb $(TOP_DIR)/logs/ports.log \
+	  $(TOP_DIR)/$(PORTS_STAGE).odb $(PORTS_SPEF) $(TOP_BACKEND) flow/zcull/ports.tcl -- \
+	  env PORTS_STAGE=$(PORTS_STAGE) PORTS_SPEF=$(PORTS_SPEF) $(TOP_STAGE_RUN) flow/zcull/ports.tcl
 
 # The SRAM views have no layout in the kit, so they stay empty cells of the
 # top's GDS.

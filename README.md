@@ -232,7 +232,8 @@ ECO stage `make eco-tile`),
 the nets over their slew limit and the tiles' clock lag at FF with the
 changed nets routed again, and `make trim-top`, the lag trimmed by
 flavour swaps where a tile's inputs miss hold; `TOP_REPAIR=0` leaves the
-last two out),
+last two out; and `make ports-top`, the port registers' clock lag trimmed
+by flavour swaps),
 the own checks (`make scan-shift-tile scan-shift-top four-state flat-timing
 shares utilization power-ratios ir-levels`, and `make scan-shift-bad
 four-state-bad measure-bad` for their bad inputs), `make signoff` (both
