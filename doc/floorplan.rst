@@ -947,6 +947,27 @@ as well.
 The tree should carry the tiles' lag itself, by balancing each tile at FF
 as well as at SS; until the tree is built again, this stage holds it.
 
+The last routed stage (``flow/zcull/ports.tcl``, ``make ports-top``) reads
+the port registers against the mean clock arrival at all flops at SS once
+more. The clock-flavour swaps take a register's branch whole, up to its
+nearest clock gate, and undo it for hold; in run 20 they undid the swap
+above ``record_valid``, whose chain of delay buffers also feeds
+``u_input``'s record gate and ``u_feeder``'s band gate, so ``record_valid``,
+``tri_ready`` and ``rst_pin_n`` stood 67.3 ps after the mean at SS, and
+sign-off read 66.6 ps against 50 ps (top-timing-20). The stage takes the
+latest port register alone while it is more than 35 ps after the mean, and
+sets the buffers between its clock pin and the nearest clock gate one
+flavour faster, nearest first, one at a time, until it is within 35 ps. A
+swap is undone if it takes setup at SS, or hold at FF in either mode or at
+SS in functional mode, below zero and below its figure before, or the
+earliest port register further than 35 ps before the mean. The flavours
+share one layout, so every wire stays. On run 20 it set eight buffers one
+flavour faster (``record_valid``'s branch and ``tri_ready``'s leaf), undid
+two on ``u_input``'s record gate for hold, and left the port registers
+from 35.4 ps before the mean to 37.0 ps after it at SS (``record_data[16]``),
+with setup +29.97 ps at SS and hold +1.90 ps (``logs/ports.log``,
+``reports/ports_registers.txt``).
+
 10.11 Checks
 ------------
 
