@@ -4,18 +4,18 @@ zcull,bench_latency_cycles,34
 zcull,bench_view_triangles_per_kcycle,333
 zcull,bench_workload_from_ns,937
 zcull,bench_workload_to_ns,1937
-zcull,cell_area_um2,5993.91
+zcull,cell_area_um2,5930.9
 zcull,core_area_um2,155522
 zcull,die_area_um2,156430
 zcull,excepted_endpoints,0
-zcull,exceptions,2
-zcull,hold_slack_ns,0.006095
+zcull,exceptions,1
+zcull,hold_slack_ns,0.001897
 zcull,period_ns,1
-zcull,power_mw,179.385
-zcull,setup_slack_ns,0.025251
+zcull,power_mw,179.45
+zcull,setup_slack_ns,0.028146
 zcull,synth_cells,18725
-zcull,timed_endpoints,40384
-zcull,wire_length_um,574487
+zcull,timed_endpoints,48437
+zcull,wire_length_um,579267
 zcull_tile,bench_cycles,2196
 zcull_tile,bench_latency_cycles,34
 zcull_tile,bench_view_triangles_per_kcycle,333
