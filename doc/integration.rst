@@ -133,21 +133,20 @@ edge).
 
 ======  ================================  ===================  ===================
 corner  mean arrival at the flops         view, least          view, greatest
-        (top-signoff-10, run 19)          (run 19's views)     (run 19's views)
+        (top-signoff-11, run 20)          (run 20's views)     (run 20's views)
 ======  ================================  ===================  ===================
-SS      698.3 ps                          543.7 ps             825.2 ps
-TT      529.2 ps                          417.9 ps             629.9 ps
-FF      433.1 ps                          343.8 ps             519.9 ps
+SS      676.4 ps                          508.4 ps             805.7 ps
+TT      510.9 ps                          387.5 ps             621.0 ps
+FF      416.9 ps                          318.6 ps             517.3 ps
 ======  ================================  ===================  ===================
 
 The uncertainty is 30 ps for setup and 8 ps for hold, and the block's own
 timing carries a 5% derate, early and late, on cells and wires, 10% on the
 SRAMs, whose views are typical only, and 10% early on the tiles' views
 (section 10). Port skew, the spread of the port registers about the mean
-clock arrival of all the block's flops, is 36.3 ps at SS, 34.9 ps at TT
-and 35.4 ps at FF, about means of 680.9, 513.6 and 418.2 ps
-(top-signoff-7c; 52.9 ps at SS in run 14). Clock-pin slew is 58.6 ps at
-TT against 60 ps (top-signoff-7c). The views must be read with the chip's
+clock arrival of all the block's flops, is 35.8 ps at SS, 39.8 ps at TT
+and 43.9 ps at FF (top-signoff-11). Clock-pin slew is 55.2 ps at TT
+against 60 ps (top-signoff-11). The views must be read with the chip's
 tree driving ``clk``, and with no driving cell of the chip's constraints on
 it: the views were written without one, and OpenSTA counts such a cell
 into every arc.
@@ -230,7 +229,7 @@ VDD (1.37%) and 11.94 mV on VSS (1.71%), within 2% (own-checks-7).
 =======
 
 The standard-cell power at TT from the testbench's activity on the final
-netlists with their SPEF is listed below by mode (own-checks-19, run 19).
+netlists with their SPEF is listed below by mode (make-signoff-3, run 20).
 Full load sends every triangle to all four quadrants, one quadrant sends
 each to one quadrant of its view at the same rate, and idle runs the
 configuration alone. Each bench run passed.
@@ -238,9 +237,9 @@ configuration alone. Each bench run passed.
 =============  ==================  =============  ========  =======  =========  =========
 mode           bench run           window         tiles     top      block      of full
 =============  ==================  =============  ========  =======  =========  =========
-full load      ``+test=workload``  937-1,937 ns   149.1 mW  12.1 mW  161.2 mW   100%
-one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.7 mW  48.6 mW    30.2%
-idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.5 mW   7.0 mW     4.3%
+full load      ``+test=workload``  937-1,937 ns   149.1 mW  12.2 mW  161.3 mW   100%
+one quadrant   ``+test=onequad``   937-1,937 ns   37.9 mW   10.8 mW  48.7 mW    30.2%
+idle           ``+test=idle``      923-1,923 ns   3.5 mW    3.6 mW   7.1 mW     4.4%
 =============  ==================  =============  ========  =======  =========  =========
 
 Both ratios meet the specification, 15% for idle and 40% for one quadrant.
@@ -301,7 +300,7 @@ within 3.6 ps by class at SS and FF, and within 11.1 ps at the worst port
 pessimistic), against 37.2 ps before (compare-derate-13,
 handoff-compare-2).
 
-The committed views of run 19 give the figures below (handoff-compare-19,
+The committed views of run 20 give the figures below (handoff-compare-20,
 worst port of each class, in ps, positive where the view is the more
 optimistic; each level's data inputs driven at the slew that its views
 state, 80 ps on the tile and 40 ps on the top).
@@ -309,16 +308,16 @@ state, 80 ps on the tile and 40 ps on the top).
 =================================  =========  =========  =========  =========
 class                              tile, SS   tile, FF   top, SS    top, FF
 =================================  =========  =========  =========  =========
-setup, input to register           0.0        0.0        0.0        0.0
-setup, input to clock gate         \-         \-         0.2        0.4
-setup, register to output          0.7        0.7        3.5        3.3
-hold, input to register            0.0        0.0        0.0        0.0
-hold, register to output           -9.4       -6.8       -13.1      -9.1
+setup, input to register           0.1        0.0        0.0        0.0
+setup, input to clock gate         \-         \-         0.0        0.0
+setup, register to output          1.0        1.0        2.8        3.2
+hold, input to register            0.0        0.0        0.1        0.0
+hold, register to output           -9.3       -6.8       -10.5      -8.6
 =================================  =========  =========  =========  =========
 
 One item fails the 10 ps: the top's register-to-output hold at SS,
-``tri_ready`` 13.1 ps with the view the more pessimistic (11.9 ps on run
-17's views, handoff-compare-8). On run 17's views the top's early paths
+``tri_ready`` 10.5 ps with the view the more pessimistic (13.1 ps on run
+19's views, 11.9 ps on run 17's). On run 17's views the top's early paths
 out spread over 0.917 to 0.929 of the views' tables at SS, 9.6 ps at
 these arcs of some 800 ps, so that no single early derate on the whole
 view holds every output within 10 ps without making another read kinder
@@ -365,28 +364,15 @@ views.
 11 Open items
 =============
 
-The items below are open at run 19 (``runs/top_run_19.rst``), whose top
-passed ``signoff`` (top-signoff-10). Each stands in the run record with its
-figure.
+The items below are open at run 20, whose levels give SIGNOFF PASS in
+``make signoff`` with every own check passing (make-signoff-3). Each
+stands in the run record with its figure.
 
-- Run 19's shift-mode constraints held ``scan_en`` at 1, which left every
-  register behind a clock gate without a clock in the timer, so its
-  shift-mode sign-off figures cover the ungated registers only, and
-  ``scan_en`` itself was never timed. The mended constraints (section 3)
-  are being signed off on run 20, which also builds the top's ``scan_en``
-  tree by location. The views under ``handoff/`` are run 20's, with the
-  mended shift SDCs, and run 20's top misses port skew at
-  ``record_valid`` (66.6 ps at SS against 50 ps, top-timing-20).
-
-- Flat timing misses setup by 1.0 ps at SS in functional mode on one scan
-  input's path, ``scan_in[12]`` into ``cu_value[127]``'s SI pin, which the
-  functional mode's input budget (400 ps) times at 1 GHz while
-  ``scan_en`` is held low (own-checks-19). Every other flat item passes:
-  hold +5.1 ps at FF, +8.3 ps at FF across the tiles' edges.
-- The clean-clone ``make signoff`` of both levels and release 1.0 are not
-  done. A clean clone (clean-16) has rebuilt run 13's tile, and run 19's
-  tree and global route, exactly; its later stages are to run.
-- The views against flat timing: 19 of 20 items pass on run 19's views
-  (handoff-compare-19); the top's register-to-output hold at SS agrees
-  within 13.1 ps (``tri_ready``, the view the more pessimistic), against
+- No single ``make signoff`` has rebuilt both levels from an empty build
+  folder, since the top's stages take about seven hours. Run 20 was built
+  stage by stage in a clean clone from committed files, and make-signoff-3
+  ran in that clone on those stages.
+- The views against flat timing: 17 of 18 items pass on run 20's views
+  (handoff-compare-20); the top's register-to-output hold at SS agrees
+  within 10.5 ps (``tri_ready``, the view the more pessimistic), against
   10 ps (section 10).
