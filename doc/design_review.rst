@@ -170,8 +170,10 @@ or the figure that keeps it open. The run records hold the figures.
        trunk on M2 (groute-probe-18); since 8b57657 that stage lifts such
        guides of branch clock nets to M4 and M5, and clean-16 built run
        19's global route again exactly. Run 19: port skew 44.7 ps, clock
-       slew 45.9 ps at TT (top-signoff-10). The stages after global route
-       are still to be built twice.
+       slew 45.9 ps at TT (top-signoff-10). Run 20: port skew 35.8 ps at
+       SS after the port registers' stage (66.6 ps before it), clock slew
+       55.2 ps at TT (top-signoff-11, make-signoff-3). The stages after
+       global route are still to be built twice.
    * - L2
      - Hold at the tiles' boundary missed by 30.8 ps after routing, and the
        routed repair stage stopped with DRT-1231.
@@ -194,7 +196,10 @@ or the figure that keeps it open. The run records hold the figures.
        stage mends hold at the tiles' inputs by flavour swaps; hold
        +0.05 ps at FF, +3.0 ps at SS (top-signoff-9). Run 19: hold +6.1 ps
        at FF, +15.2 ps at SS (top-signoff-10), +8.3 ps at FF across the
-       tiles' edges in flat timing (own-checks-19).
+       tiles' edges in flat timing (own-checks-19). Run 20, with shift
+       mode timed behind every clock gate: hold +1.9 ps at SS and +5.0 ps
+       at FF in both modes (make-signoff-3), +6.3 ps at FF across the
+       tiles' edges in flat timing (own-checks-20).
    * - L3
      - 107 data pins were over the 200 ps slew limit at SS after routing,
        because nothing repaired slew after global route.
@@ -249,7 +254,9 @@ or the figure that keeps it open. The run records hold the figures.
        misses setup by 1.0 ps at SS in functional mode on a scan input's
        path (``scan_in[12]`` into ``cu_value[127]`` SI, own-checks-19);
        its views miss the same item by 3.1 ps (13.1 ps,
-       handoff-compare-19).
+       handoff-compare-19). Run 20: flat timing passes in both modes
+       (setup +8.0 ps at SS, own-checks-20), and the views miss the same
+       item by 0.5 ps (10.5 ps, handoff-compare-20).
    * - L6
      - Static drop at the top was 5.17% VSS and 3.32% VDD against 1.5%, and
        2.91% as the levels add against 2%.
