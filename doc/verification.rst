@@ -528,22 +528,19 @@ tile counts there.
 14.1 Results
 ------------
 
-The counts of both levels are listed below. The column before gives the last
-check ahead of the tile corners of section 14.2, and the column after gives
-the check on the current testbench and cases, run with four jobs.
+The counts of both levels in run 20's sign-off (make-signoff-3) are listed
+below, with the counts of the last check ahead of the tile corners of
+section 14.2 for comparison. Mutants that the check proved equivalent are
+left out of each count.
 
-=====  =======  ========  ========  =====  ======
-level  draw     before    after     bar    time
-=====  =======  ========  ========  =====  ======
-tile   all      23 of 30  27 of 30  26     219 s
-tile   control  15 of 20  16 of 20  14
-top    all      28 of 30  29 of 30  26     870 s
-top    control  16 of 20  17 of 20  14
-=====  =======  ========  ========  =====  ======
-
-The tile check still reports a failure, because the project's list of pending
-checks holds a row for the tile's mutation check, and the check fails a row
-under which nothing fails any more.
+=====  =======  ========  ==============  =====
+level  draw     before    make-signoff-3  bar
+=====  =======  ========  ==============  =====
+tile   all      23 of 30  27 of 30        26
+tile   control  15 of 20  15 of 20        14
+top    all      28 of 30  29 of 30        26
+top    control  16 of 20  18 of 20        14
+=====  =======  ========  ==============  =====
 
 14.2 Tile corners
 -----------------
@@ -590,9 +587,9 @@ catches no fault of the draw, for the reason given for tile mutant 18 below.
 14.3 Survivors
 --------------
 
-The survivors of both levels are listed below with the reason that no run
-catches them. The sign-off check could not prove any of them equivalent within
-its time limit.
+The survivors of both levels in make-signoff-3 are listed below, by their
+number in that draw, with the reason that no run catches them. The sign-off
+check could not prove any of them equivalent within its time limit.
 
 =====  ====  ===============================  =============================================
 level  no.   edit                             why no port shows it
@@ -621,6 +618,13 @@ tile   96    update edge valid high in every  the coarse level then rewrites the
                                               0xFFFF into all sixteen entries before
                                               ``tri_ready`` rises, which also undoes a stale
                                               write right after the reset
+tile   99    bound stage busy in every clock  the tile's root clock gate then opens in
+                                              every clock. Its real enable is the OR of
+                                              every kind of work in flight (valid edges,
+                                              vertex sequence, lanes, bound and result
+                                              stages), so an extra edge moves only data
+                                              whose valid bits are low. This reason is
+                                              argued from the RTL and not proved
 tile   102   lane input valid in every clock  the bound starts a triangle at the vertex
                                               tagged first, and the three vertices of a
                                               triangle enter in consecutive clocks, so an
@@ -635,20 +639,16 @@ top    2     tile 5, bin of the lower x       the count feeds only the result ex
                                               reaches the range limit. The tiny flag is
                                               read only when a negative sum is rounded
                                               toward zero, which a lower bound never is
-top    101   tile 3, lane stage 6 gate        the stage loads every clock. In a clock
+top    102   tile 3, lane stage 6 gate        the stage loads every clock. In a clock
              enable always on                 without a vertex it loads the values that
                                               stage 5 still holds, and stage 7 takes stage
                                               6 only in the clock after a vertex, when both
                                               designs hold the same vertex
-top    108   view 0 trunk, second stage       the stage loads every band clock outside
+top    110   view 0 trunk, second stage       the stage loads every band clock outside
              gate enable with the reset       reset and none in reset. The first stage
              inverted                         changes only when a packet loads it, and both
                                               designs copy it in the next clock. The missed
                                               reset leaves ``bc_cull_enable`` stale only
                                               until the first packet, and a tile samples it
                                               only with a triangle or parameter valid
-top    110   view 0 merger, root gate         the root clock runs every clock. When the
-             enable always on                 real enable is low, no result, tag or credit
-                                              is pending, every queue is empty and every
-                                              register's next value is its own
 =====  ====  ===============================  =============================================
