@@ -23,7 +23,9 @@ stages alone take about seven hours. The hand-off views under `handoff/`
 are run 20's, with their manifest, from a clean tree. One own target is
 missed and stands in `signoff/pending`: the top's views agree with its
 flat layout within 10.5 ps, not 10, on register-to-output hold at SS
-(handoff-compare-20, three attempts behind it).
+(handoff-compare-20, three attempts behind it). Both levels also pass
+`signoff --release` (release-20); release 1.0 is not tagged while no
+single run has rebuilt them from an empty build folder.
 
 The shift constraints of both levels hold no clock gate's test enable
 constant and time `scan_en` as a data input with the shift budget
@@ -156,8 +158,10 @@ Open, each listed in the run record with its figure:
   a clean clone from committed files, stage by stage (tile and top to the
   finish at e9b11ff and fbc6d50, the port registers' stage and the finish
   at 83dae84), and every stage's stamp holds the content of its inputs and
-  its command line, so a `make signoff` in that clone reruns none of them;
-  release 1.0 is not tagged;
+  its command line, so a `make signoff` in that clone reruns none of them
+  (make-signoff-3); release 1.0 is not tagged. A build from an empty
+  folder (clean-17) was started in another clean clone with the default
+  core settings, to be resumed from its stage stamps;
 - the global router put the hand-built tile trunk (`tile_clock_root_net`)
   on M2 for 180.7 um in the third route of run 18's global route stage,
   although clock nets are given M4 to M7; the cause inside the router was
