@@ -12,14 +12,17 @@ level (`zcull`) with fifteen SRAM macros.
 
 Run 20 is the design's current layout. `make signoff` in a clean clone of
 118d98f (make-signoff-3) gives SIGNOFF PASS at both levels, the tile's 28
-checks and the top's 30, with every register timed in both modes, and every
-own check passes. Its build folder held run 20's stages, built in that
-clone from committed files (the tile and the top to the finish at e9b11ff
-and fbc6d50, the port registers' stage and the finish at 83dae84), each
-stamped with the content of its inputs and its command line, so the run
-rebuilt none of them and wrote only the hand-off views again. No single
-run has rebuilt both levels from an empty build folder, since the top's
-stages alone take about seven hours. The hand-off views under `handoff/`
+checks and the top's 30, with every register timed in both modes, and
+every own check that it runs passes. Its build folder held run 20's
+stages, built in that clone from committed files (the tile and the top to
+the finish at e9b11ff and fbc6d50, the port registers' stage and the
+finish at 83dae84), each stamped with the content of its inputs and its
+command line, so the run rebuilt none of them and wrote only the hand-off
+views again. The requirements count the design as signed off when one
+`make signoff` rebuilds every level from a clean checkout and passes; no
+single run has yet rebuilt both levels from an empty build folder, since
+the top's stages alone take about seven hours, so by that definition the
+sign-off is still open. The hand-off views under `handoff/`
 are run 20's, with their manifest, from a clean tree. One own target is
 missed and stands in `signoff/pending`: the top's views agree with its
 flat layout within 10.5 ps, not 10, on register-to-output hold at SS
