@@ -163,8 +163,9 @@ Open, each listed in the run record with its figure:
   at 83dae84), and every stage's stamp holds the content of its inputs and
   its command line, so a `make signoff` in that clone reruns none of them
   (make-signoff-3); release 1.0 is not tagged. A build from an empty
-  folder (clean-17) was started in another clean clone with the default
-  core settings, to be resumed from its stage stamps;
+  folder in another clean clone (clean-17, default core settings) rebuilt
+  run 20's tile with the same netlist, DEF, LEF and Liberty, and is to be
+  resumed from its stage stamps for the top;
 - the global router put the hand-built tile trunk (`tile_clock_root_net`)
   on M2 for 180.7 um in the third route of run 18's global route stage,
   although clock nets are given M4 to M7; the cause inside the router was
