@@ -115,6 +115,7 @@ check-flow-bad: gplace-tile
 # ---------------------------------------------------------------- own checks
 -include scripts/verify.mk
 -include scripts/measure.mk
+-include scripts/tile_bench.mk
 -include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------- whole sign-off

@@ -8,6 +8,7 @@ import os
 import random
 import struct
 import math
+from collections import namedtuple
 from fractions import Fraction
 from functools import lru_cache
 
@@ -1246,6 +1247,476 @@ CASES = {
 }
 
 
+# ============================================================================
+# Tile cases
+# ============================================================================
+# A tile case drives one zcull_tile at its ports for one LANES setting. Its
+# events carry internal codes, and its results come from the model run in
+# cycle order with the coarse write edge of that lane count.
+
+# ---------------------------------------------------------------- timing by lane count
+# TILE_COARSE_SEEN is the last cycle after bc_tri_valid whose coarse write
+# the triangle sees.
+TILE_LATENCY     = 24
+TILE_INTERVAL    = {1: 3, 2: 2}
+TILE_COARSE_SEEN = {1: 17, 2: 16}
+TILE_IDLE        = TILE_LATENCY + 1
+TILE_START_RESET = 12
+TILE_RESET       = 8
+TILE_TAIL        = 40
+TILE_FINE_WORDS  = 256
+
+# ---------------------------------------------------------------- event lines
+EVENT_TRIANGLE   = 1
+EVENT_PARAMETERS = 2
+EVENT_COARSE     = 3
+EVENT_RESET      = 4
+
+FLAG_NONFINITE   = 1
+FLAG_CULL_ENABLE = 2
+FLAG_ALL         = 4
+FLAG_DROPPED     = 8
+
+EXTREMES = ("x_low", "x_high", "y_low", "y_high", "depth")
+
+TileEvent = namedtuple("TileEvent", "cycle kind flags data")
+TileOutcome = namedtuple("TileOutcome", "keep rect request address")
+
+
+def pack_slots(codes):
+    data = 0
+    for index, code in enumerate(codes):
+        data |= code << (24 * index)
+    return data
+
+
+# vertex 1 alone sets the bound, inside the clamped range
+def lone_extreme(results, extreme):
+    middle = results[1]
+    others = (results[0], results[2])
+    if extreme == "x_low":
+        return 0 <= middle.bins_x[0] < min(other.bins_x[0] for other in others)
+    if extreme == "x_high":
+        return max(other.bins_x[1] for other in others) < middle.bins_x[1] <= 31
+    if extreme == "y_low":
+        return 0 <= middle.bins_y[0] < min(other.bins_y[0] for other in others)
+    if extreme == "y_high":
+        return max(other.bins_y[1] for other in others) < middle.bins_y[1] <= 31
+    return middle.depth < min(other.depth for other in others)
+
+
+class TileTimeline:
+
+    def __init__(self, lanes, seed):
+        self.lanes = lanes
+        self.interval = TILE_INTERVAL[lanes]
+        self.seen = TILE_COARSE_SEEN[lanes]
+        self.rng = random.Random(seed)
+        self.events = []
+        self.vertices = {}
+        self.footprints = {}
+        self.without_second = {}
+        self.edge_writes = []
+        self.parameters = model.RESET_PARAMETERS
+        self.next_broadcast = 0
+        self.last_triangle = -TILE_IDLE
+        self.write_cycles = set()
+        self.write_floor = 0
+        self.quiet_until = 0
+        self.depths = [model.FAR_DEPTH // 2]
+        self.fine = self.fine_table()
+
+    # The entries of a word lie close together, so a fine test culls about
+    # as often as it passes. Word 0 stays far, because every triangle under
+    # the reset parameters falls into bin (0, 0).
+    def fine_table(self):
+        table = []
+        for address in range(TILE_FINE_WORDS):
+            base = self.rng.randint(0x3000, 0xE000)
+            word = 0
+            for entry in range(4):
+                choice = self.rng.random()
+                if address == 0:
+                    value = self.rng.randint(0xF000, model.FAR_DEPTH)
+                elif choice < 0.05:
+                    value = model.FAR_DEPTH
+                elif choice < 0.08:
+                    value = 0
+                else:
+                    value = base + self.rng.randint(-0x800, 0x800)
+                word |= value << (16 * entry)
+            table.append(word)
+        return table
+
+    # ---------------------------------------------------------------- events
+    def add(self, cycle, kind, flags, data):
+        self.events.append(TileEvent(cycle, kind, flags, data))
+        return len(self.events) - 1
+
+    def gap(self):
+        choice = self.rng.random()
+        if choice < 0.5:
+            return 0
+        if choice < 0.8:
+            return self.rng.randint(1, 4)
+        return self.rng.randint(5, 25)
+
+    # Parameters and resets wait until the tile holds no triangle.
+    def slot(self, gap, idle):
+        cycle = self.next_broadcast + gap
+        if idle:
+            cycle = max(cycle, self.last_triangle + TILE_IDLE)
+        self.next_broadcast = cycle + self.interval
+        return cycle
+
+    # The slots above Oy carry noise, as the feeder's spare words do.
+    def load(self, values):
+        parameters = model.convert_parameters(words([0] + [fp32(value) for value in values]))
+        flags = FLAG_NONFINITE if parameters.nonfinite else 0
+        data = pack_slots(parameters.codes) | (self.rng.getrandbits(144) << 144)
+        self.add(self.slot(self.gap(), True), EVENT_PARAMETERS, flags, data)
+        self.parameters = parameters
+
+    def triangle(self, triangle, cull_enable, gap=None):
+        vertices, nonfinite = model.convert_vertices(
+            words([fp32(component) for vertex in triangle for component in vertex]))
+        flags = (FLAG_NONFINITE if nonfinite else 0) | (FLAG_CULL_ENABLE if cull_enable else 0)
+        cycle = self.slot(self.gap() if gap is None else gap, False)
+        data = pack_slots([code for vertex in vertices for code in vertex])
+        index = self.add(cycle, EVENT_TRIANGLE, flags, data)
+        footprint = model.quadrant_footprint(self.parameters, vertices, nonfinite)
+        self.vertices[index] = (vertices, nonfinite)
+        self.footprints[index] = footprint
+        self.last_triangle = cycle
+        if not footprint.whole and not footprint.empty:
+            self.depths.append(footprint.nearest)
+        return index
+
+    # One write a cycle, none before the last reset ends. Only a lane pair
+    # writes in its own window.
+    def write(self, cycle, value, entry=None, pair=False):
+        if cycle < self.write_floor or cycle in self.write_cycles or (cycle <= self.quiet_until and not pair):
+            return None
+        self.write_cycles.add(cycle)
+        if entry is None:
+            return self.add(cycle, EVENT_COARSE, FLAG_ALL, value | (self.rng.getrandbits(4) << 16))
+        return self.add(cycle, EVENT_COARSE, 0, value | (entry << 16))
+
+    # Inputs from the first clock with rst_n low up to the first with it
+    # high (h) are dropped. The next broadcast and write may come at h + 1.
+    def reset(self, length, dropped):
+        start = max(self.next_broadcast, self.last_triangle + TILE_IDLE,
+                    max(self.write_cycles, default=-3) + 3)
+        high = start + length
+        self.add(start, EVENT_RESET, 0, length)
+        if dropped:
+            self.add(start, EVENT_TRIANGLE, FLAG_DROPPED | FLAG_CULL_ENABLE, self.rng.getrandbits(288))
+            self.add(start + 1, EVENT_COARSE, FLAG_DROPPED | FLAG_ALL, 0)
+            self.add(start + 4, EVENT_PARAMETERS, FLAG_DROPPED | FLAG_NONFINITE, self.rng.getrandbits(288))
+            self.add(high, EVENT_COARSE, FLAG_DROPPED | FLAG_ALL, 0)
+            self.write_cycles.update((start + 1, high))
+        self.next_broadcast = high + 1
+        self.write_floor = high + 1
+        self.parameters = model.RESET_PARAMETERS
+        return high
+
+    # ---------------------------------------------------------------- coarse writes
+    def depth_value(self):
+        nearest = self.rng.choice(self.depths[-8:])
+        choice = self.rng.random()
+        if choice < 0.1:
+            return model.FAR_DEPTH
+        if choice < 0.15:
+            return 0
+        if choice < 0.35:
+            return max(0, nearest - self.rng.randint(0, 1))
+        return max(0, min(model.FAR_DEPTH, nearest + self.rng.randint(-3000, 3000)))
+
+    def random_write(self, index):
+        cycle = self.events[index].cycle + self.rng.randint(-6, self.seen + 8)
+        footprint = self.footprints[index]
+        choice = self.rng.random()
+        if choice < 0.4:
+            entry = None
+        elif choice < 0.7 and not footprint.whole:
+            entry = model.coarse_index(footprint.rect[0], footprint.rect[2])
+        else:
+            entry = self.rng.randrange(model.COARSE_ENTRIES)
+        self.write(cycle, self.depth_value(), entry)
+
+    # A write that culls the triangle lands in the last cycle that it sees
+    # or the first that it does not, after the entries are set far. The
+    # triangle's fine test must pass, or the write decides nothing.
+    def edge_test(self, index, seen):
+        event = self.events[index]
+        footprint = self.footprints[index]
+        if not event.flags & FLAG_CULL_ENABLE or footprint.whole or footprint.empty or footprint.nearest == 0:
+            return
+        x0, x1, y0, y1 = footprint.rect
+        if footprint.fine_eligible and model.fine_culls(footprint.nearest, footprint.rect,
+                                                         self.fine[model.fine_address(x0, y0)]):
+            return
+        cycle = event.cycle + self.seen + (0 if seen else 1)
+        if cycle in self.write_cycles:
+            return
+        entry = model.coarse_index(x0, y0)
+        if model.coarse_index(x1, y1) != entry:
+            entry = None
+        self.write(cycle - self.rng.randint(3, 8), model.FAR_DEPTH)
+        write = self.write(cycle, footprint.nearest - 1, entry)
+        if write is not None:
+            self.edge_writes.append((write, index, seen))
+
+    # ---------------------------------------------------------------- second lane
+    # Two triangles at the minimum spacing, the second with vertex 1 alone
+    # beyond the others in one bound. The first lies at the others' centre,
+    # so no bound left over from it hides vertex 1. The depth pair is spread
+    # wider, so that a fine test seldom decides it.
+    def lane_pair(self, values, extreme):
+        rng = self.rng
+        for _ in range(20):
+            centre_x = rng.uniform(250.0, 750.0)
+            centre_y = rng.uniform(250.0, 750.0)
+            depth = rng.uniform(0.35, 0.8)
+            w = rng.uniform(1.0, 10.0)
+            spread = 50.0 if extreme == "depth" else 20.0
+            pixels = [[centre_x + rng.uniform(-spread, spread), centre_y + rng.uniform(-spread, spread)]
+                      for _ in range(3)]
+            depths = [depth + rng.uniform(-0.02, 0.02) for _ in range(3)]
+            reach = rng.uniform(80.0, 200.0)
+            if extreme == "x_low":
+                pixels[1][0] -= reach
+            elif extreme == "x_high":
+                pixels[1][0] += reach
+            elif extreme == "y_low":
+                pixels[1][1] -= reach
+            elif extreme == "y_high":
+                pixels[1][1] += reach
+            else:
+                depths[1] = depth - rng.uniform(0.08, 0.2)
+            second = [pixel_vertex(values, x, y, vertex_depth, w * rng.uniform(0.9, 1.1))
+                      for (x, y), vertex_depth in zip(pixels, depths)]
+            codes = [tuple(value_code(component) for component in vertex) for vertex in second]
+            results = [model.vertex_datapath(self.parameters, vertex) for vertex in codes]
+            if not any(result.whole or result.range for result in results) and lone_extreme(results, extreme):
+                break
+        else:
+            return
+        first = [pixel_vertex(values, centre_x + rng.uniform(-20.0, 20.0), centre_y + rng.uniform(-20.0, 20.0),
+                              depth + 0.05, w) for _ in range(3)]
+
+        # the depth pair culls only when vertex 1 is missed
+        cull_enable = extreme == "depth"
+        first_index = self.triangle(first, cull_enable)
+        second_index = self.triangle(second, cull_enable, gap=0)
+        vertices, nonfinite = self.vertices[second_index]
+        self.without_second[second_index] = (
+            extreme, model.quadrant_footprint(self.parameters, (vertices[0], vertices[2], vertices[2]), nonfinite))
+        if cull_enable:
+            last_seen = self.events[second_index].cycle + self.seen
+            earlier = [cycle for cycle in self.write_cycles if cycle <= last_seen]
+            cycle = max([self.events[first_index].cycle - rng.randint(1, 6)] + [cycle + 1 for cycle in earlier])
+            value = rng.randint(results[1].depth, min(results[0].depth, results[2].depth) - 1)
+            if cycle <= last_seen:
+                self.write(cycle, value, pair=True)
+                self.quiet_until = last_seen
+                self.write(last_seen + rng.randint(1, 4), model.FAR_DEPTH)
+
+    # ---------------------------------------------------------------- results
+    def outcome(self, footprint, flags, coarse):
+        cull_enable = bool(flags & FLAG_CULL_ENABLE)
+        word = None
+        if footprint.fine_eligible:
+            word = self.fine[model.fine_address(footprint.rect[0], footprint.rect[2])]
+        test = model.depth_test(footprint, cull_enable, coarse, word)
+        keep = not footprint.empty and not test.culled
+        return TileOutcome(keep, model.pack_rect(footprint.rect) if keep else 0,
+                           test.fine_request, test.fine_address)
+
+    # A triangle sees every coarse write up to its last seen cycle, and a
+    # reset sets the entries far. moved gives one write another cycle.
+    def outcomes(self, moved=None, footprints=None):
+        footprints = footprints or self.footprints
+        steps = []
+        for index, event in enumerate(self.events):
+            if event.flags & FLAG_DROPPED:
+                continue
+            if event.kind == EVENT_RESET:
+                steps.append((event.cycle, 0, index))
+            elif event.kind == EVENT_COARSE:
+                cycle = moved[1] if moved and moved[0] == index else event.cycle
+                steps.append((cycle, 1, index))
+            elif event.kind == EVENT_TRIANGLE:
+                steps.append((event.cycle + self.seen, 2, index))
+
+        coarse = [model.FAR_DEPTH] * model.COARSE_ENTRIES
+        results = {}
+        for _, step, index in sorted(steps):
+            event = self.events[index]
+            if step == 0:
+                coarse = [model.FAR_DEPTH] * model.COARSE_ENTRIES
+            elif step == 1 and event.flags & FLAG_ALL:
+                coarse = [event.data & 0xFFFF] * model.COARSE_ENTRIES
+            elif step == 1:
+                coarse[(event.data >> 16) & 15] = event.data & 0xFFFF
+            else:
+                results[index] = self.outcome(footprints[index], event.flags, coarse)
+        return results
+
+    # edge writes that decide their triangle, and pairs that a merge without
+    # vertex 1 would change, by kind
+    def decisive(self, results):
+        edges = {True: 0, False: 0}
+        for write, index, seen in self.edge_writes:
+            moved = (write, self.events[write].cycle + (1 if seen else -1))
+            if self.outcomes(moved)[index] != results[index]:
+                edges[seen] += 1
+        footprints = dict(self.footprints)
+        footprints.update((index, footprint) for index, (_, footprint) in self.without_second.items())
+        changed = self.outcomes(footprints=footprints)
+        pairs = {extreme: 0 for extreme in EXTREMES}
+        for index, (extreme, _) in self.without_second.items():
+            if changed[index] != results[index]:
+                pairs[extreme] += 1
+        return edges, pairs
+
+
+# ---------------------------------------------------------------- tile blocks
+# behind the eye: one vertex reflected through the eye, so w' is negative
+def behind_eye(rng, triangle):
+    triangle = [tuple(vertex) for vertex in triangle]
+    index = rng.randrange(3)
+    triangle[index] = tuple(-component for component in triangle[index])
+    return triangle
+
+
+def tile_block(timeline, values, quadrant, count):
+    rng = timeline.rng
+    timeline.load(values)
+    for number in range(count):
+        choice = rng.random()
+        if choice < 0.3:
+            triangle = word_triangle(rng, values, True)
+        elif choice < 0.4:
+            triangle = word_triangle(rng, values, False)
+        elif choice < 0.55:
+            triangle = quadrant_triangle(rng, rng.random() < 0.5, quadrant)
+        elif choice < 0.6:
+            triangle = quadrant_triangle(rng, True, quadrant ^ rng.randint(1, 3))
+        elif choice < 0.75:
+            triangle = plausible_triangle(rng)
+        elif choice < 0.83:
+            triangle = wild_triangle(rng)
+        elif choice < 0.91:
+            triangle = behind_eye(rng, word_triangle(rng, values, True))
+        else:
+            triangle = [list(vertex) for vertex in word_triangle(rng, values, True)]
+            triangle[rng.randrange(3)][rng.randrange(4)] = rng.choice(NONFINITE_VALUES)
+        index = timeline.triangle(triangle, rng.random() < 0.8)
+        if rng.random() < 0.35:
+            timeline.random_write(index)
+        if rng.random() < 0.35:
+            timeline.edge_test(index, number & 1 == 0)
+        if number % 8 == 7:
+            timeline.lane_pair(values, EXTREMES[(number // 8) % len(EXTREMES)])
+
+
+def tile_wild_block(timeline, values, count):
+    rng = timeline.rng
+    timeline.load(values)
+    for _ in range(count):
+        triangle = plausible_triangle(rng) if rng.random() < 0.6 else wild_triangle(rng)
+        index = timeline.triangle(triangle, rng.random() < 0.7)
+        if rng.random() < 0.3:
+            timeline.random_write(index)
+
+
+# Rounding corners of the quadrant-0 datapath, with the vertices rotated so
+# that each corner vertex also passes the second lane.
+def tile_corner_block(timeline):
+    rng = timeline.rng
+    corners = [(SCALE_UP_SET, SCALE_UP_TRIANGLE), (RANGE_SET, RANGE_TRIANGLE),
+               (ABOVE_SET, ABOVE_TRIANGLE), (HUGE_SET, HUGE_TRIANGLE), (DEPTH_SET, DEPTH_TRIANGLE)]
+    for values, triangle in corners:
+        timeline.load(values)
+        for turn in range(3):
+            timeline.triangle(triangle[turn:] + triangle[:turn], rng.random() < 0.5)
+
+
+def reset_triangle(depth):
+    return [(0.1, 0.1, depth, 1.0), (0.2, 0.1, depth, 1.0), (0.1, 0.2, depth, 1.0)]
+
+
+def tile_case(lanes, seed):
+    timeline = TileTimeline(lanes, seed)
+    rng = timeline.rng
+    timeline.reset(TILE_START_RESET, False)
+    for depth in (0.3, 0.7):
+        timeline.triangle(reset_triangle(depth), True, gap=rng.randint(2, 6))
+
+    lens = [lens_set(rng), lens_set(rng)]
+    wild = wild_set(rng)
+    broken = list(lens[1][1])
+    broken[4] = QUIET_NAN
+    tile_block(timeline, lens[0][0], 0, 40)
+    tile_block(timeline, QUARTER_SET[1], 1, 40)
+    tile_wild_block(timeline, wild[0], 20)
+    tile_block(timeline, lens[0][2], 2, 40)
+    tile_wild_block(timeline, broken, 10)
+    tile_block(timeline, lens[0][3], 3, 40)
+
+    # Mid-run reset while idle. The coarse write at h + 1 culls the first
+    # triangle and not the second, and each dropped input would show.
+    high = timeline.reset(TILE_RESET, True)
+    culled = timeline.triangle(reset_triangle(0.8), True, gap=0)
+    timeline.write(high + 1, 30000, 0)
+    passed = timeline.triangle(reset_triangle(0.3), True, gap=0)
+
+    tile_corner_block(timeline)
+    tile_block(timeline, QUARTER_SET[2], 2, 40)
+    tile_wild_block(timeline, wild[1], 20)
+    tile_block(timeline, lens[1][1], 1, 40)
+    tile_block(timeline, QUARTER_SET[3], 3, 40)
+    tile_block(timeline, lens[1][0], 0, 40)
+
+    results = timeline.outcomes()
+    assert not results[culled].keep and results[passed].keep
+    edges, pairs = timeline.decisive(results)
+    assert min(edges.values()) >= 8, edges
+    assert min(pairs.values()) >= 4, pairs
+    timeline.results = results
+    return timeline
+
+
+def tile_case_files(timeline):
+    events = timeline.events
+    order = sorted(range(len(events)), key=lambda index: (events[index].cycle, events[index].kind))
+    stimulus = []
+    expected = []
+    for index in order:
+        event = events[index]
+        stimulus.append("%08x%x%x%072x" % event)
+        if event.kind == EVENT_TRIANGLE and not event.flags & FLAG_DROPPED:
+            outcome = timeline.results[index]
+            expected.append("%08x" % (outcome.rect | (outcome.address << 20) | (int(outcome.keep) << 28)
+                                      | (int(outcome.request) << 29)))
+    requests = sum(outcome.request for outcome in timeline.results.values())
+    end = max(event.cycle for event in events) + TILE_TAIL
+    return {
+        ".stim.hex": hex_file(stimulus),
+        ".exp.hex": hex_file(expected),
+        ".fine.hex": hex_file(["%016x" % word for word in timeline.fine]),
+        ".len.hex": hex_file(["%08x" % value for value in (len(stimulus), len(expected), requests, end,
+                                                           timeline.lanes)]),
+    }
+
+
+TILE_CASES = {
+    "tile_one": lambda: tile_case(1, 12),
+    "tile_two": lambda: tile_case(2, 13),
+}
+
+
 def main():
     os.makedirs(CASE_DIRECTORY, exist_ok=True)
     for name, build in CASES.items():
@@ -1256,6 +1727,14 @@ def main():
                 handle.write(text)
         triangles = files[".bin.hex"].count("\n") - 1
         print("%-13s %5d records %5d triangles" % (name, len(stream.records), triangles))
+    for name, build in TILE_CASES.items():
+        timeline = build()
+        files = tile_case_files(timeline)
+        for suffix, text in files.items():
+            with open(os.path.join(CASE_DIRECTORY, name + suffix), "w") as handle:
+                handle.write(text)
+        triangles = files[".exp.hex"].count("\n") - 1
+        print("%-13s %5d events  %5d triangles" % (name, len(timeline.events), triangles))
 
 
 if __name__ == "__main__":

@@ -738,6 +738,15 @@ class CaseFileTest(unittest.TestCase):
                     with open(path) as handle:
                         self.assertEqual(handle.read(), text, "stale, run model/gen_cases.py")
 
+    def test_tile_case_files_are_current(self):
+        for name, build in gen_cases.TILE_CASES.items():
+            for suffix, text in gen_cases.tile_case_files(build()).items():
+                path = os.path.join(gen_cases.CASE_DIRECTORY, name + suffix)
+                with self.subTest(path=name + suffix):
+                    self.assertTrue(os.path.exists(path), "missing, run model/gen_cases.py")
+                    with open(path) as handle:
+                        self.assertEqual(handle.read(), text, "stale, run model/gen_cases.py")
+
     def test_case_triangles_hold_property(self):
         rng = random.Random(8)
         for name in ("special", "clear", "random", "reset"):
