@@ -248,6 +248,9 @@ Oy in 24-bit slots from bit 0. ``res_valid`` is high exactly 24 cycles after
 ``bc_tri_valid``. When ``fine_req_valid`` is high in cycle n at the tile's
 output, ``fine_rsp_data`` holds the word at the tile's input in cycle n + 3.
 Two triangles reach a tile at least three cycles apart (two at two lanes).
+Parameters reach a tile only when it holds no triangle, at least 25 cycles
+after the last ``bc_tri_valid``, because a load changes the parameters under
+every triangle still in the lanes (the feeder's wait of section 5).
 
 Each wake is high exactly one cycle before its valid: ``bc_wake`` before a
 cycle in which ``bc_tri_valid`` or ``bc_param_valid`` is high, ``cu_wake``

@@ -120,4 +120,6 @@ the reset register itself is clocked without a gate.
 the clock after ``rst_n`` falls to the clock after it rises. Inputs up to
 and including the first clock with ``rst_n`` high are dropped. Reset clears the valid bits and flags, sets the coarse
 entries to 0xFFFF and the parameters to +0 with no non-finite flag. Wide data
-registers are not reset, and every output is zero until a result arrives.
+registers are not reset. Every output is zero until a result arrives, but
+``fine_req_addr``, which is loaded at the bound stage of every triangle and
+is read only with ``fine_req_valid``.

@@ -509,6 +509,8 @@ The following are not checked by this testbench.
 - Unknown values, because Verilator has two states. The four-state reset
   simulation covers them.
 - Gate-level runs, which the sign-off command makes from the same runs.
+- The tile at two lanes. The block is built at one lane, and so is every
+  tile of this testbench. The tile testbench of section 15 runs both.
 - The coarse level is moved by updates only through primed triangles, the
   protocol probes and the coarse regions of the edges run (section 10),
   because a coarse value falls only when all 64 fine entries under it have
@@ -523,7 +525,9 @@ The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic, and must catch 26 and 14 of them. The top level draws from the
 whole design. The tile level runs this same testbench with the mutants inside
 ``u_tile_0``, which is quadrant 0 of view 0, so only stimulus that reaches that
-tile counts there.
+tile counts there. The draw is taken from the RTL as it is built, at one
+lane, so code that only two lanes switch on lies outside it. Section 15
+covers that code.
 
 14.1 Results
 ------------
@@ -652,3 +656,105 @@ top    110   view 0 trunk, second stage       the stage loads every band clock o
                                               until the first packet, and a tile samples it
                                               only with a triangle or parameter valid
 =====  ====  ===============================  =============================================
+
+15 Tile testbench
+=================
+
+``tb/zcull_tile_tb.sv`` drives one ``zcull_tile`` at its ports (Johor-ZCULL
+interface, section 8) and compares every output with the reference model. It
+is built twice, with ``LANES`` = 1, the block's setting, and with ``LANES`` =
+2, which no run of the top-level testbench reaches. It is the project's own
+test and runs outside the sign-off command, whose testbench may not override
+a parameter. Icarus builds it from the tile's RTL and the clock gate model of
+the four-state check. It counts the lines of each case file by the unknown
+words that follow them, so it needs a four-state simulator. ``make
+tile-bench`` runs both settings, and CI runs it together with ``make
+tile-bench-bad``.
+
+15.1 Cases
+----------
+
+``model/gen_cases.py`` writes one case for each setting into
+``tests/cases``: the events with their cycles (``.stim.hex``), the expected
+result of each triangle (``.exp.hex``), a fine table of 256 words
+(``.fine.hex``) and the counts (``.len.hex``). Vertices and parameters are
+converted to the internal format by the model. The expected results come from
+the model run in cycle order, where a triangle sees every coarse write up to
+its last seen cycle and a reset sets the entries to 0xFFFF and the
+parameters to +0. The two cases are listed below.
+
+==========  =====  ======  =========  ====  =============  ======  ======
+case        lanes  events  triangles  kept  fine requests  coarse  cycles
+                                                           writes
+==========  =====  ======  =========  ====  =============  ======  ======
+tile_one    1      725     469        325   94             236     3,591
+tile_two    2      700     469        342   103            211     3,101
+==========  =====  ======  =========  ====  =============  ======  ======
+
+Each case holds lens, quarter and wild parameter sets, one with a NaN scale,
+and triangles within one fine word, within a quadrant, across the lens,
+behind the eye and with a non-finite component, and five of the rounding
+corners of section 14.2 (all but the exact sum w + A x), each triangle sent
+three times with its vertices rotated. About
+half of the broadcasts follow the one before at the minimum spacing (three
+clocks at one lane, two at two). Parameters and resets come only once the
+last triangle has left the tile, 25 clocks after its ``bc_tri_valid``,
+because a parameter load changes the parameters under triangles still in the
+lanes. The feeder keeps the same rule for the top's stream (Johor-ZCULL
+interface, section 5).
+
+Three kinds of event are placed on purpose. A coarse write that culls a
+triangle lands in the last cycle that the triangle sees (17 clocks after its
+``bc_tri_valid`` at one lane, 16 at two) or in the first that it does not.
+Pairs of triangles at the minimum spacing have vertex 1 of the second alone
+beyond the other two in one bound (lower or upper x, lower or upper y) or
+in the nearest depth, behind a first triangle placed at the others' centre.
+A reset of eight clocks in mid-run drops a triangle, parameters and coarse
+writes sent during it, and the clock after it takes both a triangle and a
+coarse write. The generator asserts that at least 8 edge writes each way
+decide their triangle's result, and that at least 4 pairs of each bound
+would give another result if vertex 1 were left out of the merge.
+
+15.2 Checks
+-----------
+
+Data inputs carry noise in every clock without their valid, and
+``fine_rsp_data`` carries noise in every clock but the third after a
+request, where it holds the fine table's word at ``fine_req_addr``. The
+outputs are read at the falling edge from the second clock of the first
+reset on, and checked as listed below.
+
+====================  ======================================================
+output                check
+====================  ======================================================
+``res_valid``         high exactly 24 clocks after each ``bc_tri_valid``
+                      and low in every other clock
+``res_wake``          high exactly in the clock before each ``res_valid``
+``res_keep``          the model's result, and low without ``res_valid``
+``res_rect``          the model's clamped rectangle when kept, else zero, and
+                      zero without ``res_valid``
+``fine_req_valid``    high exactly 19 clocks after the ``bc_tri_valid`` of
+                      each triangle with a fine test (18 at two lanes) and
+                      low otherwise
+``fine_req_addr``     the model's word address while ``fine_req_valid`` is
+                      high
+====================  ======================================================
+
+A run also fails on a missing, short or long case file, a case written for
+the other setting, an event out of order or closer than the rules above, a
+count of results or fine requests other than the case's, or the watchdog.
+The last line is ``TILE BENCH PASS`` or ``TILE BENCH FAIL``.
+
+15.3 Bad input
+--------------
+
+``make tile-bench-bad`` copies the tile's RTL, removes the second lane's
+lower y bin from the first merge of a triangle in ``zcull_tile_bound``, and
+runs the two-lane case on the copy, which must end in ``TILE BENCH FAIL``
+after a result mismatch. It makes two copies with
+``tests/cases/tile_lane_cut.py``. In the first the assignment becomes an
+empty statement, so the running bound holds an unknown value and the results
+show it. In the second the merge takes the empty bound's lower y bin instead,
+a known value, as a two-state simulator would show a lost lane. Both fail
+on the two-lane case: the first from triangle 0 on, the second first at
+triangle 5 (``res_rect`` 0x8c129 against 0x8bd29).

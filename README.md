@@ -73,7 +73,8 @@ layout up to run 19, `runs/top_run_19.rst`.
 
 Closed: specification and interface, reference model with its property
 test, protocol models, RTL of both levels at full size, the self-checking
-bench (twelve runs), coverage and mutants in CI, constraints for both modes
+bench (twelve runs), the tile bench at both lane counts, coverage and
+mutants in CI, constraints for both modes
 at both levels, the tile from synthesis to GDS with a whole sign-off that
 passes, the top from synthesis to GDS with a whole sign-off that passes (runs 15, 17, 19 and 20),
 `make signoff` from a clean clone (make-signoff-2, run 10; make-signoff-3,
@@ -164,8 +165,8 @@ Open, each listed in the run record with its figure:
   its command line, so a `make signoff` in that clone reruns none of them
   (make-signoff-3); release 1.0 is not tagged. A build from an empty
   folder in another clean clone (clean-17, default core settings) rebuilt
-  run 20's tile with the same netlist, DEF, LEF and Liberty, and is to be
-  resumed from its stage stamps for the top;
+  run 20's tile with the same netlist, DEF, LEF and Liberty; its top
+  stopped at global placement, and the folder was lost with its machine;
 - the global router put the hand-built tile trunk (`tile_clock_root_net`)
   on M2 for 180.7 um in the third route of run 18's global route stage,
   although clock nets are given M4 to M7; the cause inside the router was
@@ -174,6 +175,13 @@ Open, each listed in the run record with its figure:
   estimates still read the router's M2 route. With the tree's non-default
   rule on long branch clock nets before the first route the estimate and
   the route agree (groute-trial-20); that change is not in the flow.
+
+- the four-state simulation of the tile's final netlist (`make
+  four-state-tile`, not among the own checks of `make signoff`) leaves
+  `bc_wake` and `cu_wake` unconnected, since its bench predates the wake
+  ports, so it does not show what it was written for; it has not been run
+  since run 1's netlist. The four-state check of the own checks runs on
+  the whole RTL with every port driven.
 
 The tile is 52% over its planned cell count, because the interval datapath
 takes two products for every bound. The outline and die were derived again
@@ -184,7 +192,7 @@ from it (840.996 x 186.030 um against the planned 720 x 160 um).
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench and the tile bench at one and two lanes |
 | `model/` | Python reference model, property test, case generator; `model/protocol/` the Murphi models |
 | `tests/cases/` | generated bench cases and the flow checks' bad inputs |
 | `constraints/` | SDC by level and mode |
@@ -201,7 +209,9 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `signoff` on the lock, design, bench, mutation and coverage checks,
-the reference model tests, the tile's flow to global placement with its
+the reference model tests, the tile bench at one and two lanes with its bad
+input (`make tile-bench tile-bench-bad`, Johor-ZCULL top-level testbench,
+section 15), the tile's flow to global placement with its
 early sign-off and floorplan checks, and the top's synthesis with its early
 sign-off. Other targets: `make finish-tile` (the tile to GDS, through its
 ECO stage `make eco-tile`),
