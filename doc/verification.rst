@@ -667,7 +667,11 @@ is built twice, with ``LANES`` = 1, the block's setting, and with ``LANES`` =
 test and runs outside the sign-off command, whose testbench may not override
 a parameter. Icarus builds it from the tile's RTL and the clock gate model of
 the four-state check. It counts the lines of each case file by the unknown
-words that follow them, so it needs a four-state simulator. ``make
+words that follow them, so it needs a four-state simulator. A Verilator
+build with those counts taken out reported mismatches on the unchanged RTL
+at both lane counts, results and fine requests a clock or more out of step
+with the case, and the cause was not traced, so the bench is run under
+Icarus only. ``make
 tile-bench`` runs both settings, and CI runs it together with ``make
 tile-bench-bad``.
 
